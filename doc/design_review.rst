@@ -1,0 +1,234 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and a second time, later, from the same two
+documents. Each row gives the failing case that was shown, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument (see ``tb/README.rst``).
+Rows M1 to M3 come from the model check of the round rules (see "Model check
+of the round rules" in :doc:`spec`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A full group reusing slots in turn at link rate reaches a slot again
+       while it is still combining or draining. Its flits were dropped, so
+       rounds were lost with no abort.
+     - serious
+     - Rows for a busy slot, or from a child that already has 32 rows in the
+       round, are held with the credit withheld until the slot is IDLE.
+     - ``workload`` (eight children, all slots, 16 rounds each, every result
+       checked, no error bit, no abort)
+   * - R2
+     - A core reset alone cleared the core's configuration while credits went
+       out at once, so the first flits were judged against mask 0. A fabric
+       reset alone pushed reset values into the running core.
+     - serious
+     - Credits only while the engine is armed and enabled. The engine arms
+       on a configuration word with ENABLE = 0 after its reset. The fabric
+       side sends nothing until ``CTRL`` is written after its own reset.
+     - ``resets`` (core reset in mid-traffic, restart sequence, flit in the
+       first cycle that credits allow; fabric reset in mid-traffic with no
+       reprogramming)
+   * - R3
+     - A write in the two fabric cycles after ``fab_rst_n`` rose, or during
+       the reset, was answered OKAY and lost.
+     - serious
+     - A responder with no reset answers every selected transfer with the
+       two-cycle ERROR while the synchronized fabric reset is asserted.
+     - ``resets`` (write and read in each fabric cycle around the end of
+       ``fab_rst_n``)
+   * - R4
+     - Late rows of a child that stalled opened a new round, and the other
+       children's next round was summed with the stale rows.
+     - serious
+     - At the abort a missing child becomes late and owes its remaining rows,
+       which are dropped without opening the slot or restarting the timer.
+       ``CLEAR`` forgets a child that will not return.
+     - ``timeout`` (child stalled after d rows, late rows, next round equals
+       the model's sum of the new round, ``LATE`` = 32 - d; ``CLEAR`` of a
+       child that never returns)
+   * - R5
+     - A child that repeated row 30 and never sent row 31 reached a count of
+       32, and row 31 was combined from stale SRAM data. Endless resending of
+       row 0 restarted the timer for ever.
+     - serious
+     - The tracker keeps the link position. Repeats and rows out of order are
+       dropped with an error bit and never restart the timer.
+     - ``protocol`` (repeated, skipped and endlessly resent rows, each ends in
+       a time-out naming the child with no wrong result)
+   * - R6
+     - A clock gate with its enable low gave no edge for the synchronous
+       reset, so a row stayed on the parent port and a half-filled count
+       survived a core reset.
+     - serious
+     - The clock gate wrapper opens while its domain's reset is asserted.
+     - ``resets`` (reset with the parent not ready, reset in mid-fill), the
+       four-state reset simulation
+   * - R7
+     - The timer ran in every state, so a draining slot could abort behind a
+       parent stall.
+     - minor
+     - The timer runs only in FILL.
+     - ``timeout`` (small limit, parent stall during DRAIN, no abort)
+   * - R8
+     - Only the last row was protected against a time-out in the same cycle.
+     - minor
+     - Any row accepted at the expiry edge wins and restarts the timer.
+     - ``timeout`` (rows at the expiry edge, last and not last)
+   * - R9
+     - Under back-pressure a slot could abort twice before its first marker
+       left, and one marker was lost.
+     - minor
+     - The slot stays in ABORT, with its rows held, until the parent accepts
+       its marker.
+     - ``timeout`` (two aborts of one slot under a stalled parent, two
+       markers in order)
+   * - R10
+     - A fabric reset one cycle into a configuration transfer let the core
+       capture a mix of old and reset bits.
+     - minor
+     - The held data registers of both crossings have no reset.
+     - ``resets`` (a reset of each domain in each cycle of a configuration
+       transfer)
+   * - R11
+     - Four credits against a six-cycle credit loop allow two thirds of a
+       link's peak, not all of it.
+     - minor
+     - The specification states the supported rate, which is well above the
+       quarter that a full group needs.
+     - ``workload`` (prints and checks each link's accepted flit rate)
+   * - R12
+     - With one member the combiner holds a macro for the slot's whole 32
+       cycles, so the claimed wait bound was wrong.
+     - minor
+     - The bound is 32 cycles (64 with four lanes) for each queued slot.
+     - ``sharing`` (eight one-member slots queued, longest ingress write wait
+       and egress read wait measured and asserted)
+   * - R13
+     - A trunk that ends at every clock gate puts 150 to 320 um of pin access
+       below M6, so the 95% share on M6 and M7 is marginal.
+     - minor
+     - The trunk ends at 64 to 100 leaf buffers and the gates sit on leaf
+       nets.
+     - the trunk-layer report of the first clock tree
+   * - R14
+     - Sign-off adds ``power.macro_mw`` to the macro Liberty's own power, so
+       3.0 and 1.5 mW set there counted each ingress macro at about 5.4 mW.
+     - minor
+     - The configuration sets the difference to the Liberty power at the
+       workload, derived in the documents. Macro clocks are gated on access.
+     - the power report's rows for each macro
+   * - R15
+     - Macro pins lie 0.012 um off the M4 grid, so two abutting macros of a
+       column cannot both have their pins on track.
+     - minor
+     - Macro origins put every pin on a track, and the macros of a column do
+       not abut.
+     - the floorplan check script, and a global route without pin-access
+       errors
+   * - R16
+     - After stitching, each ``scan_out`` is driven by a functional flop in
+       ``func`` and had no output delay there.
+     - minor
+     - ``scan_out`` has an output delay in both modes.
+     - the early sign-off run on the placed design, in both modes
+   * - R17
+     - Standard cells come to about 7,300 um2, so a 300 x 200 um core is 54%
+       full.
+     - minor
+     - The outline is sized from the counted area at RTL freeze.
+     - the first synthesis's area count and the outline check
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A silent member's 7-bit count fell by 32 at each time-out and wrapped
+       to +32 at the third, so its stale rows were summed into a normal
+       result.
+     - serious
+     - The count is replaced by a position with late and lost flags. A child
+       that is still late at an abort is lost, and every round of that slot
+       aborts until ``CLEAR``.
+     - ``timeout`` (silent child over four rounds, never a normal result)
+   * - S2
+     - After a core reset alone the fabric side resent the enable within 15
+       cycles, so traffic restarted by itself and children that merely
+       resumed were summed across rounds.
+     - serious
+     - The engine stays disarmed until it sees ENABLE = 0, so software must
+       restart it. Every child must restart at a common round.
+     - ``resets`` (restart sequence), model check M3
+   * - S3
+     - Rows held for a next round block their whole link, so two children
+       that each hold a row for the other's slot deadlock.
+     - serious
+     - Children start their rounds in one common order of slots.
+     - ``protocol`` (children at different speeds), model check M2
+   * - S4
+     - One dropped row made every later round of that slot abort, because the
+       count could no longer match the link.
+     - serious
+     - The link position is kept apart from the good rows, and an error sets
+       the round bad instead of shifting the count.
+     - ``protocol`` (one damaged row, the next round completes)
+   * - S5
+     - A mask change during traffic dropped valid rows, whichever mask the
+       ingress used.
+     - serious
+     - A round uses its latched mask. Rows of a child that is only in the
+       current mask are held until the slot is IDLE, and busy slots hold
+       before membership is checked.
+     - ``protocol`` (child added and child removed during traffic)
+
+Model check
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A child repeated row 0, and its round timed out before the repeat was
+       judged. The repeat was taken as row 0 of the next round, and the
+       child's real rows of the old round followed, so two rounds were
+       summed.
+     - serious
+     - Repeats of the previous row are dropped, also while the child is late.
+     - ``make model``, ``protocol`` (repeat just before a time-out)
+   * - M2
+     - Without a common order of round starts the model deadlocks.
+     - serious
+     - as S3
+     - ``make model`` (the variant without the rule must deadlock)
+   * - M3
+     - Children that resume after a core reset get rows of two rounds summed.
+     - serious
+     - as S2
+     - ``make model`` (the variant without the rule must fail)

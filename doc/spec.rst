@@ -1,0 +1,568 @@
+Galveston-ARE specification
+===========================
+
+Galveston-ARE is the allreduce engine of one port group of the switch. Eight
+child links deliver FP32 contributions of up to 32 rows of 256 bits into
+eight slots. When every member child of a slot has delivered all 32 rows, the
+engine adds the rows in ascending child order and sends the 32 result rows to
+the parent. The engine is one flat block, ``are_top``, on ASAP7, with the core
+logic at 850 MHz and an AHB-Lite register file at 250 MHz. A 576-bit bus of
+the port group also crosses the block through two register stages.
+
+The ports, the registers and every latency that a testbench needs are given
+in :doc:`interface`. This document explains how the engine works and why.
+
+
+Normal operation
+----------------
+
+Rows and slots
+~~~~~~~~~~~~~~
+
+A row is 256 bits, eight FP32 elements, element ``e`` in bits
+``32e+31:32e``. A slot is a set of 32 rows (row 0 to 31). The eight slots are
+independent, and each child link can interleave the rows of different slots.
+One use of a slot, from its first row to its last result row, is a round.
+
+Each child has its own single-port 256x256 SRAM, at address
+``{slot[2:0], row[4:0]}``. The results wait in two 256x128 SRAMs (bits 127:0
+and 255:128) at the same address.
+
+Child links and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A child sends a row as two flits of 128 bits in consecutive transfers, the low
+half (``half`` = 0, bits 127:0) first. Every flit carries the slot and the
+row. A child sends the rows of one slot in ascending order, 0 to 31, and
+starts the next round of that slot at row 0 again.
+
+The link is credit based. A child may send a flit only while it holds a
+credit, and it gains one credit for each cycle in which ``child_credit`` is
+high. The ingress has room for four flits, so it hands out four credits once
+the engine is enabled, and one more each time a flit leaves its buffer. A
+child's credit counter is reset together with the engine's core reset.
+
+The ingress buffer has three parts: the input register (one flit), the low
+register (the low half of the row in assembly) and the row register (one whole
+row). A row moves into the row register when its high half arrives, and it is
+judged there against the tracker. When it has been written to the SRAM, or
+dropped, its two credits are returned. A row is finished when its SRAM write
+has completed, and only then is it counted.
+
+Halves that do not pair up are dropped at once, with the child's error bit
+set, whatever the state of their slot:
+
+* a high half with no low half waiting,
+* a low half that is followed by another low half, or by a high half of
+  another slot or row (both flits of the mismatch are dropped).
+
+The tracker is not told of a lone half. The row is simply missing, and the
+child's next row of that slot is then out of order (see below).
+
+Credits are granted, the first four and every returned one, only while the
+engine is enabled and armed (see `Resets`_). Credits owed while it is not are
+kept and granted later, one per cycle.
+
+With four credits the credit loop limits a link to two thirds of its peak
+(four flits per six-cycle loop, measured by the workload test). A full group
+needs a quarter of the peak for one result row every eight cycles, because
+each child must deliver one row (two flits) per eight cycles.
+
+Slot states
+~~~~~~~~~~~
+
+The tracker keeps one state per slot:
+
+=========  ==============================================================
+State      Meaning
+=========  ==============================================================
+IDLE       no round in progress
+FILL       a round is open and rows are being accepted
+READY      every member has delivered every row, waiting for the combiner
+COMBINE    the combiner reads the slot
+DRAIN      all result rows are written, the egress sends them
+ABORT      the round timed out, its abort marker has not been accepted yet
+=========  ==============================================================
+
+A slot moves IDLE to FILL at its first accepted row, or at the first row of a
+member that is dropped as out of order. At that moment it latches the child
+mask and the time-out limit of the current configuration, and those stay for
+the whole round. It moves FILL to READY when every member is complete, READY
+to COMBINE when the combiner takes it, COMBINE to DRAIN when its last result
+row is written, and DRAIN to IDLE when its 32nd result row has left on the
+parent port. FILL to ABORT is the time-out, and ABORT to IDLE happens when the
+parent accepts the slot's abort marker. When a slot returns to IDLE after
+draining, its members' positions return to 0.
+
+Child state per slot
+~~~~~~~~~~~~~~~~~~~~
+
+For each slot and child the tracker keeps four things:
+
+* ``position`` (0 to 32), the next row that the child's link will send in this
+  slot, which is also the count of rows delivered in a good round,
+* ``late``, set when ``position`` refers to the remaining rows of an aborted
+  round, which the child still owes,
+* ``bad``, set when a row of the current round was dropped as out of order,
+  so that the round cannot complete for this child,
+* ``lost``, set when the child missed two rounds in a row (see `Time-out and
+  abort`_).
+
+A member is complete when its ``position`` is 32 and none of ``late``,
+``bad`` and ``lost`` is set.
+
+Keeping the link position apart from the good rows means that one damaged row
+costs only its own round. The next round starts clean.
+
+Judging a row
+~~~~~~~~~~~~~
+
+The ingress judges the row in its row register against the tracker in every
+cycle until the row is written, dropped or held, and the first case that
+applies decides. ``r`` is the row's number and ``p`` the child's position.
+"Previous row" means ``p - 1``, or 31 when ``p`` is 0. "Current mask" is the
+child mask of the configuration now in force, "round mask" is the mask that
+the slot latched when it opened.
+
+===  =========================================================  =====================================================
+No.  Case                                                       Action
+===  =========================================================  =====================================================
+1    The slot is READY, COMBINE, DRAIN or ABORT                 Held in the row register, no credit, until the slot
+                                                                is IDLE, then judged again
+2    The child is lost in this slot                             Dropped
+3    The child is late and ``r >= p``                           Dropped, as late if ``r = p`` (late count + 1) and
+                                                                with the error bit otherwise. ``p = r + 1``, and at
+                                                                32 the child is no longer late and ``p`` is 0
+4    The child is late and ``r`` is the previous row            A repeat: dropped, error bit
+5    The child is late and ``r < p - 1``                        The child has given up its late rows. It is no
+                                                                longer late, ``p`` is 0, and the row is judged
+                                                                again from case 6 in the same cycle
+6    The child is not in the round mask (FILL) or in the        In FILL and in the current mask: held until the slot
+     current mask (IDLE)                                        is IDLE. Otherwise dropped, error bit
+7    FILL and ``p`` is 32                                       Held until the slot is IDLE (a child one round ahead)
+8    ``r = p``                                                  If the child is bad: dropped, ``p + 1``. Otherwise
+                                                                written to the SRAM and counted: ``p + 1`` when the
+                                                                write completes, the slot's timer restarts, and an
+                                                                IDLE slot opens
+9    ``r`` is the previous row                                  A repeat: dropped, error bit
+10   ``r > p``                                                  Rows were lost: dropped, error bit, ``p = r + 1``,
+                                                                bad set, and an IDLE slot opens
+11   ``r < p - 1``                                              The child has started its next round: error bit,
+                                                                ``p = 32``, bad set, and the row stays in the row
+                                                                register, so that case 7 holds it for the next
+                                                                round
+===  =========================================================  =====================================================
+
+Every dropped row returns its two credits. The position always follows the
+link, so a lost row costs only its own round, a repeated row costs nothing
+but the error bit, and the next round starts clean. The rules rest on one
+assumption about faults: a child loses fewer than 31 rows in a row and
+repeats only its last row. Within that, every row that is written belongs to
+the same round as the other members' rows of that slot. The link carries no
+round number, so a longer loss can look like a repeat, and the engine cannot
+tell them apart.
+
+Holding costs no data. A child that runs one round ahead waits until its slot
+has drained, which takes at most 32k cycles for each slot queued ahead of it
+(k members) plus any stall of the parent. Rows of a child that has only just
+been added to the mask wait until the slot's current round is over, so a mask
+change during traffic loses no row.
+
+Dropped, late and held rows never restart the timer, so a child that keeps
+sending without delivering still times out.
+
+Release
+~~~~~~~
+
+A slot becomes READY in the cycle after its last member becomes complete. Slots
+that become READY in the same cycle enter the release queue lowest slot first.
+The combiner takes slots from the queue in order.
+
+Combining
+~~~~~~~~~
+
+The combiner works on groups of four rows. For rows ``r`` to ``r+3`` it reads,
+for each member child in ascending order, those four rows of that child's SRAM
+in four consecutive cycles. A group takes ``4k`` cycles for ``k`` members, and
+a slot ``32k`` cycles. Each SRAM output goes through an 8-to-1 bank select
+into the operand register, and from there into the adder lanes.
+
+There are ``LANES`` adder lanes, 8 as built (the parameter takes 4 or 8). Each
+lane adds one element. Its accumulate loop has four register stages (operand
+select, align, add, normalize and round), and the interleave of four rows puts
+the next add of a row exactly four cycles after the previous one. With four
+lanes each group is read twice, first for elements 0 to 3 and then for
+elements 4 to 7, and a row leaves every 16 cycles.
+
+The arithmetic is IEEE 754 binary32 addition with round to nearest even.
+Subnormal inputs and results are kept (no flush to zero), ``x + (-x)`` is +0,
+``-0 + -0`` is -0, an overflow gives infinity, ``+inf + -inf`` gives NaN, and
+every NaN that an addition produces is the canonical quiet NaN 0x7FC00000.
+The first member's value is loaded into the sum unchanged, not added to zero,
+so a one-member slot returns its rows bit for bit, and -0 and NaN payloads
+survive. Because the order is fixed, the result is bitwise the same whatever
+order the rows arrived in. For example, with members 1, 4 and 6 each element
+of the result is ``(x1 + x4) + x6``, rounded after each addition.
+
+When the last member's value of a row has been added, the row's result is
+written into the output SRAMs. The combiner changes slots without a bubble,
+which matters because a whole workload has only about 30 cycles of slack
+against the throughput goal.
+
+Resource sharing
+~~~~~~~~~~~~~~~~
+
+Combiner reads have priority over ingress writes on an ingress SRAM, and
+combiner writes have priority over egress reads on the output SRAMs. With
+``k`` members the combiner holds a child's SRAM for 4 of every ``4k`` cycles.
+With one member it holds it for the slot's whole 32 cycles (64 with four
+lanes), so a waiting ingress write or egress read waits at most 32 cycles
+(64) for each slot queued ahead of it.
+
+Egress and the parent port
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The egress sends the rows of a slot in ascending order, and slots in the order
+in which they were released. It reads a row from the output SRAMs once it has
+been written. Each result row carries its slot and row number. When a slot's
+32nd row has been accepted by the parent, the slot returns to IDLE.
+
+Abort markers (``parent_abort`` high) go out between result rows. The order of
+a marker against result rows is free, and markers leave in the order of their
+aborts, lowest slot first within one cycle. A marker carries the slot and the
+mask of missing children in ``parent_data[7:0]``, with ``parent_row`` and the
+other data bits zero.
+
+The parent must accept a row or a marker within a bounded time for the engine
+to make progress. The time-out limit must exceed that bound plus the hold
+times above (see `Time-out and abort`_).
+
+Throughput
+~~~~~~~~~~
+
+With a full group of eight members and eight lanes, a slot takes 256 cycles of
+combining, so one result row leaves every 8 cycles, and in general one every
+``64/LANES`` cycles. Results of a group of four rows leave in four consecutive
+cycles, so over a workload of ``N`` rows the first and last result rows are
+``8N - 28`` cycles apart when nothing stalls. The throughput goal is
+``result_cycles x lanes <= 64 x result_rows``, which leaves 28 cycles of
+slack for the whole workload, so the combiner must never wait between slots
+while a slot is READY.
+
+
+Time-out and abort
+------------------
+
+Each slot has a 24-bit timer in core cycles. It runs only in FILL, starts at
+zero when the slot opens, and restarts at each accepted row of that slot. A
+limit of zero means no time-out. Otherwise the slot aborts at the LIMIT-th
+clock edge after the last restart, unless a row of the slot is accepted at that
+edge. The accepted row wins, and the timer restarts.
+
+At the abort the slot enters ABORT, the egress sends one abort marker, and the
+missing mask (the members that were not complete) is recorded for the AHB
+side together with the abort count. The slot returns to IDLE when the parent
+accepts the marker. While the slot is in ABORT all of its rows are held, so a
+slot can never abort twice before its first marker has left.
+
+Each member's state changes at the abort as follows:
+
+=====================================  =========================================
+Member at the abort                    Afterwards
+=====================================  =========================================
+complete                               position 0, ready for the next round
+position 32 but bad                    position 0, bad cleared
+position below 32 (bad or not)         late, with its position kept, so it owes
+                                       rows position to 31
+already late                           lost
+lost                                   still lost
+=====================================  =========================================
+
+So a missing child that delivered ``d`` rows owes its next ``32 - d`` rows,
+which are the late rows of the aborted round. They are dropped, and the
+child's next round starts clean. A child that is still late at the next abort
+has missed two rounds and is lost, because its rows can no longer be matched
+to rounds. A lost child's rows are dropped, and every round of that slot
+aborts with the child in its missing mask, until software clears the child
+with a write of ``CLEAR``. Non-members keep their state.
+
+A row that arrives while its child is late, lies below the owed position and
+is not a repeat of the previous row (case 5) is taken as the start of the
+child's next round. This is how a child that gave up a round without sending
+its late rows comes back.
+
+The limit must exceed the longest wait of a good system, measured on it, with
+a margin, as the reference document "Deadlock, Livelock and Hang Detection"
+argues (Rule 4). In a good system a round's timer waits for the slowest
+member's next row, and that row may itself wait behind a hold. With a parent
+that accepts within ``P`` cycles, a limit of ``8 x 256 + 32 P`` cycles plus
+the link's own worst gap covers every hold in a full group. We recommend at
+least 4096 cycles with a parent that is never stalled for long.
+
+
+Rules for the children
+----------------------
+
+The engine relies on three rules of the link protocol that it cannot enforce.
+
+First, all children of a group start their rounds in one common order of
+slots, for example slot 0, 1, 2 and so on in turn, although rows of rounds that
+have been started may interleave. A held row blocks its whole link. If child A
+waited on slot 0 behind child B while B waited on slot 1 behind A, neither
+slot could complete. With one common order of round starts, the round that a
+held row waits for always comes earlier in that order than the held row's
+own round, and a wait can never close a loop.
+
+Second, after a core reset every child abandons its old rounds and restarts
+from a round that all children share, at row 0 of each slot. The engine's
+state has been cleared, and a child that merely resumed would be summed with
+another child's older round. See `Resets`_ for how software restarts the
+engine.
+
+Third, the parent accepts every transfer within a bounded time.
+
+
+Model check of the round rules
+------------------------------
+
+The rules for rounds, holds, time-outs and late rows were model-checked with
+Murphi (``model/murphi/are_rounds.m``, run by ``make model``) at the
+smallest size where requests collide: two children, two slots and four rows
+a round. The model has the row register of each child as its whole buffer,
+the judging table, the slot states with the combiner and egress folded into
+one busy state, time-outs at any moment of FILL, core resets, and one fault
+of a child (a lost row or a repeated row). Each row carries the round that
+its child sent it in, and the model asserts that a released slot holds rows
+of one round only, from every member. With the common order of round starts
+it finds no deadlock and no mixed round in about 35 million states.
+
+Writing the model settled three points, and each counterexample is now a
+test of the bench:
+
+* An earlier form of case 5 took any row below the owed position as a new
+  round. A repeated row 0 right after a time-out was then summed with rows
+  of the next round. Repeats of the previous row are now told apart.
+* Without one common order of round starts, two children that each hold a
+  row for the other's slot deadlock (the ``protocol`` run covers children at
+  different speeds).
+* Children that resume after a core reset instead of restarting together
+  get rows of different rounds summed, which is why the engine stays
+  disarmed after a core reset (the ``resets`` run).
+
+The model leaves out the mask (both children are always members), ``CLEAR``,
+the time-out counter itself (an abort may come at any moment) and the data
+path. The judging and the tracker update happen in one cycle, and a row that
+waits for its SRAM port is judged again in the next cycle, so no separate
+model of that pipeline is needed.
+
+
+Configuration and status
+------------------------
+
+The register file sits on the fabric clock behind the AHB-Lite slave. The
+map is in :doc:`interface`. Software writes ``MASK`` and ``TIMEOUT`` and then
+``CTRL``. The first write of ``CTRL`` after a fabric reset makes the
+configuration valid. From then on the fabric side sends the configuration
+word (enable, mask, limit and two clear toggles) to the core by a four-phase
+handshake, over and over, so every change reaches the core within 100 core
+cycles. A round uses the mask and limit that the core's copy held when
+the round opened.
+
+``CLEAR`` carries two commands that cross as toggles in the configuration
+word. Writing ones into ``CLEAR[7:0]`` forgets those children in every slot
+(position 0, no late, bad or lost). Writing ``CLEAR[8]`` zeroes the error
+bits, the late and abort counters and the last-abort record.
+
+Status crosses back the same way, as a snapshot of the core's counters and
+flags that is renewed at least every 100 core cycles, so a read shows the state of
+a recent moment, not of the read cycle.
+
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins, and enter their domains
+through reset synchronizers. Every register is reset synchronously, because
+ASAP7's scan flops have no asynchronous reset, and every clock gate opens
+while its domain's reset is asserted so that the reset reaches the registers
+behind it.
+
+=======================  ====================================================
+Reset                    Effect
+=======================  ====================================================
+``core_rst_n`` alone     Clears the ingress buffers, the tracker, the
+                         combiner, the egress, the core side of both
+                         crossings and the core's copy of the configuration.
+                         No credit is given and ``parent_valid`` is low while
+                         it lasts, and flits that arrive are discarded. The
+                         engine is not armed afterwards. The fabric side runs
+                         on, and the pass-through keeps passing data.
+``fab_rst_n`` alone      Clears the registers of the AHB slave and the fabric
+                         side of both crossings. The configuration becomes
+                         invalid, so nothing is sent to the core, which keeps
+                         its copy and goes on with the traffic. While it lasts
+                         every selected transfer gets a two-cycle ERROR
+                         response from a small responder that has no reset,
+                         so no write is lost quietly.
+Both                     Both of the above.
+=======================  ====================================================
+
+Arming
+~~~~~~
+
+After a core reset the engine is not armed, and it grants no credit even when
+the configuration that arrives from the fabric side says enabled. It becomes
+armed when it receives a configuration word with the enable bit clear. This
+keeps traffic from restarting by itself after a core reset while the children
+still hold their old positions. Software restarts the engine like this:
+
+1. write ``CTRL.ENABLE`` = 0 (at power-up, write ``MASK`` and ``TIMEOUT``
+   first),
+2. wait until ``STATUS.ARMED`` reads 1,
+3. restart the children at a common round,
+4. write ``CTRL.ENABLE`` = 1.
+
+A fabric reset alone does not disarm the core.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 4 cycles of its own clock. The reset
+synchronizer needs two edges to pass the assertion, one more if its first
+stage samples the falling pin as it changes, and one edge of asserted internal
+reset clears every register in the domain, since all resets are synchronous and
+every clock gate is open during reset. Neither reset has to clear anything in
+the other domain. The crossings recover by themselves: each side's handshake
+state is reset with its own domain, the held data registers have no reset and
+keep the last word, and a transfer that one reset cut short is simply repeated
+with the next word.
+
+The clocks must run during a reset.
+
+
+Pass-through
+------------
+
+``pass_out`` is ``pass_in`` delayed by exactly two ``core_clk`` cycles. The
+two register stages have no reset and no clock gate, and they keep passing data
+through a core reset, because the bus belongs to the port group. The first
+stage stands at the west edge and the second at the east edge, so the neighbor
+sees a latency of two.
+
+
+Scan and clock gating
+---------------------
+
+Every register group with an enable is clocked through a clock gate whose test
+enable is ``scan_en``. The pass-through stages are the only ungated registers.
+The flow replaces every flop with a scan flop and stitches 24 chains by
+location: 23 on ``core_clk`` and one on ``fab_clk``, about 460 flops each. No
+chain mixes the domains or ends on the first stage of a synchronizer. In the
+RTL the scan ports exist with ``scan_out`` tied low.
+
+
+Implementation plan
+-------------------
+
+Sizes
+~~~~~
+
+At the first synthesis the block has the units below. The counts are the
+synthesized ones, recorded in the runs table.
+
+=================  ======  =======================================================
+Unit               Copies  Contents
+=================  ======  =======================================================
+``are_ingress``    8       input, low and row registers, judging, credits
+``are_sram_in``    8       one ``fakeram7_256x256`` with its port select
+``are_tracker``    1       slot states, child state, timers, release queue
+``are_combiner``   1       read schedule, bank select, LANES ``are_fp_lane``
+``are_sram_out``   2       one ``fakeram_256x128`` each
+``are_egress``     1       read order, marker queue, parent port registers
+``are_passthru``   1       two stages of 576 flops
+``are_regs``       1       AHB-Lite slave and registers, on ``fab_clk``
+crossings          2       ``are_cdc_config``, ``are_cdc_status``
+=================  ======  =======================================================
+
+Floorplan
+~~~~~~~~~
+
+The die is a rectangle 1.5 times as wide as tall, sized for 52% utilization
+(cells and macros over the core) at the first synthesis, and fixed at RTL
+freeze. The macros take most of the area. The eight ingress macros
+(33.25 x 84 um) stand in two quads of four, children 0 to 3 in the west quad
+and 4 to 7 in the east quad. In each quad two columns of two macros face their
+pin edges into one channel of about 14 um, with read-data pins toward the
+quad's middle and write-data pins toward its ends. The first level of the bank
+select sits in the channel, so only 256 read wires leave each quad. The
+combiner and lanes sit in the center column between the quads at mid-height.
+The two output macros (16.72 x 84 um) stand at the north end of the center
+column facing the egress, which sits under the parent pins. Each ingress unit
+sits in a band along the south edge near its child's pins. Narrow columns
+along the west and east edges hold the two pass-through stages, and the bus
+between them crosses the die on M6.
+
+Pins: child links on the south edge in child order, child 0 at the west end;
+the parent port in the middle of the north edge, AHB-Lite in its west part and
+scan in its east part, clocks and resets on the north edge; ``pass_in`` on the
+west edge and ``pass_out`` on the east edge. Signals use M1 to M7, and M8 and
+M9 carry power only.
+
+The macros' signal pins lie on a 0.144 um pitch 0.012 um off the M4 grid, so
+every macro origin is chosen to put its pins on M4 tracks, and the two macros
+of a column do not abut. Rows beside macros keep a tap within 30 um, so
+channels too narrow for tapped rows get placement blockages.
+
+Clocking
+~~~~~~~~
+
+=============  ==========  ==========  ============
+Clock          func        shift       Skew target
+=============  ==========  ==========  ============
+``core_clk``   1176 ps     10 ns       80 ps
+``fab_clk``    4 ns        10 ns
+=============  ==========  ==========  ============
+
+The ``core_clk`` trunk runs from the north pin down the center on M7 and out to
+the quads and edge columns on M6, and ends at 64 to 100 leaf buffers. Each
+leaf buffer drives the clock gates, macros and flops of its region on M2 to
+M5. At least 95% of the trunk wire is on M6 and M7. Ending the trunk at the
+leaf buffers rather than at some 520 clock gates keeps its pin-access wire
+below M6 to about 2% of its length. Clock nets stay under 40 ps of transition
+at every corner, which needs strong gates and buffers and about 20 sinks per
+gate at the slow corner. The macros sit on the balanced tree, and the 50 ps of
+hold at their inputs is met with delay cells in the channels.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails, M5 straps that also reach the macros' M4 supply pins, and M8
+and M9 straps joined to M5 by stacked vias. M6 and M7 carry no straps, because
+the pass-through bus and the clock trunks need their tracks. The static drop
+is at most 2% per rail, fed at points every 50 um on the M9 straps, counting
+3.0 mW for each ingress macro and 1.5 mW for each output macro.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The period is 1176 ps with 35 ps of setup uncertainty. At the slow corner the
+late derate is 1.05 x 1.07 on data cells, 1.05 x 1.05 on clock cells and 1.05
+on nets, and 1.10 x 1.07 on the macros, which have a typical view only (so
+figures that rest on them are estimates).
+
+====================================================  =====
+Read cycle at the slow corner                         ps
+====================================================  =====
+SRAM clock to output, 218 x 1.10 x 1.07               257
+wire from the farthest macro to the lanes, 180 um     140
+bank select, three levels                             80
+operand register setup                                25
+clock pessimism after reconvergence                   30
+uncertainty                                           35
+total against 1176 ps                                 567
+====================================================  =====
+
+The longest lane stage, normalize and round, is about 18 levels or 500 ps.
+Input ports leave about 500 ps from pin to register and output ports about
+570 ps, so every port register sits beside its pin. The pass-through's middle
+hop is about 290 um in one period.
