@@ -62,7 +62,10 @@ flits that arrive while the core is in reset are discarded.
 A row is sent as its low half and then its high half in consecutive flits of
 the child's link (other cycles may pass between them, flits of other rows
 may not). Rows of one slot go in ascending order, 0 to 31, and the next round
-of that slot starts at row 0.
+of that slot starts at row 0. Halves that do not pair are dropped at once with
+the child's error bit set: a high half with no low half before it, and a low
+half followed by another low half or by a high half of another slot or row,
+in which case both flits are dropped.
 
 Credits. The engine gives a child four credits after it is armed and enabled,
 and one credit for each flit that leaves its buffer. Credits are given one
@@ -181,16 +184,16 @@ round that is already bad, do not set it.
 Slot rounds as seen at the ports
 --------------------------------
 
-A round of slot ``s`` opens with the first row of a member that is accepted or
-dropped as out of order. It uses the ``MASK`` and ``TIMEOUT`` that the core
+A round of slot ``s`` opens with the first row of a member that is accepted,
+or that is dropped because rows before it were lost. It uses the ``MASK`` and ``TIMEOUT`` that the core
 held then. When every member has delivered rows 0 to 31 in order, the 32
 result rows of the slot leave on the parent port. ``parent_data`` of row ``r``
 holds, for each element, the sum of that element of row ``r`` of the members,
 as the reference model computes it: the lowest member's value loaded, then
 each higher member's value added with binary32 round to nearest even.
 
-If the round does not complete within ``TIMEOUT`` cycles of its last accepted
-row, one abort marker for the slot leaves instead, with the missing members
+If the round does not complete within ``TIMEOUT`` cycles of its opening or
+its last accepted row, one abort marker for the slot leaves instead, with the missing members
 in its mask, and ``ABORTS``, ``LAST_ABORT`` and the late and lost state change
 as :doc:`spec` describes under "Time-out and abort". The rows of a child that
 is one round ahead, and of a child that has only just been added to the mask,

@@ -85,7 +85,7 @@ ABORT      the round timed out, its abort marker has not been accepted yet
 =========  ==============================================================
 
 A slot moves IDLE to FILL at its first accepted row, or at the first row of a
-member that is dropped as out of order. At that moment it latches the child
+member that shows lost rows (case 10 of the judging table). At that moment it latches the child
 mask and the time-out limit of the current configuration, and those stay for
 the whole round. It moves FILL to READY when every member is complete, READY
 to COMBINE when the combiner takes it, COMBINE to DRAIN when its last result
@@ -272,9 +272,9 @@ Member at the abort                    Afterwards
 =====================================  =========================================
 complete                               position 0, ready for the next round
 position 32 but bad                    position 0, bad cleared
-position below 32 (bad or not)         late, with its position kept, so it owes
-                                       rows position to 31
-already late                           lost
+position below 32 (bad or not)         late, bad cleared, position kept, so it
+                                       owes rows position to 31
+already late                           lost, not late, position 0
 lost                                   still lost
 =====================================  =========================================
 
