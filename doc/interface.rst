@@ -177,8 +177,8 @@ closer together than 100 core cycles may act once.
 Error bits. ``ERRORS[c]`` is set when child ``c`` sends a lone half, a row of
 a slot whose round does not include it (and that is not held), a repeat of
 its previous row, or a row out of order. These are the cases of the judging
-table in :doc:`spec` that say "error bit". Late rows in order, and rows of a
-round that is already bad, do not set it.
+table in :doc:`spec` that say "error bit". Late rows in order, and rows in order
+of a round that is already bad, do not set it.
 
 
 Slot rounds as seen at the ports

@@ -153,7 +153,8 @@ No.  Case                                                       Action
                                                                 round
 ===  =========================================================  =====================================================
 
-Every dropped row returns its two credits. The position always follows the
+In an IDLE slot every child is at position 0, late or lost, so cases 7 and 11
+arise only in FILL. Every dropped row returns its two credits. The position always follows the
 link, so a lost row costs only its own round, a repeated row costs nothing
 but the error bit, and the next round starts clean. The rules rest on one
 assumption about faults: a child loses fewer than 31 rows in a row and
