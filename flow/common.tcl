@@ -1,0 +1,118 @@
+# Shared steps of the flow stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_dir $::env(FLOW_DIR)
+set design_top $::env(DESIGN_TOP)
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach library $::slow_libs {
+    read_liberty $library
+  }
+}
+
+# Constraints of a mode at the flow's corner
+proc read_constraints {{mode func}} {
+  read_sdc constraints/$mode.sdc
+  source $::platform_dir/setRC.tcl
+}
+
+proc open_stage {stage {mode func}} {
+  read_libraries
+  read_db $::flow_dir/$stage.odb
+  read_constraints $mode
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_stage {stage} {
+  write_db $::flow_dir/$stage.odb
+  write_def $::flow_dir/$stage.def
+}
+
+# Stops the stage where the constraints leave a port or an endpoint untimed
+proc check_constraints {report} {
+  check_setup -verbose > $report
+  set file [open $report]
+  set text [string trim [read $file]]
+  close $file
+  if {$text ne ""} {
+    error "constraints are incomplete, see $report"
+  }
+}
+
+# Stops the stage at a macro that is unplaced, off the grid, outside the core or over another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "macro $name is not fixed in place"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      error "macro $name stands in [$inst getOrient], which turns its pin edge"
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box xMin] [$box yMin]] {
+      if {$edge % $grid} {
+        error "macro $name is off the manufacturing grid"
+      }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other x0 y0 x1 y1} $boxes {
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+# Stops the stage at a cell whose supply pin is on no net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins are unconnected"
+  }
+}
+
+# A repeater is a cell with one signal input and one output, buffer or inverter.
+proc repeater {inst} {
+  set inputs 0
+  set outputs 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$mterm getIoType] eq "INPUT"} { incr inputs } else { incr outputs }
+  }
+  expr {$inputs == 1 && $outputs == 1}
+}
+proc repeater_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+}
+proc repeater_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+}

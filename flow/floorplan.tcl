@@ -1,0 +1,267 @@
+# Floorplan: outline, macros, taps and pins
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $design_top
+read_constraints func
+check_constraints $flow_dir/reports/floorplan_check_setup.txt
+
+# Counted area
+# Flops count at their scan twins' area, since the swap follows before placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set twin_area {}
+foreach {plain scan} $scan_twins {
+  foreach vt {R L SL} {
+    set master [$db findMaster ${scan}_ASAP7_75t_$vt]
+    if {$master ne "NULL"} {
+      dict set twin_area ${plain}_ASAP7_75t_$vt [expr {[$master getWidth] * [$master getHeight]}]
+    }
+  }
+}
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[dict exists $twin_area [$master getName]]} {
+    set cell_area [expr {$cell_area + [dict get $twin_area [$master getName]]}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set cell_area [expr {$cell_area / double($dbu * $dbu)}]
+set macro_area [expr {$macro_area / double($dbu * $dbu)}]
+puts [format "counted area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Outline
+set site_object [[lindex [$db getLibs] 0] findSite $site]
+set site_width [expr {[$site_object getWidth] / double($dbu)}]
+set row_height [expr {[$site_object getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+puts [format "core %.3f x %.3f um" $core_width $core_height]
+
+# Macro origins on the grid
+# The macros' signal pins are centred 0.012 um above a multiple of the M4 pitch in their own frame, as the M4
+# tracks are above the die's edge. An upright macro therefore goes on a multiple of the pitch and a flipped one,
+# whose pins mirror about its height of a whole number of pitches, half a pitch above it.
+proc snap {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+proc on_track_y {value flipped} {
+  set offset [expr {$flipped ? $::macro_y_grid / 2 : 0}]
+  expr {[snap [expr {$value - $offset}] $::macro_y_grid] + $offset}
+}
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+proc macro_index {inst patterns} {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $patterns {
+    if {[regexp -- $pattern $name -> index]} {
+      return $index
+    }
+  }
+  error "no child index in macro name [$inst getName]"
+}
+proc place_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+set ingress_macros {}
+set output_macros {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram7_256x256 { dict set ingress_macros [macro_index $inst $ingress_index_patterns] $inst }
+    fakeram_256x128 { lappend output_macros $inst }
+  }
+}
+if {[dict size $ingress_macros] != 8 || [llength $output_macros] != 2} {
+  error "expected 8 ingress and 2 output macros, found [dict size $ingress_macros] and [llength $output_macros]"
+}
+
+# Ingress quads
+# Each quad is two columns of two macros with their pin edges facing one channel. Read data faces the quad's
+# middle and write data its ends, so the lower macros are flipped.
+lassign [size_of fakeram7_256x256] ingress_width ingress_height
+set quad_width [expr {2 * $ingress_width + $quad_channel_width}]
+set quad_x0(west) [snap [expr {$core_x0 + $pass_column_width}] $macro_x_grid]
+set quad_x0(east) [snap [expr {$core_x1 - $pass_column_width - $quad_width}] $macro_x_grid]
+set upper_y [on_track_y [expr {$core_y1 - $ingress_height}] 0]
+set lower_y [on_track_y [expr {$upper_y - $column_gap - $ingress_height}] 1]
+foreach child [lsort -integer [dict keys $ingress_macros]] {
+  set quad [expr {$child < 4 ? "west" : "east"}]
+  lassign [lindex $quad_slots [expr {$child % 4}]] column level
+  if {$column eq "west"} {
+    set x $quad_x0($quad)
+    set orientation [expr {$level eq "upper" ? "MY" : "R180"}]
+  } else {
+    set x [snap [expr {$quad_x0($quad) + $ingress_width + $quad_channel_width}] $macro_x_grid]
+    set orientation [expr {$level eq "upper" ? "R0" : "MX"}]
+  }
+  set y [expr {$level eq "upper" ? $upper_y : $lower_y}]
+  place_at [dict get $ingress_macros $child] $x $y $orientation
+}
+
+# Output macros
+# They stand at the north end of the center column, pins facing the egress between them, with read data to the
+# north under the parent pins.
+lassign [size_of fakeram_256x128] output_width output_height
+set middle [expr {($core_x0 + $core_x1) / 2}]
+set output_y [on_track_y [expr {$core_y1 - $output_height}] 1]
+set output_x(west) [snap [expr {$middle - $egress_channel_width / 2 - $output_width}] $macro_x_grid]
+set output_x(east) [snap [expr {$middle + $egress_channel_width / 2}] $macro_x_grid]
+set output_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $output_macros]
+place_at [lindex $output_macros 0] $output_x(west) $output_y R180
+place_at [lindex $output_macros 1] $output_x(east) $output_y MX
+check_macros
+
+# Taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+  -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+
+# Blockages over row pieces that hold no tap within reach
+set reach [expr {round($tap_reach * $dbu)}]
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    lassign [$inst getLocation] x y
+    dict lappend taps_by_row $y $x
+  }
+}
+set blocked 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set taps [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}]
+  set covered 1
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $reach} {
+    set near 0
+    foreach tap $taps {
+      if {abs($tap - $x) <= $reach} { set near 1; break }
+    }
+    if {!$near} { set covered 0; break }
+  }
+  if {!$covered} {
+    create_blockage -region [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    incr blocked
+  }
+}
+puts "blocked $blocked row pieces without a tap in reach"
+
+# Pins
+# Child links on the south edge, each child's pins together, child 0 at the west end
+set die_width $die_x1
+set child_step [expr {$die_width / 8.0}]
+for {set child 0} {$child < 8} {incr child} {
+  set names [list child_flit_valid\[$child\] child_flit_half\[$child\] child_credit\[$child\]]
+  for {set bit 0} {$bit < 3} {incr bit} { lappend names child_flit_slot\[[expr {3 * $child + $bit}]\] }
+  for {set bit 0} {$bit < 5} {incr bit} { lappend names child_flit_row\[[expr {5 * $child + $bit}]\] }
+  for {set bit 0} {$bit < 128} {incr bit} { lappend names child_flit_data\[[expr {128 * $child + $bit}]\] }
+  set begin [expr {$child * $child_step + 0.5}]
+  set end [expr {($child + 1) * $child_step - 0.5}]
+  set_io_pin_constraint -pin_names $names -region bottom:$begin-$end
+}
+
+# Pass-through bus
+# It crosses the die straight, bit 0 to the south, with both ends of a bit on one M6 track.
+set pass_width [llength [get_ports {pass_in[*]}]]
+set track_pitch 0.064
+set track_offset 0.016
+set pass_step [expr {floor($core_height / $track_pitch / $pass_width) * $track_pitch}]
+set pass_y0 [expr {$track_offset + round(($core_y0 + ($core_height - $pass_step * ($pass_width - 1)) / 2) / $track_pitch) * $track_pitch}]
+for {set bit 0} {$bit < $pass_width} {incr bit} {
+  set y [expr {$pass_y0 + $bit * $pass_step}]
+  place_pin -pin_name pass_in\[$bit\] -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name pass_out\[$bit\] -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
+}
+
+# North edge: AHB-Lite with the fabric clock, core clock and reset, parent port, scan
+set north_ports [dict create \
+  ahb [get_ports {ahb_* fab_clk fab_rst_n}] \
+  clocks [get_ports {core_clk core_rst_n}] \
+  parent [get_ports {parent_*}] \
+  scan [get_ports {scan_*}]]
+foreach {group begin end} $north_stretches {
+  set_io_pin_constraint -pin_names [dict get $north_ports $group] \
+    -region top:[expr {$begin * $die_width}]-[expr {$end * $die_width}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Pass-through columns
+# The stage that reads pass_in stands in the west column and the stage that drives pass_out in the east one,
+# each register in the row of its bit's pins, so the bus crosses the macro field once, between the stages.
+# The registers stay fixed through global placement, which would otherwise pull them into clusters.
+proc pass_port {inst} {
+  foreach bterm [[[$inst findITerm D] getNet] getBTerms] {
+    return [list west $bterm]
+  }
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list east $bterm]
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+        set next [[repeater_output [$iterm getInst]] getNet]
+      }
+    }
+    set net $next
+  }
+  error "pass-through register [$inst getName] reaches no port"
+}
+set rows_by_y {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= round($core_x0 * $dbu) || [$box xMax] >= round($core_x1 * $dbu)} {
+    dict set rows_by_y [$box yMin] [$row getOrient]
+  }
+}
+set row_step [expr {round($row_height * $dbu)}]
+set row_base [expr {round($core_y0 * $dbu)}]
+set edge_space [expr {round($pass_edge_space * $dbu)}]
+set members {west 0 east 0}
+foreach inst [$block getInsts] {
+  if {![string match $pass_prefix* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+  lassign [pass_port $inst] side bterm
+  dict incr members $side
+  lassign [centre_of [[lindex [$bterm getBPins] 0] getBBox]] pin_x pin_y
+  set y [expr {$row_base + round(($pin_y - $row_base - $row_step / 2.0) / $row_step) * $row_step}]
+  set width [[$inst getMaster] getWidth]
+  if {$side eq "west"} {
+    set x [expr {round($core_x0 * $dbu) + $edge_space}]
+  } else {
+    set x [expr {round($core_x1 * $dbu) - $edge_space - $width}]
+  }
+  $inst setOrient [dict get $rows_by_y $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+puts "pass-through stages: [dict get $members west] registers west, [dict get $members east] east"
+
+save_stage 2_floorplan

@@ -1,0 +1,105 @@
+# Flow settings by stage
+
+# Kit
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_256x256 fakeram_256x128}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {AO_*_SS_nldm_211120.lib.gz INVBUF_*_SS_nldm_220122.lib.gz OA_*_SS_nldm_211120.lib.gz
+                 SEQ_*_SS_nldm_220123.lib SIMPLE_*_SS_nldm_211120.lib.gz} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+set flow_corner SS
+set site asap7sc7p5t
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}
+
+# Synthesis
+# Scan flops come in by the scan swap, never from synthesis.
+set synth_dont_use [concat $dont_use_cells {SDF*}]
+set slvt_share_limit 0.28
+
+# Floorplan
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 2.16
+set pass_column_width 12.96
+set quad_channel_width 14.04
+set column_gap 1.056
+set egress_channel_width 25.92
+set macro_row_halo 2.0
+set tap_distance 25
+set tap_reach 30
+set tap_cell TAPCELL_ASAP7_75t_R
+set macro_x_grid 0.054
+set macro_y_grid 0.048
+# Slots of a quad's four macros, in child order, as column and level
+set quad_slots {{west lower} {west upper} {east upper} {east lower}}
+set pass_prefix u_passthru.
+set pass_edge_space 0.432
+set ingress_index_patterns {{sram_in_?(\d+)} {ingress_?(\d+)} {\[(\d+)\]}}
+
+# Pins
+set signal_layers M2-M7
+set clock_layers M2-M7
+set pin_layer_horizontal M6
+set pin_layer_vertical M5
+# North edge stretches as shares of the die width
+set north_stretches {
+  ahb    0.27 0.36
+  clocks 0.37 0.39
+  parent 0.40 0.60
+  scan   0.62 0.78
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.3
+set m8_width 1.6
+set m8_pitch 25.0
+set m8_offset 5.0
+set m9_width 1.6
+set m9_pitch 25.0
+set m9_offset 5.0
+set macro_grid_halo 2.0
+set stack_cut_pitch 0.078
+set m9_cut_pitch 0.114
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains {core_clk 23 fab_clk 1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set asynchronous_inputs {core_rst_n fab_rst_n}
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}
+
+# Placement
+set place_density 0.62
+set place_seed 42
+
+# Detailed placement
+set repair_slew_margin 10
+set repair_cap_margin 10
+set repair_setup_margin 20

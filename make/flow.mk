@@ -1,0 +1,95 @@
+# Physical flow through detailed placement, by content stamps
+
+include tools/tools.mk
+
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= build/synth
+FLOW_THREADS ?= 4
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+SIGNOFF_CONFIG ?= signoff/are_top.toml
+
+design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
+DESIGN_TOP := $(call design_key,top)
+DESIGN_FILES := $(call design_key,files)
+
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl
+CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
+flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
+  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# $(call content_key,FILES,WORDS): the key file changes only when the files' content or the words change
+content_key = mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: flow flow-ci flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-detail flow-timing \
+  flow-check flow-equiv flow-early flow-clean flow-stamp
+
+flow: flow-detail flow-timing flow-check
+flow-ci: flow-detail flow-check flow-equiv flow-early
+flow-synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_cells.txt
+flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
+flow-pdn: $(FLOW_DIR)/3_pdn.odb
+flow-scan: $(FLOW_DIR)/4_scan.odb
+flow-place: $(FLOW_DIR)/5_place.odb
+flow-detail: $(FLOW_DIR)/6_detail.odb
+flow-timing: $(FLOW_DIR)/reports/6_timing_func.log $(FLOW_DIR)/reports/6_timing_shift.log
+
+flow-stamp:
+
+# Synthesis
+$(SYNTH_DIR)/synth.key: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(DESIGN_TOP) $(DESIGN_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
+	rm -rf $(SYNTH_DIR)/stages
+	$(flow_env) DESIGN_FILES="$(DESIGN_FILES)" $(call synthesize,$(SYNTH_DIR)/synth.log)
+
+$(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST) flow/synth_report.tcl $(FLOW_SCRIPTS)
+	$(flow_env) UNIT_REPORT=$@ $(call layout,flow/synth_report.tcl,$(SYNTH_DIR)/unit_cells.log)
+
+# Layout stages: each reads the last one's database and writes its own with a DEF
+$(FLOW_DIR)/keys/floorplan.key: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_cells.txt flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(DESIGN_TOP))
+$(FLOW_DIR)/keys/pdn.key: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/scan.key: $(FLOW_DIR)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SCRIPTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/place.key: $(FLOW_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/detail.key: $(FLOW_DIR)/5_place.odb flow/detail.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/timing.key: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/keys/floorplan.key
+	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	$(flow_env) $(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/keys/pdn.key
+	$(flow_env) $(call layout,flow/pdn.tcl,$(FLOW_DIR)/logs/3_pdn.log)
+$(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/keys/scan.key
+	$(flow_env) $(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/logs/4_scan.log)
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/keys/place.key
+	$(flow_env) $(call layout,flow/place.tcl,$(FLOW_DIR)/logs/5_place.log)
+$(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/keys/detail.key
+	$(flow_env) $(call layout,flow/detail.tcl,$(FLOW_DIR)/logs/6_detail.log)
+
+$(FLOW_DIR)/reports/6_timing_%.log: $(FLOW_DIR)/keys/timing.key
+	$(flow_env) MODE=$* $(call layout,flow/report_timing.tcl,$@)
+
+# Checks of the placed design against the floorplan and scan targets
+flow-check: $(FLOW_DIR)/6_detail.odb
+	$(flow_env) CHECK_ODB=$(FLOW_DIR)/6_detail.odb $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/logs/check_floorplan.log)
+
+# The last netlist of the flow through global placement against the RTL
+flow-equiv: $(FLOW_DIR)/5_place.odb
+	$(call equivalence,$(FLOW_DIR)/5_place.odb,$(FLOW_DIR)/equiv,$(SYNTH_DIR)/stages,$(DESIGN_TOP),$(DESIGN_FILES),$(FLOW_DIR)/logs/equiv.log)
+
+# Constraints and taps of the placed design, by sign-off's early run
+flow-early: $(FLOW_DIR)/6_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/6_detail.def --out $(FLOW_DIR)/early
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/keys $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/equiv $(FLOW_DIR)/early \
+	  $(FLOW_DIR)/[2-6]_*.odb $(FLOW_DIR)/[2-6]_*.def $(FLOW_DIR)/5_place.v $(SYNTH_DIR)
