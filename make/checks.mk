@@ -1,0 +1,141 @@
+# Own checks of the final layout and of the RTL, for the targets that sign-off does not measure
+
+FLOW_DIR ?= build/flow
+CHECKS_DIR ?= build/ownchecks
+CHECKS_LAYOUT ?= $(FLOW_DIR)/final.odb
+CHECKS_DEF ?= $(basename $(CHECKS_LAYOUT)).def
+CHECKS_PLACED ?= $(FLOW_DIR)/6_detail.odb
+CHECK_LOGS = $(CHECKS_DIR)/logs
+CHECK_SPEF = $(CHECKS_DIR)/are_top.spef
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+
+SCAN_DIR = $(CHECKS_DIR)/scan
+CELL_MODELS = $(CHECKS_DIR)/cells.v
+MACRO_MODELS = $(foreach macro,$(call design_key,macros),tb/models/$(macro).sv)
+CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_R.sv
+LAYOUT_CHECK_SCRIPTS = scripts/read_layout.tcl flow/settings.tcl
+FAULT_DIR = $(CHECKS_DIR)/faults
+
+# $(call run_check,SCRIPT,LOG,ENVIRONMENT): one check in a fresh session; its CHECK lines are shown either way
+run_check = mkdir -p $(dir $(2)) && { $(3) $(call layout,$(1),$(2)); status=$$?; grep -h '^CHECK' $(2); [ $$status -eq 0 ]; }
+
+# $(call run_bench,CALL,LOG,SUMMARY): a simulation that passes only with its summary CHECK line at 0
+run_bench = mkdir -p $(dir $(2)) && { $(1); status=$$?; grep -h '^CHECK' $(2); [ $$status -eq 0 ] && grep -q '^CHECK $(3) 0 0 PASS$$' $(2); }
+
+# $(call expect_miss,COMMAND,LOG): a check of a damaged input, which must run and report a miss
+expect_miss = if $(1); then echo "$(2): the fault was not found" >&2; exit 1; fi; grep -q '^CHECK .* FAIL$$' $(2)
+
+check_env = $(flow_env) CHECK_LAYOUT=$(CHECKS_LAYOUT)
+timing_env = $(check_env) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$(firstword $(subst -, ,$(1))) CHECK_CORNER=$(lastword $(subst -, ,$(1)))
+SLEW_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
+SCAN_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/are_top.v scripts/scan_shift_tb.sv
+RESET_BENCH = $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(DESIGN_FILES) scripts/reset_unknown_tb.sv
+RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) scripts/reset_unknown_tb.sv
+
+.PHONY: checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
+  check-floorplan-final check-scan check-reset check-reset-synth \
+  fault-clock-net fault-trunk fault-slvt fault-scan fault-reset
+
+checks: check-slew check-skew check-slvt check-trunk check-floorplan-final check-scan check-reset check-reset-synth
+checks-ci: flow-check check-slvt-placed check-reset fault-slvt fault-reset
+
+# Parasitics of the final layout
+$(CHECK_SPEF): $(CHECKS_LAYOUT) scripts/extract_layout.tcl $(LAYOUT_CHECK_SCRIPTS)
+	mkdir -p $(CHECK_LOGS)
+	$(check_env) CHECK_SPEF=$@ $(call layout,scripts/extract_layout.tcl,$(CHECK_LOGS)/extract.log)
+
+# Clock slew at every tree pin, by mode and corner, and core clock skew by corner
+check-slew: $(addprefix check-slew-,$(SLEW_RUNS))
+check-slew-%: $(CHECK_SPEF)
+	$(call run_check,scripts/check_clock_slew.tcl,$(CHECK_LOGS)/clock_slew_$*.log,$(call timing_env,$*))
+
+check-skew: $(addprefix check-skew-,$(CHECK_CORNERS))
+check-skew-%: $(CHECK_SPEF)
+	$(call run_check,scripts/check_clock_skew.tcl,$(CHECK_LOGS)/clock_skew_$*.log,$(call timing_env,func-$*))
+
+# Cell and wire shares
+check-slvt: $(CHECKS_LAYOUT)
+	$(call run_check,scripts/check_slvt_share.tcl,$(CHECK_LOGS)/slvt_share.log,$(check_env))
+
+check-slvt-placed: $(CHECKS_PLACED)
+	$(call run_check,scripts/check_slvt_share.tcl,$(CHECK_LOGS)/slvt_share_placed.log,$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED))
+
+check-trunk: $(CHECKS_LAYOUT)
+	$(call run_check,scripts/check_trunk_layers.tcl,$(CHECK_LOGS)/trunk_layers.log,$(check_env))
+
+# The floorplan and scan targets again, on the final layout
+check-floorplan-final: $(CHECKS_LAYOUT)
+	mkdir -p $(CHECK_LOGS)
+	{ $(flow_env) CHECK_ODB=$(CHECKS_LAYOUT) $(call layout,scripts/check_floorplan.tcl,$(CHECK_LOGS)/floorplan_final.log); status=$$?; \
+	  grep -E -h '^(pass|FAIL) ' $(CHECK_LOGS)/floorplan_final.log; [ $$status -eq 0 ]; }
+
+# Scan shift through every chain of the final netlist
+$(SCAN_DIR)/chains.txt: $(CHECKS_LAYOUT) scripts/trace_scan_chains.tcl $(LAYOUT_CHECK_SCRIPTS)
+	mkdir -p $(CHECK_LOGS)
+	$(check_env) SCAN_DIR=$(SCAN_DIR) $(call layout,scripts/trace_scan_chains.tcl,$(CHECK_LOGS)/scan_trace.log)
+
+$(CELL_MODELS): scripts/kit_cell_models.py
+	python3 scripts/kit_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+check-scan: $(SCAN_DIR)/chains.txt $(CELL_MODELS) scripts/scan_shift_tb.sv
+	$(call run_bench,$(call simulate_netlist,$(SCAN_BENCH),scan_shift_tb,+chains=$(SCAN_DIR)/chains.txt,$(CHECK_LOGS)/scan_shift.log),$(CHECK_LOGS)/scan_shift.log,scan_chains_failed)
+
+# Four-state reset simulation of the RTL and of the synthesized netlist
+check-reset: $(DESIGN_FILES) scripts/reset_unknown_tb.sv
+	$(call run_bench,$(call simulate,$(RESET_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_rtl.log),$(CHECK_LOGS)/reset_rtl.log,reset_unknown_outputs)
+
+check-reset-synth: $(SYNTH_NETLIST) $(CELL_MODELS) scripts/reset_unknown_tb.sv
+	$(call run_bench,$(call simulate_netlist,$(RESET_NETLIST_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_synth.log),$(CHECK_LOGS)/reset_synth.log,reset_unknown_outputs)
+
+# Each check on a damaged copy of its input, from tests/faults
+checks-faults: fault-clock-net fault-trunk fault-slvt fault-scan fault-reset
+
+HEAVY_SPEF = $(FAULT_DIR)/heavy_clock_net.spef
+heavy_env = $(call timing_env,func-SS) CHECK_SPEF=$(HEAVY_SPEF)
+
+fault-clock-net: $(CHECK_SPEF) tests/faults/heavy_clock_net.py
+	mkdir -p $(FAULT_DIR)
+	python3 tests/faults/heavy_clock_net.py $(CHECK_SPEF) $(HEAVY_SPEF)
+	$(call expect_miss,$(call run_check,scripts/check_clock_slew.tcl,$(FAULT_DIR)/clock_slew.log,$(heavy_env)),$(FAULT_DIR)/clock_slew.log)
+	$(call expect_miss,$(call run_check,scripts/check_clock_skew.tcl,$(FAULT_DIR)/clock_skew.log,$(heavy_env)),$(FAULT_DIR)/clock_skew.log)
+
+LOW_TRUNK_DEF = $(FAULT_DIR)/low_clock_trunk.def
+
+fault-trunk: $(CHECKS_DEF) tests/faults/low_clock_trunk.py
+	mkdir -p $(FAULT_DIR)
+	python3 tests/faults/low_clock_trunk.py $(CHECKS_DEF) $(LOW_TRUNK_DEF)
+	$(call expect_miss,$(call run_check,scripts/check_trunk_layers.tcl,$(FAULT_DIR)/trunk_layers.log,\
+	  $(flow_env) CHECK_LAYOUT=$(LOW_TRUNK_DEF)),$(FAULT_DIR)/trunk_layers.log)
+
+SLVT_LAYOUT = $(FAULT_DIR)/slvt_swap.odb
+
+fault-slvt: $(CHECKS_PLACED) tests/faults/slvt_swap.tcl
+	mkdir -p $(FAULT_DIR)
+	$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) FAULT_LAYOUT=$(SLVT_LAYOUT) $(call layout,tests/faults/slvt_swap.tcl,$(FAULT_DIR)/slvt_swap.log)
+	$(call expect_miss,$(call run_check,scripts/check_slvt_share.tcl,$(FAULT_DIR)/slvt_share.log,\
+	  $(flow_env) CHECK_LAYOUT=$(SLVT_LAYOUT)),$(FAULT_DIR)/slvt_share.log)
+
+CUT_NETLIST = $(FAULT_DIR)/scan_enable_cut.v
+CUT_BENCH = $(subst $(SCAN_DIR)/are_top.v,$(CUT_NETLIST),$(SCAN_BENCH))
+CUT_LOG = $(FAULT_DIR)/scan_shift.log
+
+fault-scan: $(SCAN_DIR)/chains.txt $(CELL_MODELS) tests/faults/scan_enable_cut.py
+	mkdir -p $(FAULT_DIR)
+	python3 tests/faults/scan_enable_cut.py $(SCAN_DIR)/are_top.v $(CUT_NETLIST)
+	$(call expect_miss,$(call run_bench,$(call simulate_netlist,$(CUT_BENCH),scan_shift_tb,+chains=$(SCAN_DIR)/chains.txt,$(CUT_LOG)),\
+	  $(CUT_LOG),scan_chains_failed),$(CUT_LOG))
+
+RTL_COPY = $(FAULT_DIR)/rtl_copy
+UNRESET_BENCH = $(subst rtl/,$(RTL_COPY)/rtl/,$(RESET_BENCH))
+UNRESET_LOG = $(FAULT_DIR)/reset_rtl.log
+
+# The copy of the RTL must also show parent_valid unknown, which the patch leaves without reset.
+fault-reset: $(DESIGN_FILES) tests/faults/egress_valid_without_reset.patch scripts/reset_unknown_tb.sv
+	rm -rf $(RTL_COPY)
+	mkdir -p $(RTL_COPY)/rtl
+	cp $(DESIGN_FILES) $(RTL_COPY)/rtl/
+	patch -s -p1 -d $(RTL_COPY) < tests/faults/egress_valid_without_reset.patch
+	$(call expect_miss,$(call run_bench,$(call simulate,$(UNRESET_BENCH),reset_unknown_tb,,$(UNRESET_LOG)),\
+	  $(UNRESET_LOG),reset_unknown_outputs),$(UNRESET_LOG))
+	grep -q '^CHECK unknown_cycles_parent_valid [1-9][0-9]* 0 FAIL$$' $(UNRESET_LOG)
