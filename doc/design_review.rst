@@ -106,8 +106,9 @@ First review
      - Four credits against a six-cycle credit loop allow two thirds of a
        link's peak, not all of it.
      - minor
-     - The specification states the supported rate, which is well above the
-       quarter that a full group needs.
+     - The specification states the supported rate, about four fifths of the
+       peak with the five-cycle loop as built, well above the quarter that a
+       full group needs.
      - ``workload`` (prints and checks each link's accepted flit rate)
    * - R12
      - With one member the combiner holds a macro for the slot's whole 32

@@ -85,9 +85,9 @@ cycles that follow the edge at which the row left the buffer, or later if
 earlier credits are still being given. A dropped lone half gives its credit
 back the same way.
 
-Supported rate. With four credits and this loop a link carries at most two
-thirds of its peak rate, which is more than the quarter that a full group
-needs.
+Supported rate. With four credits and this loop a link carries at most about
+four fifths of its peak rate, which is more than the quarter that a full
+group needs.
 
 
 Parent port
@@ -237,7 +237,9 @@ Minimum reset lengths and restart
 ---------------------------------
 
 ``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles and
-``fab_rst_n`` for at least 4 ``fab_clk`` cycles, with both clocks running.
+``fab_rst_n`` for at least 4 ``fab_clk`` cycles, with both clocks running. At
+power-up both are asserted together and released only after both have been
+low for 4 ``fab_clk`` cycles.
 After a core reset the engine is disarmed. It arms when a configuration word
 with ENABLE = 0 reaches it, and ``STATUS.ARMED`` then reads 1. The restart
 sequence is: write ``CTRL`` = 0, wait for ``STATUS.ARMED`` = 1, restart the

@@ -63,8 +63,9 @@ Credits are granted, the first four and every returned one, only while the
 engine is enabled and armed (see `Resets`_). Credits owed while it is not are
 kept and granted later, one per cycle.
 
-With four credits the credit loop limits a link to two thirds of its peak
-(four flits per six-cycle loop, measured by the workload test). A full group
+With four credits the credit loop limits a link to about four fifths of its
+peak, since a returned credit can be used about five cycles after the flit
+that freed it was taken (the workload run measures 0.81). A full group
 needs a quarter of the peak for one result row every eight cycles, because
 each child must deliver one row (two flits) per eight cycles.
 
@@ -438,7 +439,10 @@ state is reset with its own domain, the held data registers have no reset and
 keep the last word, and a transfer that one reset cut short is simply repeated
 with the next word.
 
-The clocks must run during a reset.
+The clocks must run during a reset. At power-up both resets are asserted
+together, and neither is released before both have been low for 4 fabric
+cycles, so that each domain's side of the crossings is cleared before the
+other side starts to read it.
 
 
 Pass-through
