@@ -65,8 +65,10 @@ module reset_unknown_tb;
   );
 
   // Resets
-  // Each reset is released after its minimum length, counted in rising edges of its own clock.
+  // Power-up order: both resets are low together for the minimum length of the slower clock, and the core
+  // reset is then released at its own minimum length after that.
   initial begin
+    repeat (RESET_CYCLES) @(posedge fab_clk);
     repeat (RESET_CYCLES) @(posedge core_clk);
     #(CORE_PERIOD_NS / 4.0);
     core_rst_n = 1'b1;
