@@ -154,7 +154,8 @@ Offset   Name            Type  Fields
 0x018    ``ERRORS``      RO    [7:0] sticky protocol error of child ``c``
 0x01C    ``ABORTS``      RO    [15:0] rounds aborted, wraps at 2^16
 0x020    ``LATE``        RO    [15:0] late rows dropped, wraps at 2^16
-0x024    ``LAST_ABORT``  RO    [7:0] missing mask, [10:8] slot, [16] an abort has happened
+0x024    ``LAST_ABORT``  RO    [7:0] missing mask, [10:8] slot (the highest of one cycle's
+                               aborts), [16] an abort has happened
 0x028    ``SLOTS``       RO    [3s+2:3s] state of slot ``s``: 0 IDLE, 1 FILL, 2 READY,
                                3 COMBINE, 4 DRAIN, 5 ABORT
 =======  ==============  ====  ==============================================================
@@ -171,8 +172,9 @@ side's own bit.
 
 A write of ``CTRL``, ``MASK``, ``TIMEOUT`` or ``CLEAR`` takes effect in the
 core within 100 core cycles after its data phase, once the configuration is
-valid. Writes of ``CLEAR`` are commands. Two writes of the same ``CLEAR`` bit
-closer together than 100 core cycles may act once.
+valid. Writes of ``CLEAR`` are commands. Bits written before the next
+configuration word leaves are merged, so two writes of the same bit closer
+together than that act once.
 
 Error bits. ``ERRORS[c]`` is set when child ``c`` sends a lone half, a row of
 a slot whose round does not include it (and that is not held), a repeat of
@@ -199,6 +201,10 @@ as :doc:`spec` describes under "Time-out and abort". The rows of a child that
 is one round ahead, and of a child that has only just been added to the mask,
 are held (their credits come back late) and then judged in the slot's next
 round.
+
+``TIMEOUT`` = 1 is shorter than the engine's own latency: a round can then
+abort at the edge before it becomes READY, with an empty missing mask. Use 2
+or more.
 
 
 Where requests meet

@@ -176,7 +176,13 @@ sending without delivering still times out.
 Release
 ~~~~~~~
 
-A slot becomes READY in the cycle after its last member becomes complete. Slots
+The ingress hands its update (new position and flags) to the tracker in a
+register, so the tracker applies it one cycle after the row was judged. The
+row register stays empty for one cycle after a row leaves it, so the child's
+next row is always judged against the updated state, and the slot states
+that the other children see change one cycle later as well. A slot
+therefore becomes READY at the second edge after its last member's last row
+was accepted. If the time-out falls on that same edge, READY wins. Slots
 that become READY in the same cycle enter the release queue lowest slot first.
 The combiner takes slots from the queue in order.
 
@@ -338,8 +344,8 @@ its child sent it in, and the model asserts that a released slot holds rows
 of one round only, from every member. With the common order of round starts
 it finds no deadlock and no mixed round in about 35 million states.
 
-Writing the model settled three points, and each counterexample is now a
-test of the bench:
+Writing the first model settled three points, and each counterexample is now
+a test of the bench:
 
 * An earlier form of case 5 took any row below the owed position as a new
   round. A repeated row 0 right after a time-out was then summed with rows
@@ -353,9 +359,21 @@ test of the bench:
 
 The model leaves out the mask (both children are always members), ``CLEAR``,
 the time-out counter itself (an abort may come at any moment) and the data
-path. The judging and the tracker update happen in one cycle, and a row that
-waits for its SRAM port is judged again in the next cycle, so no separate
-model of that pipeline is needed.
+path.
+
+A second model, ``model/murphi/are_pipeline.m``, follows the judging pipeline
+cycle by cycle for two children and one slot of three rows: the row register
+judged against the tracker's registered state, the update applied one cycle
+later together with the member changes of an abort, and the slot states with
+time-outs, release, drain and marker acceptance as free events of each cycle.
+Its only stall is the one of the design, a row register that takes a new row
+only when it was empty for the cycle. It asserts that a released slot holds
+rows of one round only and that no update is in flight when a slot is
+released or drained, and it passes in 47,320 states. A variant that lets a
+row enter at the edge at which the last one leaves fails: a slot is then
+released while the update of its last row is still in flight. It leaves out
+the SRAM port wait (a waiting row is judged again each cycle with no update),
+``CLEAR`` and the mask.
 
 
 Configuration and status
@@ -365,15 +383,19 @@ The register file sits on the fabric clock behind the AHB-Lite slave. The
 map is in :doc:`interface`. Software writes ``MASK`` and ``TIMEOUT`` and then
 ``CTRL``. The first write of ``CTRL`` after a fabric reset makes the
 configuration valid. From then on the fabric side sends the configuration
-word (enable, mask, limit and two clear toggles) to the core by a four-phase
+word (enable, mask, limit and the clear commands) to the core by a four-phase
 handshake, over and over, so every change reaches the core within 100 core
 cycles. A round uses the mask and limit that the core's copy held when
 the round opened.
 
-``CLEAR`` carries two commands that cross as toggles in the configuration
-word. Writing ones into ``CLEAR[7:0]`` forgets those children in every slot
-(position 0, no late, bad or lost). Writing ``CLEAR[8]`` zeroes the error
-bits, the late and abort counters and the last-abort record.
+``CLEAR`` carries two commands. The fabric side collects the bits written
+into it until the next configuration word is loaded for the crossing, sends
+them once in that word, and then clears them, so each write acts once even
+across a reset of either side. Writing ones into ``CLEAR[7:0]`` forgets
+those children in every slot (position 0, no late, bad or lost). Writing
+``CLEAR[8]`` zeroes the error bits, the late and abort counters and the
+last-abort record. A clear takes effect before any row update of the same
+cycle.
 
 Status crosses back the same way, as a snapshot of the core's counters and
 flags that is renewed at least every 100 core cycles, so a read shows the state of

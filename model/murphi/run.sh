@@ -30,3 +30,8 @@ check rounds pass -e ''
 check good_children pass -e 's/TIMEOUTS: true/TIMEOUTS: false/' -e 's/FAULTS: true/FAULTS: false/' -e 's/RESETS: true/RESETS: false/'
 check no_common_order fail -e 's/COMMON_ORDER: true/COMMON_ORDER: false/' -e 's/TIMEOUTS: true/TIMEOUTS: false/' -e 's/FAULTS: true/FAULTS: false/' -e 's/RESETS: true/RESETS: false/'
 check resume_after_reset fail -e 's/RESTART_TOGETHER: true/RESTART_TOGETHER: false/' -e 's/TIMEOUTS: true/TIMEOUTS: false/' -e 's/FAULTS: true/FAULTS: false/'
+
+pipeline=$(dirname "$model")/are_pipeline.m
+model=$pipeline
+check pipeline pass -e ''
+check pipeline_back_to_back fail -e 's/BACK_TO_BACK: false/BACK_TO_BACK: true/'
