@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner in
+``func`` with the aging derates, in ps; the later columns are empty where the
+run did not reach them. Each record explains its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area um2
+     - Record
+   * - s1
+     - 8faf9f5
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,251 (36,101 cells)
+     - ``synthesis-first.rst``
+   * - p1
+     - 8faf9f5
+     - detailed placement
+     - +66.5
+     - 0
+     -
+     -
+     -
+     - 8,420 (61,586 cells)
+     - ``placement-first.rst``
+   * - m1
+     - 764f1b0
+     - bench mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-first.rst``
+   * - c1 to c3
+     - 905d31f
+     - model check
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``models-first.rst``
