@@ -233,6 +233,13 @@ package are_bench_pkg;
     return 1;
   endfunction
 
+  function automatic bit links_idle();
+    for (int c = 0; c < 8; c++)
+      if (link_queue[c].size() != 0 || link_credits[c] != 4)
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void flush_links();
     for (int c = 0; c < 8; c++) begin
       link_queue[c].delete();

@@ -317,14 +317,13 @@ package are_steps_pkg;
       reg_read(STATUS_ADDRESS, status);
     endtask
 
-    static task expect_counters(logic [7:0] errors, int late, int aborts, logic [31:0] last_abort,
-                                logic [7:0] lost, string what);
+    static task check_counters(logic [7:0] errors, int late, int aborts, logic [31:0] last_abort,
+                               logic [7:0] lost, string what);
       logic [31:0] errors_read;
       logic [31:0] late_read;
       logic [31:0] aborts_read;
       logic [31:0] last_read;
       logic [31:0] status_read;
-      settle();
       read_counters(errors_read, late_read, aborts_read, last_read, status_read);
       if (errors_read !== {24'd0, errors})
         fail($sformatf("%s: ERRORS %08h, expected %02h", what, errors_read, errors));
@@ -336,6 +335,79 @@ package are_steps_pkg;
         fail($sformatf("%s: LAST_ABORT %08h, expected %08h", what, last_read, last_abort));
       if (status_read[15:8] !== lost)
         fail($sformatf("%s: STATUS.LOST %02h, expected %02h", what, status_read[15:8], lost));
+    endtask
+
+    static task expect_counters(logic [7:0] errors, int late, int aborts, logic [31:0] last_abort,
+                                logic [7:0] lost, string what);
+      settle();
+      check_counters(errors, late, aborts, last_abort, lost, what);
+    endtask
+
+    // Waits for the status of the core at an edge: the snapshot is at most 100 core cycles and one
+    // fabric cycle old when read.
+    static task wait_snapshot(int unsigned event_edge);
+      while (core_edge < event_edge + 100)
+        @(core_tick);
+      wait_fabric(1);
+    endtask
+
+    // A write of CLEAR acts in the core within 100 core cycles, and the snapshot shows it at most 100
+    // core cycles and one fabric cycle later. No other register is written meanwhile.
+    static task clear_alone(logic [8:0] bits);
+      clear(bits);
+      wait_core(200);
+      wait_fabric(1);
+    endtask
+
+    // Every flit sent and every credit back
+    static task wait_links_idle(int cycles, string what, output int unsigned idle_edge);
+      int waited;
+      waited = 0;
+      while (!links_idle()) begin
+        @(core_tick);
+        waited++;
+        if (waited >= cycles) begin
+          fail($sformatf("%s: links never idle:%s", what, pending_text()));
+          break;
+        end
+      end
+      idle_edge = core_edge;
+    endtask
+
+    // Every read of a counter while it counts lies between its values before and after, and no read is
+    // below the one before it.
+    static task watch_counter(logic [11:0] address, int low, int high, string what);
+      logic [31:0] data;
+      int          previous;
+      int          reads;
+      previous = low;
+      reads    = 0;
+      while (!links_idle() && reads < 400) begin
+        reg_read(address, data);
+        reads++;
+        if (int'(data) < low || int'(data) > high)
+          fail($sformatf("%s: register %03h reads %0d while counting from %0d to %0d", what, address, data, low,
+                         high));
+        else if (int'(data) < previous)
+          fail($sformatf("%s: register %03h reads %0d after %0d", what, address, data, previous));
+        else
+          previous = int'(data);
+      end
+    endtask
+
+    static task wait_marker(int markers, int cycles, string what, output int marker_edge);
+      int waited;
+      waited = 0;
+      while (marker_log.size() <= markers && waited < cycles) begin
+        @(core_tick);
+        waited++;
+      end
+      if (marker_log.size() <= markers) begin
+        fail($sformatf("%s: no abort marker came", what));
+        marker_edge = int'(core_edge);
+      end else begin
+        marker_edge = marker_log[markers].at_edge;
+      end
     endtask
 
     // Clean engine

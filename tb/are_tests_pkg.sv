@@ -16,6 +16,8 @@ package are_tests_pkg;
     static int          timeout_scenarios [4] = '{0, 2, 7, 8};
     static int          protocol_scenarios [10] = '{1, 3, 4, 5, 6, 9, 10, 12, 13, 14};
     static int          known_scenarios = 15;
+    static int          rules_limit = 200;
+    static int          marker_delay;
 
     // Full-group workload
 
@@ -470,6 +472,203 @@ package are_tests_pkg;
       wait_done(3000, step);
     endtask
 
+    // Judging and time-out rules for all eight children at once, in every slot
+
+    // The bench measures once how long a marker takes from the expiry edge to the parent port, and then
+    // holds every timed abort to that.
+    static task timeout_marker_delay();
+      int round;
+      int edge_at;
+      int markers;
+      int marker_edge;
+
+      step = "delay of the abort marker";
+      clear_alone(9'h1FF);
+      round   = store_random_round();
+      markers = marker_log.size();
+      expect_marker(0, 8'hFF);
+      edge_at = int'(core_edge) + 6;
+      send_stored_at(0, 0, round, 0, edge_at);
+      wait_marker(markers, rules_limit + 200, step, marker_edge);
+      wait_done(1000, step);
+      marker_delay = marker_edge - (edge_at + 2 + rules_limit);
+      $display("abort marker accepted %0d cycles after the expiry edge", marker_delay);
+      if (marker_delay < 1)
+        fail($sformatf("abort marker accepted %0d cycles after the expiry edge", marker_delay));
+    endtask
+
+    // Every child loses a row, so its later rows in order are dropped and never restart the timer.
+    // Half of the children then start the next round early (case 11), the others at position 32.
+    static task timeout_bad_round(int slot);
+      int round;
+      int next;
+      int timed;
+      int lost_row [8];
+      int last_row [8];
+      int edge_at;
+      int expiry;
+      int markers;
+      int marker_edge;
+      int skipper;
+      int last;
+
+      step = $sformatf("bad round of slot %0d", slot);
+      clear_alone(9'h1FF);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR alone");
+      round   = store_random_round();
+      next    = store_random_round();
+      last    = store_random_round();
+      timed   = (slot + 3) % 8;
+      skipper = (slot + 6) % 8;
+      markers = marker_log.size();
+      for (int c = 0; c < 8; c++) begin
+        lost_row[c] = (3 * c + 5 * slot) % 30;
+        if (c == timed && lost_row[c] == 0)
+          lost_row[c] = 1;
+        last_row[c] = 31;
+        if ((c + slot) % 2 != 0 && lost_row[c] + 1 + 3 * (c % 4) < 31)
+          last_row[c] = lost_row[c] + 1 + 3 * (c % 4);
+      end
+      expect_marker(slot, 8'hFF);
+      expect_marker(slot, 8'(1 << skipper));
+      expect_stored(slot, last, 8'hFF);
+
+      // Rows before the loss, the last accepted one at a known edge
+      for (int c = 0; c < 8; c++)
+        send_stored(c, slot, round, 0, lost_row[c] - (c == timed ? 2 : 1), 0);
+      wait_sent(1000, step);
+      edge_at = int'(core_edge) + 6;
+      send_stored_at(timed, slot, round, lost_row[timed] - 1, edge_at);
+      expiry = edge_at + 2 + rules_limit;
+      wait_core(8);
+
+      // Loss, rows in order, next round. One child loses row 0 of the next round, which waits in its row
+      // register until the slot is IDLE and then shows lost rows (case 10).
+      for (int c = 0; c < 8; c++) begin
+        send_stored(c, slot, round, lost_row[c] + 1, last_row[c], 0);
+        send_stored(c, slot, next, c == skipper ? 1 : 0, 31, 0);
+      end
+      wait_marker(markers, rules_limit + 1000, step, marker_edge);
+      if (marker_edge != expiry + marker_delay)
+        fail($sformatf("abort marker at edge %0d, expected %0d (%0d edges after the last accepted row)", marker_edge,
+                       expiry + marker_delay, rules_limit));
+      wait_snapshot(marker_edge);
+      check_counters(8'hFF, 0, 1, last_abort_word(slot, 8'hFF), 8'h00, "status after the abort");
+      wait_marker(markers + 1, rules_limit + 1000, step, marker_edge);
+      wait_snapshot(marker_edge);
+      check_counters(8'hFF, 0, 2, last_abort_word(slot, 8'(1 << skipper)), 8'h00, "row 0 lost");
+      send_round(slot, last, 8'hFF, 0);
+      wait_done(3000, {step, ": next round"});
+    endtask
+
+    // Every child owes rows of an aborted round and pays them, some with a repeat (case 4 or 9) or a
+    // skipped row (case 3). Then the children time out once as late and once as lost.
+    static task timeout_late_rows(int slot);
+      int          first;
+      int          second;
+      int          third;
+      int          last;
+      int          delivered [8];
+      int          late_rows;
+      logic [7:0]  errors;
+      int          opener;
+      int          markers;
+      int          marker_edge;
+      int unsigned idle_edge;
+
+      step = $sformatf("late rows of slot %0d", slot);
+      clear_alone(9'h1FF);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR alone");
+      first   = store_random_round();
+      markers = marker_log.size();
+      expect_marker(slot, 8'hFF);
+      for (int c = 0; c < 8; c++) begin
+        delivered[c] = (7 * c + 3 * slot + 1) % 32;
+        send_stored(c, slot, first, 0, delivered[c] - 1, 0);
+      end
+      wait_marker(markers, rules_limit + 1000, step, marker_edge);
+      wait_done(1000, step);
+
+      // Owed rows
+      late_rows = 0;
+      errors    = '0;
+      for (int c = 0; c < 8; c++) begin
+        int kind;
+        int owed;
+        int middle;
+        owed = delivered[c];
+        kind = (c + slot) % 4;
+        if ((kind == 1 && owed == 0) || (kind == 3 && owed > 29))
+          kind = 0;
+        case (kind)
+          0: begin
+            send_stored(c, slot, first, owed, 31, 0);
+            late_rows += 32 - owed;
+          end
+          1: begin
+            send_stored(c, slot, first, owed - 1, 31, 0);
+            late_rows += 32 - owed;
+            errors[c]  = 1'b1;
+          end
+          2: begin
+            middle = owed + (31 - owed) / 2;
+            send_stored(c, slot, first, owed, middle, 0);
+            send_stored(c, slot, first, middle, 31, 0);
+            late_rows += 32 - owed;
+            errors[c]  = 1'b1;
+          end
+          default: begin
+            middle = owed + (29 - owed) / 2;
+            send_stored(c, slot, first, owed, middle, 0);
+            send_stored(c, slot, first, middle + 2, 31, 0);
+            late_rows += 30 - owed;
+            errors[c]  = 1'b1;
+          end
+        endcase
+      end
+      watch_counter(LATE_ADDRESS, 0, late_rows, "LATE while counting");
+      wait_links_idle(2000, step, idle_edge);
+      wait_snapshot(idle_edge);
+      check_counters(errors, late_rows, 1, last_abort_word(slot, 8'hFF), 8'h00, "after the late rows");
+
+      clear_alone(9'h100);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR[8] alone");
+
+      // Late again, then lost
+      step    = $sformatf("late and lost children of slot %0d", slot);
+      opener  = (slot + 1) % 8;
+      second  = store_random_round();
+      third   = store_random_round();
+      last    = store_random_round();
+      markers = marker_log.size();
+      expect_marker(slot, 8'hFF);
+      send_stored(opener, slot, second, 0, 2, 0);
+      wait_marker(markers, rules_limit + 1000, step, marker_edge);
+      wait_snapshot(marker_edge);
+      check_counters(8'h00, 0, 1, last_abort_word(slot, 8'hFF), 8'h00, "one abort");
+      expect_marker(slot, 8'hFF);
+      send_stored(opener, slot, third, 0, 0, 0);
+      wait_marker(markers + 1, rules_limit + 1000, step, marker_edge);
+      wait_snapshot(marker_edge);
+      check_counters(8'h00, 0, 2, last_abort_word(slot, 8'hFF), others(opener), "two aborts");
+
+      clear_alone(9'h0FF);
+      check_counters(8'h00, 0, 2, last_abort_word(slot, 8'hFF), 8'h00, "CLEAR[7:0] alone");
+      expect_stored(slot, last, 8'hFF);
+      send_round(slot, last, 8'hFF, 0);
+      wait_done(3000, {step, ": next round"});
+    endtask
+
+    static task timeout_rules();
+      configure(8'hFF, 24'(rules_limit));
+      wait_core(200);
+      timeout_marker_delay();
+      for (int slot = 0; slot < 8; slot++) begin
+        timeout_bad_round(slot);
+        timeout_late_rows(slot);
+      end
+    endtask
+
     // Model scenarios
 
     // LOST bits during a scenario
@@ -738,6 +937,7 @@ package are_tests_pkg;
       timeout_lost_child();
       foreach (timeout_scenarios[k])
         run_scenario(timeout_scenarios[k]);
+      timeout_rules();
     endtask
 
     // Link protocol errors
@@ -942,6 +1142,217 @@ package are_tests_pkg;
       wait_done(3000, step);
     endtask
 
+    // Judging rules for all eight children at once, in every slot
+
+    // Late children give up their owed rows (case 5). Half of them restart at row 0, the others at a
+    // later row, which shows lost rows (case 10) and makes them miss the new round.
+    static task protocol_give_up(int slot);
+      int         first;
+      int         second;
+      int         last;
+      int         delivered [8];
+      logic [7:0] missing;
+
+      step = $sformatf("late children giving up in slot %0d", slot);
+      clear_alone(9'h1FF);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR alone");
+      first  = store_random_round();
+      second = store_random_round();
+      last   = store_random_round();
+      expect_marker(slot, 8'hFF);
+      for (int c = 0; c < 8; c++) begin
+        delivered[c] = 3 + (5 * c + 3 * slot) % 28;
+        send_stored(c, slot, first, 0, delivered[c] - 1, 0);
+      end
+      wait_done(rules_limit + 2000, step);
+
+      missing = '0;
+      for (int c = 0; c < 8; c++) begin
+        if ((c + slot) % 2 == 0) begin
+          send_stored(c, slot, second, 1 + (c + 2 * slot) % (delivered[c] - 2), 31, 0);
+          missing[c] = 1'b1;
+        end else begin
+          send_stored(c, slot, second, 0, 31, 0);
+        end
+      end
+      expect_marker(slot, missing);
+      wait_done(rules_limit + 2000, step);
+      expect_counters(missing, 0, 2, last_abort_word(slot, missing), 8'h00, "after the second abort");
+
+      expect_stored(slot, last, 8'hFF);
+      send_round(slot, last, 8'hFF, 0);
+      wait_done(3000, {step, ": next round"});
+    endtask
+
+    // Repeats of the previous row in FILL, and of row 31 after the round (case 9), then lone halves.
+    // In odd slots the repeat of row 31 waits in the row register until the slot is IDLE.
+    static task protocol_repeats(int slot);
+      int          first;
+      int          second;
+      int          third;
+      int          skipper;
+      logic [7:0]  early;
+      logic [7:0]  errors;
+      int unsigned idle_edge;
+
+      step = $sformatf("repeated rows in slot %0d", slot);
+      clear_alone(9'h1FF);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR alone");
+      first  = store_random_round();
+      second = store_random_round();
+      early  = '0;
+      expect_stored(slot, first, 8'hFF);
+      for (int c = 0; c < 8; c++) begin
+        if ((c + slot) % 2 == 0) begin
+          send_stored(c, slot, first, 0, (3 * c + slot) % 31, 0);
+          send_stored(c, slot, first, (3 * c + slot) % 31, 31, 0);
+          early[c] = 1'b1;
+        end else begin
+          send_stored(c, slot, first, 0, 31, 0);
+          if (slot % 2 != 0)
+            send_stored(c, slot, first, 31, 31, 0);
+        end
+      end
+      wait_done(3000, step);
+      wait_links_idle(1000, step, idle_edge);
+      errors = (slot % 2 != 0) ? 8'hFF : early;
+      expect_counters(errors, 0, 0, 32'd0, 8'h00, "after the round");
+
+      if (slot % 2 == 0) begin
+        step = $sformatf("repeats of row 31 after the round in slot %0d", slot);
+        clear_alone(9'h100);
+        check_counters(8'h00, 0, 0, 32'd0, 8'h00, "CLEAR[8] alone");
+        for (int c = 0; c < 8; c++)
+          if (!early[c])
+            send_stored(c, slot, first, 31, 31, 0);
+        wait_links_idle(1000, step, idle_edge);
+        wait_snapshot(idle_edge);
+        check_counters(~early, 0, 0, 32'd0, 8'h00, "after the repeats");
+      end
+
+      step = $sformatf("lone halves in slot %0d", slot);
+      for (int c = 0; c < 8; c++)
+        if (early[c])
+          push_flit(c, 3'(slot), 5'(c), 1'b1, {4{random32()}}, 0, 0);
+      wait_links_idle(1000, step, idle_edge);
+      wait_snapshot(idle_edge);
+      check_counters(8'hFF, 0, 0, 32'd0, 8'h00, "after the lone halves");
+
+      // Row 1 of a third round waits in the row register until the slot is IDLE, then opens the slot as
+      // lost rows (case 10)
+      step    = $sformatf("round ahead without its row 0 in slot %0d", slot);
+      skipper = (slot + 5) % 8;
+      third   = store_random_round();
+      expect_stored(slot, second, 8'hFF);
+      expect_marker(slot, 8'hFF);
+      send_round(slot, second, 8'hFF, 0);
+      send_stored(skipper, slot, third, 1, 31, 0);
+      wait_done(rules_limit + 3000, step);
+      expect_counters(8'hFF, 0, 1, last_abort_word(slot, 8'hFF), 8'h00, "after the abort");
+    endtask
+
+    // Half of the children are left out of one slot's round while the other seven slots hold open rounds
+    // of all eight (case 6). Their rows are dropped while the mask leaves them out, held while it has them
+    // back, and dropped in an IDLE slot.
+    static task protocol_non_members(int slot, logic [7:0] members);
+      int          first;
+      int          second;
+      int          open_rounds [8];
+      logic [7:0]  outside;
+      int unsigned idle_edge;
+      int          results;
+      int          order;
+
+      step    = $sformatf("non-members %02h in slot %0d", ~members, slot);
+      outside = ~members;
+      clear_alone(9'h1FF);
+      reg_write(TIMEOUT_ADDRESS, 32'd0);
+      settle();
+      first  = store_random_round();
+      second = store_random_round();
+      for (int t = 0; t < 8; t++) begin
+        if (t == slot)
+          continue;
+        open_rounds[t] = store_random_round();
+        for (int c = 0; c < 8; c++)
+          send_stored(c, t, open_rounds[t], 0, 0, 0);
+      end
+      wait_links_idle(1000, step, idle_edge);
+      results = result_slot_log.size();
+
+      // Out of both masks
+      reg_write(MASK_ADDRESS, {24'd0, members});
+      settle();
+      for (int c = 0; c < 8; c++)
+        if (members[c])
+          send_stored(c, slot, first, 0, 15, 0);
+      wait_links_idle(1000, step, idle_edge);
+      for (int c = 0; c < 8; c++)
+        if (outside[c])
+          send_stored(c, slot, first, 0, 0, 0);
+      wait_links_idle(1000, step, idle_edge);
+      wait_snapshot(idle_edge);
+      check_counters(outside, 0, 0, 32'd0, 8'h00, "out of both masks");
+      clear_alone(9'h100);
+
+      // Back in the current mask: held until the slot is IDLE
+      reg_write(MASK_ADDRESS, 32'hFF);
+      settle();
+      expect_stored(slot, first, members);
+      expect_stored(slot, second, 8'hFF);
+      for (int c = 0; c < 8; c++) begin
+        if (members[c])
+          send_stored(c, slot, first, 16, 31, 0);
+        send_stored(c, slot, second, 0, 31, 0);
+      end
+      for (int t = 0; t < 8; t++) begin
+        if (t == slot)
+          continue;
+        expect_stored(t, open_rounds[t], 8'hFF);
+        for (int c = 0; c < 8; c++)
+          send_stored(c, t, open_rounds[t], 1, 31, 0);
+      end
+      wait_done(8000, step);
+      check_counters(8'h00, 0, 0, 32'd0, 8'h00, "held rows");
+
+      // Every link sends the slots in one order, so they complete and leave in that order
+      order = results;
+      for (int k = -2; k < 8; k++) begin
+        int expected_slot;
+        expected_slot = k < 0 ? slot : k;
+        if (k == slot)
+          continue;
+        if (order >= result_slot_log.size() || result_slot_log[order] != expected_slot)
+          fail($sformatf("result %0d is not of slot %0d", order - results, expected_slot));
+        order++;
+      end
+
+      // Out of the current mask in an IDLE slot
+      reg_write(MASK_ADDRESS, {24'd0, members});
+      settle();
+      for (int c = 0; c < 8; c++)
+        if (outside[c])
+          send_stored(c, slot, second, 0, 0, 0);
+      wait_links_idle(1000, step, idle_edge);
+      wait_snapshot(idle_edge);
+      check_counters(outside, 0, 0, 32'd0, 8'h00, "IDLE slot");
+      configure(8'hFF, 24'(rules_limit));
+      settle();
+    endtask
+
+    static task protocol_rules();
+      configure(8'hFF, 24'(rules_limit));
+      wait_core(200);
+      for (int slot = 0; slot < 8; slot++) begin
+        protocol_give_up(slot);
+        protocol_repeats(slot);
+      end
+      protocol_non_members(0, 8'h55);
+      protocol_non_members(3, 8'hAA);
+      protocol_non_members(7, 8'h55);
+      protocol_non_members(4, 8'hAA);
+    endtask
+
     static task test_protocol();
       watchdog_limit = 150000;
       bring_up(8'hFF, 24'd4096);
@@ -955,6 +1366,7 @@ package are_tests_pkg;
       protocol_different_speeds();
       foreach (protocol_scenarios[k])
         run_scenario(protocol_scenarios[k]);
+      protocol_rules();
     endtask
 
     // Resets
@@ -1434,6 +1846,66 @@ package are_tests_pkg;
       wait_done(2000, step);
       settle();
       expect_slot_state(3, SLOT_IDLE, "slot 3 after its last row");
+
+      // CLEAR[8] alone at many phases of the configuration crossing
+      for (int k = 0; k < 32; k++) begin
+        int unsigned idle_edge;
+        step = $sformatf("CLEAR[8] alone, trial %0d", k);
+        push_flit(k % 8, 3'(k), 5'(k), 1'b1, {4{random32()}}, 0, 0);
+        wait_links_idle(200, step, idle_edge);
+        wait_snapshot(idle_edge);
+        reg_expect(ERRORS_ADDRESS, 32'(1 << (k % 8)), "ERRORS after a lone half");
+        wait_fabric(k);
+        clear_alone(9'h100);
+        reg_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after CLEAR[8]");
+      end
+
+      // CLEAR[8] with other writes in the cycles right after it
+      for (int k = 0; k < 4; k++) begin
+        int unsigned idle_edge;
+        int          tickets [$];
+        step = $sformatf("CLEAR[8] with back-to-back writes, pair %0d", k);
+        push_flit(k + 2, 3'd5, 5'd3, 1'b1, {4{random32()}}, 0, 0);
+        wait_links_idle(200, step, idle_edge);
+        wait_snapshot(idle_edge);
+        reg_expect(ERRORS_ADDRESS, 32'(1 << (k + 2)), "ERRORS after a lone half");
+        tickets.delete();
+        if (k == 3)
+          tickets.push_back(ahb_push(1, MASK_ADDRESS, 32'h03, 0));
+        tickets.push_back(ahb_push(1, CLEAR_ADDRESS, 32'h100, 0));
+        case (k)
+          0: tickets.push_back(ahb_push(1, MASK_ADDRESS, 32'h03, 0));
+          1: tickets.push_back(ahb_push(1, CLEAR_ADDRESS, 32'h001, 0));
+          2: begin
+            tickets.push_back(ahb_push(1, TIMEOUT_ADDRESS, 32'd0, 0));
+            tickets.push_back(ahb_push(1, MASK_ADDRESS, 32'h03, 0));
+          end
+          default: tickets.push_back(ahb_push(1, TIMEOUT_ADDRESS, 32'd0, 0));
+        endcase
+        foreach (tickets[i])
+          expect_response(tickets[i], 0, 0, 0, step);
+        wait_core(200);
+        wait_fabric(1);
+        reg_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after CLEAR[8]");
+      end
+
+      // CLEAR written while the configuration is invalid acts once it is valid again
+      step = "CLEAR[8] before the configuration is valid";
+      begin
+        int unsigned idle_edge;
+        push_flit(6, 3'd2, 5'd9, 1'b1, {4{random32()}}, 0, 0);
+        wait_links_idle(200, step, idle_edge);
+        fabric_reset_pulse();
+        wait_snapshot(core_edge);
+        reg_expect(ERRORS_ADDRESS, 32'h40, "ERRORS after a fabric reset");
+        clear_alone(9'h100);
+        reg_expect(ERRORS_ADDRESS, 32'h40, "ERRORS after CLEAR[8] with the configuration invalid");
+        configure(8'h03, 24'd0);
+        reg_write(CTRL_ADDRESS, 32'd1);
+        wait_core(200);
+        wait_fabric(1);
+        reg_expect(ERRORS_ADDRESS, 32'h0, "ERRORS once the configuration is valid");
+      end
     endtask
 
     // SRAM port waits
