@@ -48,6 +48,16 @@ run did not reach them. Each record explains its run.
      -
      -
      - ``mutants-first.rst``
+   * - m2
+     - 0693642
+     - bench mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-first.rst``
    * - c1 to c3
      - 905d31f
      - model check

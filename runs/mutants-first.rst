@@ -14,4 +14,22 @@ unseen.
 Fix: the directed rules, time-outs and scenarios now run over every child
 and several slots, the abort marker's time is checked exactly against the
 last accepted row, and ``CLEAR[8]`` and the status snapshot are checked on
-their own. The result of the next run is in the table.
+their own.
+
+Run ``m2`` repeats the mutants on the new bench.
+
+=========  ======================  ======================
+Draw       m1 overall, control     m2 overall, control
+=========  ======================  ======================
+default    26/30, 13/20            29/30, 18/20
+seed 2     25/30, 13/20            28/30, 18/20
+=========  ======================  ======================
+
+Survivors left on the default draw: a load term of the status crossing,
+which changes only when the snapshot register reloads (no port showed a
+difference in zero-delay simulation, which is reasoning and not a proof); the
+position-32 guard of child 2's "row ahead" compare, which we take as
+redundant because position 32 exists only in FILL, where case 7 holds the
+row first; and the pending bit of ``CLEAR[8]``, which no test reached and
+which is not shown redundant. With seed 2 the release queue's head select,
+one bad-flag hold and one FILL select also survived, unexplained.
