@@ -103,3 +103,69 @@ set place_seed 42
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 20
+
+# Clock tree
+# From the tree on, the stages also load the fast corner, so that hold is repaired there too.
+set fast_libs {}
+foreach vt {R L SL} {
+  foreach group {AO_*_FF_nldm_211120.lib.gz INVBUF_*_FF_nldm_220122.lib.gz OA_*_FF_nldm_211120.lib.gz
+                 SEQ_*_FF_nldm_220123.lib SIMPLE_*_FF_nldm_211120.lib.gz} {
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list * ${vt}VT] $group]
+  }
+}
+foreach master $macro_masters {
+  lappend fast_libs $platform_dir/lib/NLDM/$master.lib
+}
+set clock_ports {core_clk fab_clk}
+set trunk_layers M6-M7
+set gate_sinks 20
+set gate_span 30.0
+set leaf_sinks 26
+set leaf_span 100.0
+set trunk_levels {core_clk {2 2 4} fab_clk {}}
+set trunk_load 45.0
+set trunk_reach 45.0
+set trunk_wire_cap 0.17
+set trunk_pin_cap 2.2
+set clock_root_inset 2.0
+# The clock cells are SLVT: they cut the insertion delay by about a third, and with it the hold padding that the
+# derates ask for at the ports. They are about 2% of the cells.
+set clock_root_cell BUFx16f_ASAP7_75t_SL
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_leaf_cell BUFx16f_ASAP7_75t_SL
+set clock_free_cell BUFx12f_ASAP7_75t_SL
+set clock_gate_cell ICGx8DC_ASAP7_75t_SL
+set clock_tree_cells {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cluster_sinks 20
+set balance_cells {BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+set balance_rounds 3
+set balance_tolerance 8.0
+set balance_slew 34.0
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set cts_setup_margin 20
+set cts_hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set route_adjustments {M2-M7 0.25}
+set route_setup_margin 10
+set route_hold_margin 5
+
+# Fill and netlist
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set netlist_removed_cells [concat $fill_cells $tap_cell]
+
+# ECO round and final checks
+# Margins for the sign-off extraction, which reads some slews 10% above the flow's own
+set eco_slew_margin 12
+set eco_cap_margin 10
+set eco_setup_margin 10
+set eco_hold_margin 5
+set eco_rounds 3
+set data_slew_limit 80.0
+set clock_slew_limit 40.0
+set trunk_layer_names {M6 M7}
+set trunk_share_min 95.0

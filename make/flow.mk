@@ -1,4 +1,4 @@
-# Physical flow through detailed placement, by content stamps
+# Physical flow, by content stamps
 
 include tools/tools.mk
 
@@ -6,6 +6,8 @@ DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 SYNTH_DIR ?= build/synth
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/are_top.toml
 
@@ -19,12 +21,15 @@ CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
 
+# A stage that fails leaves no database behind, so that the next run starts it again.
+.DELETE_ON_ERROR:
+
 # $(call content_key,FILES,WORDS): the key file changes only when the files' content or the words change
 content_key = mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 .PHONY: flow flow-ci flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-detail flow-timing \
-  flow-check flow-equiv flow-early flow-clean flow-stamp
+  flow-check flow-equiv flow-early flow-clean flow-stamp flow-cts flow-route flow-final flow-gds flow-eco flow-layout
 
 flow: flow-detail flow-timing flow-check
 flow-ci: flow-detail flow-check flow-equiv flow-early
@@ -35,6 +40,12 @@ flow-scan: $(FLOW_DIR)/4_scan.odb
 flow-place: $(FLOW_DIR)/5_place.odb
 flow-detail: $(FLOW_DIR)/6_detail.odb
 flow-timing: $(FLOW_DIR)/reports/6_timing_func.log $(FLOW_DIR)/reports/6_timing_shift.log
+flow-cts: $(FLOW_DIR)/7_cts.odb
+flow-route: $(FLOW_DIR)/9_route.odb
+flow-final: $(FLOW_DIR)/10_final.odb
+flow-eco: $(FLOW_DIR)/11_eco.odb
+flow-gds: $(FLOW_DIR)/final.gds
+flow-layout: flow-gds
 
 flow-stamp:
 
@@ -78,6 +89,32 @@ $(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/keys/detail.key
 $(FLOW_DIR)/reports/6_timing_%.log: $(FLOW_DIR)/keys/timing.key
 	$(flow_env) MODE=$* $(call layout,flow/report_timing.tcl,$@)
 
+# Clock tree, routing, fill and the ECO round; the last writes the final DEF, netlist and GDS
+$(FLOW_DIR)/keys/cts.key: $(FLOW_DIR)/6_detail.odb flow/cts.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/route.key: $(FLOW_DIR)/7_cts.odb flow/route.tcl tools/route_first.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(ROUTE_THREADS))
+$(FLOW_DIR)/keys/final.key: $(FLOW_DIR)/9_route.odb flow/final.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/eco.key: $(FLOW_DIR)/10_final.odb flow/eco.tcl tools/route_first.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(ROUTE_THREADS))
+$(FLOW_DIR)/keys/gds.key: $(FLOW_DIR)/11_eco.odb scripts/merge_gds.py flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(PLATFORM_DIR))
+
+$(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/keys/cts.key
+	$(flow_env) $(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/7_cts.log)
+$(FLOW_DIR)/9_route.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/keys/route.key
+	$(flow_env) $(call layout,flow/route.tcl,$(FLOW_DIR)/logs/9_route.log)
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/keys/final.key
+	$(flow_env) $(call layout,flow/final.tcl,$(FLOW_DIR)/logs/10_final.log)
+$(FLOW_DIR)/11_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/keys/eco.key
+	$(flow_env) $(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/11_eco.log)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/keys/gds.key
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --platform $(PLATFORM_DIR) \
+	  --macros "$(call design_key,macros)" --out $@ > $(FLOW_DIR)/logs/final_gds.log 2>&1
+
 # Checks of the placed design against the floorplan and scan targets
 flow-check: $(FLOW_DIR)/6_detail.odb
 	$(flow_env) CHECK_ODB=$(FLOW_DIR)/6_detail.odb $(call layout,scripts/check_floorplan.tcl,$(FLOW_DIR)/logs/check_floorplan.log)
@@ -92,4 +129,5 @@ flow-early: $(FLOW_DIR)/6_detail.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/keys $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/equiv $(FLOW_DIR)/early \
-	  $(FLOW_DIR)/[2-6]_*.odb $(FLOW_DIR)/[2-6]_*.def $(FLOW_DIR)/5_place.v $(SYNTH_DIR)
+	  $(FLOW_DIR)/[2-9]_*.odb $(FLOW_DIR)/[2-9]_*.def $(FLOW_DIR)/1[01]_*.odb $(FLOW_DIR)/1[01]_*.def \
+	  $(FLOW_DIR)/5_place.v $(FLOW_DIR)/10_final.v $(FLOW_DIR)/*.spef $(FLOW_DIR)/final.* $(SYNTH_DIR)

@@ -1,0 +1,584 @@
+# Clock trees: own trunks on M6 and M7 down to leaf buffers, leaf trees by the tree builder, then repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Both corners, so that hold is repaired at the fast one too
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach library $slow_libs {
+  read_liberty -corner slow $library
+}
+foreach library $fast_libs {
+  read_liberty -corner fast $library
+}
+read_db $flow_dir/6_detail.odb
+read_constraints func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+# Loads of a net as {iterm x y}, in microns
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend loads [list $iterm [um $x] [um $y]]
+  }
+  return $loads
+}
+
+proc bounds {points} {
+  set xs [lsort -real [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -real [lmap point $points { lindex $point 2 }]]
+  list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]
+}
+
+proc half_perimeter {points} {
+  lassign [bounds $points] x0 y0 x1 y1
+  expr {$x1 - $x0 + $y1 - $y0}
+}
+
+proc centroid {points} {
+  set count [llength $points]
+  list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / $count}]
+}
+
+proc middle_of {points} {
+  lassign [bounds $points] x0 y0 x1 y1
+  list {} [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# Median cut of a set of points, across the axis that leaves the two halves smaller
+proc cut_in_two {points} {
+  set best {}
+  foreach index {1 2} {
+    set sorted [lsort -real -index $index $points]
+    set middle [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 $middle-1]
+    set high [lrange $sorted $middle end]
+    set size [expr {[half_perimeter $low] + [half_perimeter $high]}]
+    if {![llength $best] || $size < [lindex $best 0]} {
+      set best [list $size $low $high]
+    }
+  }
+  lrange $best 1 2
+}
+
+proc cut_into {points count} {
+  set groups [list $points]
+  while {[llength $groups] < $count} {
+    set next {}
+    foreach group $groups {
+      lappend next {*}[cut_in_two $group]
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+# Whether a set of points lies on both sides of a macro, whose wires would then have to cross it on the
+# crowded upper layers
+proc straddles_macro {points} {
+  lassign [bounds $points] x0 y0 x1 y1
+  foreach box $::macro_boxes {
+    lassign $box mx0 my0 mx1 my1
+    if {$x0 < $mx0 && $x1 > $mx1 && $y0 < $my1 && $y1 > $my0} { return 1 }
+    if {$y0 < $my0 && $y1 > $my1 && $x0 < $mx1 && $x1 > $mx0} { return 1 }
+  }
+  return 0
+}
+
+# Groups of at most count points within a half perimeter of span, none of them across a macro
+proc groups_of {points count span} {
+  if {[llength $points] == 1 || ([llength $points] <= $count && [half_perimeter $points] <= $span && ![straddles_macro $points])} {
+    return [list $points]
+  }
+  concat {*}[lmap half [cut_in_two $points] { groups_of $half $count $span }]
+}
+
+# Obstructions to new cells: macros with their halo, and placement blockages
+set obstructions {}
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    lappend obstructions [list [expr {[um [$box xMin]] - $macro_row_halo}] [expr {[um [$box yMin]] - $macro_row_halo}] \
+      [expr {[um [$box xMax]] + $macro_row_halo}] [expr {[um [$box yMax]] + $macro_row_halo}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstructions [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# The nearest point to x y outside the obstructions, so that legalizing does not carry a clock cell far off.
+# Abutting obstructions, such as a quad column's macros with their halos, count as one.
+proc inside {x y} {
+  foreach box $::obstructions {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+proc free_spot {x y} {
+  set candidates [list [list 0 $x $y]]
+  for {set round 0} {$round < 4} {incr round} {
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate - cx cy
+      if {![inside $cx $cy]} {
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $cx $cy] }
+      }
+    }
+    if {[llength $best]} {
+      return [lrange $best 1 2]
+    }
+    set next {}
+    foreach candidate $candidates {
+      lassign $candidate - cx cy
+      foreach box $::obstructions {
+        lassign $box x0 y0 x1 y1
+        if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} continue
+        lappend next [list 0 $x0 $cy] [list 0 $x1 $cy] [list 0 $cx $y0] [list 0 $cx $y1]
+      }
+    }
+    set candidates $next
+  }
+  list $x $y
+}
+
+proc place_cell {inst x y} {
+  lassign [free_spot $x $y] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($x * $::dbu) - [$master getWidth] / 2}] [expr {round($y * $::dbu) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A buffer at x y that drives the loads; returns {input x y net}
+proc drive {name master x y loads} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  place_cell $inst $x $y
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [repeater_output $inst] connect $net
+  return [list [repeater_input $inst] $x $y $net]
+}
+
+proc registers_of {net} {
+  lmap load [net_loads $net] {
+    if {![get_property [pin_of [lindex $load 0]] is_register_clock]} continue
+    set load
+  }
+}
+
+# Clock gates on a root net: cells whose output is a clock
+proc root_gates {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [get_property [pin_of $iterm] is_register_clock]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [sta::is_clock [pin_of $output]]} {
+        lappend gates $output
+      }
+    }
+  }
+  return $gates
+}
+
+foreach clock $clock_ports {
+  set_propagated_clock [get_clocks $clock]
+}
+
+# Gates by region
+# Each gate drives at most gate_sinks registers, so that it meets the clock slew limit at SS with no tree behind
+# it. The parts beyond the first are copies of the gate on the same enables, each placed among its registers.
+set gate_count 0
+set copy_count 0
+set macro_pins {}
+foreach clock $clock_ports {
+  foreach output [root_gates [[$block findBTerm $clock] getNet]] {
+    set inst [$output getInst]
+    set net [$output getNet]
+    $inst swapMaster [$db findMaster $clock_gate_cell]
+    incr gate_count
+    set registers [registers_of $net]
+    foreach load $registers {
+      if {[[[[lindex $load 0] getInst] getMaster] isBlock]} {
+        lappend macro_pins [list [lindex $load 0] $net]
+      }
+    }
+    set groups [groups_of $registers $gate_sinks $gate_span]
+    place_cell $inst {*}[centroid [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_part_[incr index]]
+      place_cell $copy {*}[centroid $group]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create $block [$copy getName]_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $copy_net
+      }
+      incr copy_count
+    }
+  }
+}
+puts "clock tree: $gate_count gates, $copy_count copies"
+
+# Free registers behind buffers
+# Registers on a root net get buffers of their own, so that every register sits one stage below a leaf.
+foreach clock $clock_ports {
+  set root_net [[$block findBTerm $clock] getNet]
+  set index 0
+  foreach group [groups_of [registers_of $root_net] $gate_sinks $gate_span] {
+    set free [drive ${clock}_free_[incr index] $clock_free_cell {*}[centroid $group] [lmap load $group { lindex $load 0 }]]
+    [lindex $free 0] connect $root_net
+  }
+  puts "clock tree: $clock has $index buffers for free registers"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Wire of a net from x y to the points, as a rectilinear spanning tree
+proc tree_length {x y points} {
+  set reached [list [list {} $x $y]]
+  set left $points
+  set length 0
+  while {[llength $left]} {
+    set best {}
+    foreach point $left {
+      foreach other $reached {
+        set distance [expr {abs([lindex $point 1] - [lindex $other 1]) + abs([lindex $point 2] - [lindex $other 2])}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $point]
+        }
+      }
+    }
+    set length [expr {$length + [lindex $best 0]}]
+    lappend reached [lindex $best 1]
+    set left [lsearch -all -inline -not -exact $left [lindex $best 1]]
+  }
+  return $length
+}
+
+# Repeaters from x y toward a load, across and then down, in equal steps
+proc repeat_toward {name x y load count} {
+  lassign $load input load_x load_y
+  set across [expr {abs($load_x - $x)}]
+  set length [expr {$across + abs($load_y - $y)}]
+  for {set step $count} {$step >= 1} {incr step -1} {
+    set along [expr {$length * $step / ($count + 1)}]
+    set step_x [expr {$x + ($load_x > $x ? 1 : -1) * min($along, $across)}]
+    set step_y [expr {$y + ($load_y > $y ? 1 : -1) * max(0, $along - $across)}]
+    set load [drive ${name}_$step $::clock_trunk_cell $step_x $step_y [list [lindex $load 0]]]
+    lappend ::trunk_nets($::clock) [lindex $load 3]
+  }
+  return $load
+}
+
+# Trunk over the leaves, from the top down
+# Each level cuts the leaves into as many parts as its count, so that every leaf lies the same number of stages
+# below the root, and the last level's nodes drive their leaves. A node stands at the middle of its loads' span.
+# Where its net would take more than trunk_load or reach farther than trunk_reach, every load of the node gets the
+# same number of repeaters.
+proc trunk_node {leaves levels path} {
+  if {![llength $levels]} {
+    set loads $leaves
+  } else {
+    set loads {}
+    set index 0
+    foreach part [cut_into $leaves [lindex $levels 0]] {
+      lappend loads [trunk_node $part [lrange $levels 1 end] ${path}_[incr index]]
+    }
+  }
+  lassign [free_spot {*}[lrange [middle_of $loads] 1 2]] x y
+  set load [expr {[tree_length $x $y $loads] * $::trunk_wire_cap + [llength $loads] * $::trunk_pin_cap}]
+  set farthest [tcl::mathfunc::max {*}[lmap point $loads { expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)} }]]
+  set repeaters [expr {max(0, int(ceil(max($load / $::trunk_load, $farthest / $::trunk_reach))) - 1)}]
+  if {$repeaters} {
+    puts [format "clock tree: node %s takes %.1f fF and reaches %.1f um, so each branch gets %d repeaters" \
+      $::clock$path $load $farthest $repeaters]
+  }
+  set index 0
+  set inputs {}
+  foreach load $loads {
+    if {$repeaters} {
+      set load [repeat_toward ${::clock}_repeater${path}_[incr index] $x $y $load $repeaters]
+    }
+    lappend inputs [lindex $load 0]
+  }
+  set node [drive ${::clock}_trunk$path $::clock_trunk_cell $x $y $inputs]
+  lappend ::trunk_nets($::clock) [lindex $node 3]
+  return $node
+}
+
+proc centre_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaves and trunks
+foreach clock $clock_ports {
+  set trunk_nets($clock) {}
+  set leaf_nets($clock) {}
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set sinks [net_loads $port_net]
+
+  # A macro's gate gets a leaf of its own, so that the balance below sets the macro's clock alone.
+  set macro_gates [lmap pair $macro_pins { [[lindex $pair 1] getFirstOutput] getInst }]
+  set groups {}
+  set others {}
+  foreach sink $sinks {
+    if {[lsearch -exact $macro_gates [[lindex $sink 0] getInst]] >= 0} {
+      lappend groups [list $sink]
+    } else {
+      lappend others $sink
+    }
+  }
+  set leaves {}
+  set index 0
+  foreach group [concat [groups_of $others $leaf_sinks $leaf_span] $groups] {
+    set leaf [drive ${clock}_leaf_[incr index] $clock_leaf_cell {*}[centroid $group] [lmap sink $group { lindex $sink 0 }]]
+    lappend leaf_nets($clock) [lindex $leaf 3]
+    lappend leaves $leaf
+  }
+  set top [trunk_node $leaves [dict get $trunk_levels $clock] ""]
+
+  # Root under the pin, with repeaters to the first node where it lies beyond reach
+  lassign [centre_of [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
+  set root_x [um $pin_x]
+  set root_y [expr {min([um $pin_y], [um [[$block getCoreArea] yMax]]) - $clock_root_inset}]
+  set spine [tree_length $root_x $root_y [list $top]]
+  set top [repeat_toward ${clock}_spine $root_x $root_y $top [expr {max(0, int(ceil($spine / $trunk_reach)) - 1)}]]
+  set root [drive ${clock}_root $clock_root_cell $root_x $root_y [list [lindex $top 0]]]
+  lappend trunk_nets($clock) [lindex $root 3]
+  [lindex $root 0] connect $port_net
+  puts "clock tree: $clock trunk of [llength $trunk_nets($clock)] nets to [llength $leaves] leaves for [llength $sinks] sinks"
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Leaf trees
+# The macros leave their gates' nets for the tree builder, which would give them a tree of their own, and come
+# back after it behind a buffer at the pin: a macro clock pin takes 25 fF, more than a gate drives within the
+# clock slew limit at SS.
+foreach pair $macro_pins {
+  [lindex $pair 0] disconnect
+}
+set tree_nets {}
+foreach clock $clock_ports {
+  foreach net $leaf_nets($clock) {
+    lappend tree_nets [$net getName]
+  }
+  foreach net $leaf_nets($clock) {
+    foreach load [net_loads $net] {
+      foreach output [[[lindex $load 0] getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          lappend tree_nets [[$output getNet] getName]
+        }
+      }
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster_sinks \
+  -apply_ndr none
+foreach pair $macro_pins {
+  lassign $pair iterm net
+  lassign [$iterm getAvgXY] found x y
+  set buffer [drive [[$iterm getInst] getName]_clock $clock_free_cell [um $x] [um $y] [list $iterm]]
+  [lindex $buffer 0] connect $net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Registers behind a net, through buffers and gates
+proc registers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [pin_of $iterm]
+    if {[get_property $pin is_register_clock]} {
+      lappend found $pin
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[registers_behind [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# Mean latency of registers, midway between early and late
+proc mean_latency {pins} {
+  set sum 0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Leaf balance
+# The tree builder balances each leaf net alone, so the leaves' mean register latencies differ by the depth of
+# their trees. An early leaf gets delay buffers at its output, each of the cell that brings its mean closest to
+# that of the latest leaf.
+set delay_count 0
+foreach clock $clock_ports {
+  set registers {}
+  foreach net $leaf_nets($clock) {
+    dict set registers [$net getName] [registers_behind $net]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {name pins} $registers { mean_latency $pins }]]
+  foreach net $leaf_nets($clock) {
+    set pins [dict get $registers [$net getName]]
+    set leaf [[$net getFirstOutput] getInst]
+    lassign [$leaf getLocation] x y
+    for {set round 1} {$round <= $balance_rounds} {incr round} {
+      if {$latest - [mean_latency $pins] < $balance_tolerance} break
+      set loads [lmap load [net_loads $net] { lindex $load 0 }]
+      set delay [drive [$leaf getName]_delay_$round [lindex $balance_cells 0] [um $x] [um $y] $loads]
+      [lindex $delay 0] connect $net
+      set inst [[lindex $delay 0] getInst]
+      set best {}
+      foreach cell $balance_cells {
+        $inst swapMaster [$db findMaster $cell]
+        set miss [expr {abs($latest - [mean_latency $pins])}]
+        if {[get_property [pin_of [repeater_output $inst]] slew_max] > $balance_slew} continue
+        if {![llength $best] || $miss < [lindex $best 0]} {
+          set best [list $miss $cell]
+        }
+      }
+      $inst swapMaster [$db findMaster [lindex $best 1]]
+      set net [lindex $delay 3]
+      incr delay_count
+    }
+  }
+}
+puts "clock tree: $delay_count delay buffers at leaf outputs"
+global_connect
+detailed_placement
+
+# The repairs below keep the clock network as built
+set clock_cells {}
+set clock_nets {}
+foreach clock $clock_ports {
+  set pending [list [[$block findBTerm $clock] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [get_property [pin_of $iterm] is_register_clock]} continue
+      lappend clock_cells [$iterm getInst]
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+set_dont_touch [lmap inst $clock_cells { get_cells [$inst getName] }]
+set_dont_touch [lmap net $clock_nets { get_nets [$net getName] }]
+puts "clock tree: [llength $clock_cells] cells and [llength $clock_nets] nets in the clock network"
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+
+# Repair
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $cts_setup_margin
+# Hold repair may use the kit's delay cells, which the general list bars as weak drivers. They leave some nets
+# over the slew limit, and mending those takes a little hold back, so both repairs run twice.
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $cts_hold_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $hold_delay_cells
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+# Port buffers
+# Sign-off asks for a buffer at every port that switches, and the repairs leave a few ports that meet logic directly.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getName] in $clock_ports || [$port getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [$master getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell
+  incr port_buffers
+}
+puts "clock tree: $port_buffers ports got a buffer"
+
+detailed_placement
+
+# Checks
+global_connect
+check_supplies
+check_macros
+check_placement -verbose -report_file_name $flow_dir/reports/cts_placement.rpt
+# Ports that nothing reads count as unconstrained endpoints once their delays name a reference pin, so the
+# setup check is only reported here.
+check_setup -verbose > $flow_dir/reports/cts_check_setup.txt
+
+# Reports
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  report_clock_skew -corner $corner
+  report_clock_latency -corner $corner
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+set file [open $flow_dir/reports/cts_leaves.txt w]
+foreach clock $clock_ports {
+  foreach net $leaf_nets($clock) {
+    set latencies [lmap pin [registers_behind $net] { expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }]
+    puts $file [format "%-8s %-20s %4d registers, latency %.1f to %.1f ps" $clock [$net getName] [llength $latencies] \
+      [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+  }
+}
+close $file
+
+save_stage 7_cts
