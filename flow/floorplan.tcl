@@ -43,15 +43,13 @@ puts [format "counted area: cells %.1f um2, macros %.1f um2" $cell_area $macro_a
 set site_object [[lindex [$db getLibs] 0] findSite $site]
 set site_width [expr {[$site_object getWidth] / double($dbu)}]
 set row_height [expr {[$site_object getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect / $site_width) * $site_width}]
-set core_x0 $core_margin
-set core_y0 $core_margin
+puts [format "utilization of the frozen core: %.2f%%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
+set die_x1 [expr {$core_x1 + $core_margin_x}]
+set die_y1 [expr {$core_y1 + $core_margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_x1 $die_y1] \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

@@ -30,8 +30,13 @@ set slvt_share_limit 0.28
 
 # Floorplan
 set core_utilization 0.52
-set core_aspect 1.5
-set core_margin 2.16
+set outline_aspect 1.5
+# Outline, frozen at RTL freeze: the core holds the counted cell and macro area at 52%, and the die around it
+# is 1.5 times as wide as tall, so the side margins are 1.5 times the top and bottom ones.
+set core_width 299.700
+set core_height 199.800
+set core_margin_x 3.240
+set core_margin_y 2.160
 set pass_column_width 12.96
 set quad_channel_width 14.04
 set column_gap 1.056
@@ -76,6 +81,8 @@ set m9_pitch 25.0
 set m9_offset 5.0
 set macro_grid_halo 2.0
 set stack_cut_pitch 0.078
+# Two rows of cuts keep the stack's M6 and M7 pads under M6's maximum width of 0.64 um.
+set stack_max_rows 2
 set m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3

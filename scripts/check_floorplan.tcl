@@ -64,8 +64,11 @@ set core_height [um [$core dy]]
 set utilization [expr {$counted / ($core_width * $core_height)}]
 judge utilization [expr {abs($utilization - $core_utilization) <= 0.005}] \
   [format "%.2f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
-set aspect [expr {$core_width / $core_height}]
-judge aspect [expr {abs($aspect - $core_aspect) <= 0.005}] [format "core %.2f x %.2f um, ratio %.4f" $core_width $core_height $aspect]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+judge aspect [expr {abs($aspect - $outline_aspect) <= 0.005}] [format "die %.2f x %.2f um, ratio %.4f" $die_width $die_height $aspect]
 
 # Macros: facts by instance
 set track_grid [$block findTrackGrid [$tech findLayer M4]]
