@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/are_top.toml
 include tools/tools.mk
 include make/flow.mk
 include make/checks.mk
+include make/handoff.mk
 
 .PHONY: help ci model model-test cases signoff-ci signoff
 
@@ -16,11 +17,20 @@ include make/checks.mk
 ci: model-test signoff-ci flow-ci checks-ci
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+
+# Sign-off: every result from the committed files to GDS, the own checks, then the whole sign-off run.
+# The own checks all run even when one misses, and a miss fails the target as sign-off's FAIL does.
+signoff: flow-layout handoff
+	status=0; \
+	$(MAKE) -k checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	exit $$status
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make signoff    every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make handoff    the views for the switch top, from the routed block"
 	@echo "make model      model check of the round rules (outside CI, needs rumur)"
 	@echo "make cases      regenerate tests/cases from the reference model"
 

@@ -11,7 +11,10 @@ Views
 GDS, the abstract LEF, Liberty timing views for the slow and fast corners,
 the routed netlist, the extracted SPEF and the SDC of each mode with the
 derate script. The views are built from the routed database of the last run,
-so they are only as final as that run. The README says which run it is and
+so they are only as final as that run. The timing views are written one
+corner at a time from the extracted block with its own derates (the aging
+and OCV derates of that corner), so the top applies no further derate to the
+block's instance. They leave out the input drivers of the block's SDC. The README says which run it is and
 what is still open.
 
 Placement and pins

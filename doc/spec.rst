@@ -516,7 +516,11 @@ Floorplan
 
 The die is a rectangle 1.5 times as wide as tall, sized for 52% utilization
 (cells and macros over the core) at the first synthesis, and fixed at RTL
-freeze. The macros take most of the area. The eight ingress macros
+freeze. The synthesized netlist with scan flops counts 5,922 um2 of cells
+and 25,153 um2 of macros, so 52% needs a core of 59,880 um2, which is
+299.70 x 199.80 um on the row and site grid. Side margins of 3.24 um and top
+and bottom margins of 2.16 um make the die 306.18 x 204.12 um
+(62,497 um2), 1.5 times as wide as tall. The macros take most of the area. The eight ingress macros
 (33.25 x 84 um) stand in two quads of four, children 0 to 3 in the west quad
 and 4 to 7 in the east quad. In each quad two columns of two macros face their
 pin edges into one channel of about 14 um, with read-data pins toward the
@@ -567,7 +571,12 @@ M1 and M2 rails, M5 straps that also reach the macros' M4 supply pins, and M8
 and M9 straps joined to M5 by stacked vias. M6 and M7 carry no straps, because
 the pass-through bus and the clock trunks need their tracks. The static drop
 is at most 2% per rail, fed at points every 50 um on the M9 straps, counting
-3.0 mW for each ingress macro and 1.5 mW for each output macro.
+3.0 mW for each ingress macro and 1.5 mW for each output macro. Sign-off
+takes each macro's power from its Liberty at the workload and adds a fixed
+figure per macro kind. The Liberty gives 0.731 to 0.832 mW (mean 0.774) for
+an ingress macro and 0.698 mW for an output macro over the workload run, so
+the configuration adds 2.226 and 0.802 mW, and each macro counts between
+2.96 and 3.06 mW, or 1.50 mW.
 
 Timing budget
 ~~~~~~~~~~~~~
