@@ -74,15 +74,15 @@ set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
 set m8_width 1.6
-set m8_pitch 25.0
+set m8_pitch 12.5
 set m8_offset 5.0
 set m9_width 1.6
 set m9_pitch 25.0
 set m9_offset 5.0
 set macro_grid_halo 2.0
 set stack_cut_pitch 0.078
-# Two rows of cuts keep the stack's M6 and M7 pads under M6's maximum width of 0.64 um.
-set stack_max_rows 2
+# Six rows of cuts keep the stack's M6 and M7 pads under M6's maximum width of 0.64 um.
+set stack_max_rows 6
 set m9_cut_pitch 0.114
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
