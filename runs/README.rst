@@ -68,3 +68,13 @@ run did not reach them. Each record explains its run.
      -
      -
      - ``models-first.rst``
+   * - f1
+     - 5a5a077
+     - GDS, whole sign-off
+     - +38.9
+     - 0
+     - +8.9
+     - 655 tracks at global route
+     - 0
+     - 10,166 (76,766 cells)
+     - ``signoff-first.rst``
