@@ -15,3 +15,9 @@ $(HANDOFF_DIR)/are_top_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff
 	mkdir -p $(HANDOFF_DIR)
 	$(flow_env) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	  $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
+
+# The README's layout picture, drawn by OpenROAD's viewer from the final DEF
+.PHONY: picture
+picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/images/are_top.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1

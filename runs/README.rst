@@ -78,3 +78,17 @@ run did not reach them. Each record explains its run.
      - 0
      - 10,166 (76,766 cells)
      - ``signoff-first.rst``
+   * - f2
+     - 45232c0
+     - GDS, whole sign-off with ``--record``
+     - +51.4
+     - 0
+     - +7.9
+     - 738 tracks at global route
+     - 0
+     - 10,094 (76,211 cells)
+     - ``signoff-first.rst``, ``signoff-f2-summary.txt``
+
+``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
+(run f2), and later runs are compared with it. ``signoff-f2-summary.txt`` holds
+the check lines of that run's log.

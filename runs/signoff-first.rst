@@ -50,3 +50,12 @@ below M6. ``core_clk`` passes at 95.27% of 6,046 um for the same reason with
 little room. Global routing also ended with 655 tracks of overflow before
 detailed routing, which then finished with no violation; the cause is the
 bank select mixing both quads in the center (see the README's open items).
+
+Run ``f2``, commit 45232c0, repeated ``make signoff`` with ``--record``. The
+sign-off command ended SIGNOFF PASS with 28 checks passed (summary in
+``signoff-f2-summary.txt``, figures in ``signoff.csv``): setup +51.4 ps at SS
+in func, hold +7.9 ps at FF, skew 35.5 ps, drop 1.43% on VDD and 1.60% on
+VSS, drc and lvs passing, 76,211 placed cells. The own trunk check then
+missed on both clocks, 94.46% for ``core_clk`` and 91.03% for ``fab_clk``:
+the stacks of the denser M8 grid took M6 and M7 tracks, and more of the
+leaf-tree nets went below M6. Both stand in ``signoff/pending``.
