@@ -13,8 +13,8 @@ register file at 250 MHz, closed for the long-life grade (slow corner at
 
 ![Routed are_top, 306 x 204 um](doc/images/are_top.png)
 
-**Status: not signed off.** The last whole run (`make signoff` at commit
-45232c0, run f2) gave SIGNOFF PASS from the sign-off command, but one of the
+**Status: not signed off.** The last whole run (the steps of `make signoff`
+with `--record` added, at commit 45232c0, run f2) gave SIGNOFF PASS from the sign-off command, but one of the
 project's own checks, the share of clock trunk on M6 and M7, misses, so the
 block is not signed off. RTL is frozen at commit 730bc21 with the outline
 below. What is open is listed under "Open items". Figures are from run f2;
