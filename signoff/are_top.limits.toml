@@ -86,3 +86,9 @@ load_ff = 3.0
 figure = "throughput_excess_cycles"
 value = "bench_result_cycles * bench_lanes - 64 * bench_result_rows"
 max = 0
+
+# Outline fixed at RTL freeze: 306.18 x 204.12 um, 1.5 times as wide as tall at 52% starting utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 62497.5
