@@ -5,6 +5,7 @@
     "rtl/are_sync.sv",
     "rtl/are_reset_sync.sv",
     "rtl/are_fp_lane.sv",
+    "rtl/are_quad_select.sv",
     "rtl/are_combiner.sv",
     "rtl/are_slot_order.sv",
     "rtl/are_tracker.sv",

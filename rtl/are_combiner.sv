@@ -193,8 +193,10 @@ module are_combiner #(
   // Bank select
   // The select is registered one-hot beside the read, so only AND-OR gates stand between the SRAM
   // outputs and the operand registers. Data of a macro that was not read is unknown and is masked here.
-  logic [7:0][PASSES-1:0] bank_select;
-  logic [31:0]            operand [LANES];
+  // The first level sits in each quad's channel and the second joins the two quads.
+  logic [7:0][PASSES-1:0]       bank_select;
+  logic [1:0][LANES*32-1:0]     quad_operand;
+  logic [31:0]                  operand [LANES];
 
   always_ff @(posedge tag_clock[1]) begin
     for (int child = 0; child < 8; child++) begin
@@ -204,14 +206,19 @@ module are_combiner #(
     end
   end
 
+  for (genvar quad = 0; quad < 2; quad++) begin : g_quad
+    are_quad_select #(
+      .LANES (LANES)
+    ) u_quad_select (
+      .select    (bank_select[4*quad +: 4]),
+      .read_data (read_data[4*quad +: 4]),
+      .operand   (quad_operand[quad])
+    );
+  end
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      operand[lane] = 32'd0;
-      for (int child = 0; child < 8; child++) begin
-        for (int p = 0; p < PASSES; p++) begin
-          operand[lane] = operand[lane] | ({32{bank_select[child][p]}} & read_data[child][32 * (LANES * p + lane) +: 32]);
-        end
-      end
+      operand[lane] = quad_operand[0][32*lane +: 32] | quad_operand[1][32*lane +: 32];
     end
   end
 
