@@ -22,6 +22,9 @@ set_design_rules -same_polarity
 # Logic is optimized flat, but every cell is named after the module that it serves, so that the units can be
 # counted and found in the layout.
 set_keep_hierarchy -all -across
+# The first level of the bank select keeps its border, so that each quad's select is built from its own
+# four SRAMs and can be placed in that quad's channel.
+set_keep_hierarchy are_quad_select
 set_flatten_separator .
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
