@@ -1,20 +1,114 @@
 # Views of the routed block for the switch top
 
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SPEF ?= $(FLOW_DIR)/11_eco.spef
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_LAYOUT = $(FLOW_DIR)/final.odb
 HANDOFF_CORNERS := SS FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
+HANDOFF_SESSION = scripts/handoff_session.tcl $(FLOW_SCRIPTS)
+handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR)
 
-.PHONY: handoff
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v derate.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),are_top_$(corner).spef) \
+  $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
+HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/are_top_$(corner).lib)
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(HANDOFF_SPEF) $(HANDOFF_DIR)/
-	cp constraints/func.sdc constraints/shift.sdc constraints/derate.tcl $(HANDOFF_DIR)/
+.PHONY: handoff handoff-ir handoff-faults fault-handoff-sdc
 
-# One session for each corner, since a view written with several corners loaded takes the slow delays
-$(HANDOFF_DIR)/are_top_%.lib: $(FLOW_DIR)/final.odb $(HANDOFF_SPEF) flow/handoff.tcl constraints/func.sdc
-	mkdir -p $(HANDOFF_DIR)
-	$(flow_env) HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$*.log)
+# Within make signoff the views come before the sign-off run, whose grid analysis the IR report reads, so
+# there the report waits for the next make handoff.
+handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log \
+  $(if $(filter signoff,$(MAKECMDGOALS)),,handoff-ir)
+
+# Copies
+# The GDS has a rule of its own in the flow, which a prerequisite here would start, so its copy follows the
+# database that it was merged from.
+$(HANDOFF_DIR)/are_top.gds: $(HANDOFF_LAYOUT)
+	mkdir -p $(@D)
+	@if [ ! $(FLOW_DIR)/final.gds -nt $(HANDOFF_LAYOUT) ]; then \
+	  echo "$(FLOW_DIR)/final.gds is missing or older than $(HANDOFF_LAYOUT)" >&2; exit 1; fi
+	cp $(FLOW_DIR)/final.gds $@
+
+$(HANDOFF_DIR)/are_top.v: $(FLOW_DIR)/final.v
+	mkdir -p $(@D)
+	@if grep -qE '^ (TAPCELL|FILLER)' $<; then echo "$< still holds tap or fill cells" >&2; exit 1; fi
+	cp $< $@
+
+$(HANDOFF_DIR)/derate.tcl: constraints/derate.tcl
+	mkdir -p $(@D)
+	cp $< $@
+
+# Parasitics and the abstract
+$(HANDOFF_DIR)/are_top_%.spef: $(HANDOFF_LAYOUT) scripts/handoff_extract.tcl $(HANDOFF_SESSION)
+	mkdir -p $(HANDOFF_LOGS)
+	$(handoff_env) HANDOFF_CORNER=$* HANDOFF_SPEF_OUT=$@ $(call layout,scripts/handoff_extract.tcl,$(HANDOFF_LOGS)/extract_$*.log)
+
+$(HANDOFF_DIR)/are_top.lef: $(HANDOFF_LAYOUT) flow/handoff.tcl $(HANDOFF_SESSION)
+	mkdir -p $(HANDOFF_LOGS)
+	$(handoff_env) HANDOFF_VIEW=abstract HANDOFF_CORNER=SS $(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/abstract.log)
+
+# Constraints, timing view and plain timing of each mode and corner, each in a session of its own
+HANDOFF_UNMATCHED := ^(Warning|Error)[ 0-9]*:.*(not found|no valid objects|does nothing)|^Error
+
+# $(call plain_timing,DIR,MODE,CORNER,LOG): OpenSTA alone on the views in DIR, with no helper and none of the
+# flow's variables; a constraint that matches nothing or an error fails it
+plain_timing = { env -u SIGNOFF_MODE -u SIGNOFF_ROLE -u SIGNOFF_CORNER HANDOFF_DIR=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+    PLATFORM_DIR=$(PLATFORM_DIR) sta -exit -no_splash -threads $(FLOW_THREADS) scripts/handoff_check_sdc.tcl > $(4) 2>&1; \
+  status=$$?; misses=$$(grep -cE '$(HANDOFF_UNMATCHED)' $(4)); grep -E '$(HANDOFF_UNMATCHED)' $(4) | head -5; \
+  verdict=$$([ $$status -eq 0 ] && [ $$misses -eq 0 ] && echo PASS || echo FAIL); \
+  echo "CHECK handoff_sdc_misses_$(2)_$(3) $$misses 0 $$verdict" | tee -a $(4); grep -h '^timing' $(4); [ $$verdict = PASS ]; }
+
+define handoff_view
+$(HANDOFF_DIR)/are_top_$(1)_$(2).sdc: $(HANDOFF_LAYOUT) $(HANDOFF_DIR)/are_top_$(2).spef scripts/handoff_sdc.tcl \
+  $(HANDOFF_SESSION) $(CONSTRAINTS)
+	$$(handoff_env) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/are_top_$(2).spef \
+	  $$(call layout,scripts/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$(1)_$(2).log)
+
+$(HANDOFF_DIR)/are_top_$(1)_$(2).lib: $(HANDOFF_DIR)/are_top_$(1)_$(2).sdc flow/handoff.tcl constraints/derate.tcl
+	$$(handoff_env) HANDOFF_VIEW=timing HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_DIR)/are_top_$(2).spef \
+	  $$(call layout,flow/handoff.tcl,$(HANDOFF_LOGS)/view_$(1)_$(2).log)
+
+$(HANDOFF_REPORTS)/timing_$(1)_$(2).rpt: $(HANDOFF_DIR)/are_top_$(1)_$(2).sdc $(HANDOFF_DIR)/are_top.v \
+  $(HANDOFF_DIR)/are_top_$(2).spef $(HANDOFF_DIR)/derate.tcl scripts/handoff_check_sdc.tcl
+	@if grep -nE 'env\(|^source|mean_arrival|reference_pin' $$<; then echo "$$< still needs the flow" >&2; exit 1; fi
+	$$(call plain_timing,$(HANDOFF_DIR),$(1),$(2),$(HANDOFF_LOGS)/plain_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+# Reports
+# The trunk share still misses its limit (an open item), so its report is kept whatever the verdict, and only
+# a run that leaves out a clock fails.
+$(HANDOFF_REPORTS)/trunk_layers.log: $(HANDOFF_LAYOUT) scripts/check_trunk_layers.tcl $(LAYOUT_CHECK_SCRIPTS)
+	mkdir -p $(HANDOFF_REPORTS)
+	-$(flow_env) CHECK_LAYOUT=$(HANDOFF_LAYOUT) $(call layout,scripts/check_trunk_layers.tcl,$@.new)
+	grep -h '^CHECK' $@.new
+	[ $$(grep -c '^CHECK trunk_m6_m7_pct_' $@.new) -eq 2 ]
+	mv $@.new $@
+
+handoff-ir: $(HANDOFF_REPORTS)/ir.rpt
+
+$(HANDOFF_REPORTS)/ir.rpt: $(FLOW_DIR)/final.def $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_SIGNOFF)/ir/VSS.log \
+  scripts/handoff_ir_report.py
+	mkdir -p $(HANDOFF_REPORTS)
+	python3 scripts/handoff_ir_report.py $(HANDOFF_SIGNOFF) $(FLOW_DIR)/final.def $@
+	cp $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_REPORTS)/ir_VDD.log
+	cp $(HANDOFF_SIGNOFF)/ir/VSS.log $(HANDOFF_REPORTS)/ir_VSS.log
+
+# The check of the constraints on a damaged copy
+handoff-faults: fault-handoff-sdc
+
+UNMATCHED_DIR = $(HANDOFF_FAULTS)/unmatched
+
+fault-handoff-sdc: $(HANDOFF_DIR)/are_top_func_SS.sdc $(HANDOFF_DIR)/are_top.v $(HANDOFF_DIR)/are_top_SS.spef \
+  $(HANDOFF_DIR)/derate.tcl scripts/handoff_check_sdc.tcl
+	mkdir -p $(UNMATCHED_DIR)
+	ln -sf $(abspath $(HANDOFF_DIR)/are_top.v $(HANDOFF_DIR)/are_top_SS.spef $(HANDOFF_DIR)/derate.tcl) $(UNMATCHED_DIR)/
+	{ cat $<; echo 'set_false_path -from [get_ports {pass_in[576]}]'; } > $(UNMATCHED_DIR)/are_top_func_SS.sdc
+	$(call expect_miss,$(call plain_timing,$(UNMATCHED_DIR),func,SS,$(UNMATCHED_DIR)/plain.log),$(UNMATCHED_DIR)/plain.log)
 
 # The README's layout picture, drawn by OpenROAD's viewer from the final DEF
 .PHONY: picture
