@@ -1,4 +1,4 @@
-# Views of the routed block for the switch top
+# Views of the routed block for the switch top, and the checks of its pass-through
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
@@ -6,8 +6,10 @@ HANDOFF_LAYOUT = $(FLOW_DIR)/final.odb
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_PASS_WIDTH := 576
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
+HANDOFF_SIM = $(HANDOFF_DIR)/sim
 HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
 HANDOFF_SESSION = scripts/handoff_session.tcl $(FLOW_SCRIPTS)
 handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR)
@@ -17,11 +19,12 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
   $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-.PHONY: handoff handoff-ir handoff-faults fault-handoff-sdc
+.PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment fault-handoff-sdc fault-pass-latency \
+  fault-abutment
 
 # Within make signoff the views come before the sign-off run, whose grid analysis the IR report reads, so
 # there the report waits for the next make handoff.
-handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log \
+handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency check-abutment \
   $(if $(filter signoff,$(MAKECMDGOALS)),,handoff-ir)
 
 # Copies
@@ -98,8 +101,26 @@ $(HANDOFF_REPORTS)/ir.rpt: $(FLOW_DIR)/final.def $(HANDOFF_SIGNOFF)/ir/VDD.log $
 	cp $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_REPORTS)/ir_VDD.log
 	cp $(HANDOFF_SIGNOFF)/ir/VSS.log $(HANDOFF_REPORTS)/ir_VSS.log
 
-# The check of the constraints on a damaged copy
-handoff-faults: fault-handoff-sdc
+# Pass-through latency of two copies side by side
+$(HANDOFF_SIM)/cells.v: scripts/kit_cell_models.py
+	python3 scripts/kit_cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+PASS_BENCH = $(HANDOFF_SIM)/cells.v $(MACRO_MODELS) $(HANDOFF_DIR)/are_top.v scripts/check_pass_latency_tb.sv
+PASS_LOG = $(HANDOFF_SIM)/pass_latency.log
+
+check-pass-latency: $(HANDOFF_DIR)/are_top.v $(HANDOFF_SIM)/cells.v $(MACRO_MODELS) scripts/check_pass_latency_tb.sv
+	$(call run_bench,$(call simulate_netlist,$(PASS_BENCH),check_pass_latency_tb,,$(PASS_LOG)),$(PASS_LOG),pass_latency_failed)
+
+# Pass-through pins of the abstract
+# $(call abutment_check,LEF,LOG)
+abutment_check = mkdir -p $(dir $(2)) && { python3 scripts/check_abutment.py $(1) --width $(HANDOFF_PASS_WIDTH) > $(2) 2>&1; \
+  status=$$?; grep -h '^CHECK' $(2); [ $$status -eq 0 ]; }
+
+check-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py
+	$(call abutment_check,$<,$(HANDOFF_LOGS)/abutment.log)
+
+# The checks on damaged copies of their inputs
+handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment
 
 UNMATCHED_DIR = $(HANDOFF_FAULTS)/unmatched
 
@@ -109,6 +130,25 @@ fault-handoff-sdc: $(HANDOFF_DIR)/are_top_func_SS.sdc $(HANDOFF_DIR)/are_top.v $
 	ln -sf $(abspath $(HANDOFF_DIR)/are_top.v $(HANDOFF_DIR)/are_top_SS.spef $(HANDOFF_DIR)/derate.tcl) $(UNMATCHED_DIR)/
 	{ cat $<; echo 'set_false_path -from [get_ports {pass_in[576]}]'; } > $(UNMATCHED_DIR)/are_top_func_SS.sdc
 	$(call expect_miss,$(call plain_timing,$(UNMATCHED_DIR),func,SS,$(UNMATCHED_DIR)/plain.log),$(UNMATCHED_DIR)/plain.log)
+
+BYPASS_NETLIST = $(HANDOFF_FAULTS)/are_top_bypass.v
+BYPASS_LOG = $(HANDOFF_FAULTS)/pass_latency.log
+
+fault-pass-latency: $(HANDOFF_DIR)/are_top.v $(HANDOFF_SIM)/cells.v scripts/check_pass_latency_tb.sv scripts/check_pass_latency_bypass.py
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/check_pass_latency_bypass.py $(HANDOFF_DIR)/are_top.v $(BYPASS_NETLIST)
+	$(call expect_miss,$(call run_bench,$(call simulate_netlist,$(subst $(HANDOFF_DIR)/are_top.v,$(BYPASS_NETLIST),$(PASS_BENCH)),\
+	  check_pass_latency_tb,,$(BYPASS_LOG)),$(BYPASS_LOG),pass_latency_failed),$(BYPASS_LOG))
+	grep -q '^CHECK pass_latency_errors_west [1-9][0-9]* 0 FAIL$$' $(BYPASS_LOG)
+
+MOVED_LEF = $(HANDOFF_FAULTS)/are_top_moved_pin.lef
+MOVED_LOG = $(HANDOFF_FAULTS)/abutment.log
+
+fault-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py scripts/check_abutment_moved_pin.py
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/check_abutment_moved_pin.py $< $(MOVED_LEF)
+	$(call expect_miss,$(call abutment_check,$(MOVED_LEF),$(MOVED_LOG)),$(MOVED_LOG))
+	grep -q '^CHECK abutment_height_mismatches 1 0 FAIL$$' $(MOVED_LOG)
 
 # The README's layout picture, drawn by OpenROAD's viewer from the final DEF
 .PHONY: picture
