@@ -20,7 +20,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
 .PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment fault-handoff-sdc fault-pass-latency \
-  fault-abutment
+  fault-abutment picture
 
 # Within make signoff the views come before the sign-off run, whose grid analysis the IR report reads, so
 # there the report waits for the next make handoff.
@@ -151,7 +151,9 @@ fault-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py scripts/che
 	grep -q '^CHECK abutment_height_mismatches 1 0 FAIL$$' $(MOVED_LOG)
 
 # The README's layout picture, drawn by OpenROAD's viewer from the final DEF
-.PHONY: picture
+PICTURE_PNG ?= doc/images/are_top.png
+PICTURE_LOG ?= $(BUILD)/picture.log
+
 picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/images/are_top.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
