@@ -1889,6 +1889,28 @@ package are_tests_pkg;
         reg_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after CLEAR[8]");
       end
 
+      // CLEAR[8] and a CLEAR of one child in consecutive data phases act as one merged command. The pair
+      // starts at twelve fabric phases, more than a configuration transfer lasts, because a trial whose word
+      // is loaded right at the second write sends CLEAR[8] without the merge and shows nothing.
+      for (int k = 0; k < 12; k++) begin
+        int unsigned idle_edge;
+        int          tickets [$];
+        step = $sformatf("CLEAR[8] merged with a later CLEAR, trial %0d", k);
+        push_flit(k % 8, 3'(k), 5'(k), 1'b1, {4{random32()}}, 0, 0);
+        wait_links_idle(200, step, idle_edge);
+        wait_snapshot(idle_edge);
+        reg_expect(ERRORS_ADDRESS, 32'(1 << (k % 8)), "ERRORS after a lone half");
+        wait_fabric(k);
+        tickets.delete();
+        tickets.push_back(ahb_push(1, CLEAR_ADDRESS, 32'h100, 0));
+        tickets.push_back(ahb_push(1, CLEAR_ADDRESS, 32'(1 << ((k + 3) % 8)), 0));
+        foreach (tickets[i])
+          expect_response(tickets[i], 0, 0, 0, step);
+        wait_core(200);
+        wait_fabric(1);
+        reg_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after CLEAR[8] and a CLEAR of one child");
+      end
+
       // CLEAR written while the configuration is invalid acts once it is valid again
       step = "CLEAR[8] before the configuration is valid";
       begin
