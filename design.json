@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+1",
       "+test=registers",
-      "+test=sharing"
+      "+test=sharing",
+      "+test=crossing +fabric_ratio=4"
     ]
   },
   "spec": "doc/spec.rst",

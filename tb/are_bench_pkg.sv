@@ -67,6 +67,8 @@ package are_bench_pkg;
   // Run control
   event        core_tick;
   event        fabric_tick;
+  int          fabric_ratio;
+  real         fabric_phase;
   logic        core_reset_pin;
   logic        fabric_reset_pin;
   int unsigned watchdog_limit;
@@ -124,6 +126,7 @@ package are_bench_pkg;
   function automatic void initialize(longint unsigned seed);
     core_reset_pin       = 1'b0;
     fabric_reset_pin     = 1'b0;
+    fabric_phase         = 0.3;
     watchdog_limit       = 200000;
     core_edge            = 0;
     fabric_edge          = 0;

@@ -25,12 +25,35 @@ module are_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
-  // The fabric clock starts at an odd phase, since the clocks are asynchronous.
+  // The fabric clock starts at an odd phase, since the clocks are asynchronous. With +fabric_ratio=N it is
+  // the core clock divided by N instead, rising fabric_phase of a core cycle after a rising core edge, so
+  // that the crossings sample the other side at one fixed phase for as long as a test keeps it.
+  int fabric_count;
+
   initial begin
     fab_clk       = 1'b0;
     fabric_period = 4.0;
-    #1.3;
-    forever #(fabric_period / 2.0) fab_clk = ~fab_clk;
+    fabric_count  = 0;
+    if (!$value$plusargs("fabric_ratio=%d", fabric_ratio))
+      fabric_ratio = 0;
+    if (fabric_ratio == 0) begin
+      #1.3;
+      forever #(fabric_period / 2.0) fab_clk = ~fab_clk;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (fabric_ratio != 0) begin
+      if (fabric_count == 0)
+        fork
+          #(fabric_phase * core_period) fab_clk = 1'b1;
+        join_none
+      if (fabric_count == fabric_ratio / 2)
+        fork
+          #(fabric_phase * core_period) fab_clk = 1'b0;
+        join_none
+      fabric_count = (fabric_count + 1) % fabric_ratio;
+    end
   end
 
   always @(posedge core_clk) begin

@@ -1930,6 +1930,33 @@ package are_tests_pkg;
       end
     endtask
 
+    // Crossings with the fabric clock divided from the core clock
+
+    // The two handshakes must not depend on the ratio or the phase of the clocks. Here every fabric edge
+    // falls at the same point of a core cycle, and each trial moves that point by a sixteenth of a cycle.
+    static task test_crossing();
+      watchdog_limit = 60000;
+      if (fabric_ratio == 0)
+        fail("the crossing run needs +fabric_ratio");
+      step = "bring-up at a fixed clock ratio";
+      bring_up(8'h0F, 24'd0);
+      queue_rounds(2, 0, 8'h0F);
+      wait_done(4000, "rounds at a fixed clock ratio");
+
+      for (int k = 0; k < 16; k++) begin
+        int unsigned idle_edge;
+        step         = $sformatf("status at fabric phase %0d of 16", k);
+        fabric_phase = (real'(k) + 0.5) / 16.0;
+        wait_fabric(2);
+        push_flit(k % 8, 3'(k), 5'(k), 1'b1, {4{random32()}}, 0, 0);
+        wait_links_idle(200, step, idle_edge);
+        wait_snapshot(idle_edge);
+        reg_expect(ERRORS_ADDRESS, 32'(1 << (k % 8)), "ERRORS after a lone half");
+        clear_alone(9'h100);
+        reg_expect(ERRORS_ADDRESS, 32'd0, "ERRORS after CLEAR[8]");
+      end
+    endtask
+
     // SRAM port waits
 
     static task test_sharing();
@@ -2069,6 +2096,7 @@ package are_tests_pkg;
         "resets_random": test_resets_random();
         "registers":     test_registers();
         "sharing":       test_sharing();
+        "crossing":      test_crossing();
         default:         fail($sformatf("unknown test %s", test));
       endcase
     endtask
