@@ -9,6 +9,7 @@ include tools/tools.mk
 include make/flow.mk
 include make/checks.mk
 include make/handoff.mk
+include make/proofs.mk
 
 .PHONY: help ci model model-test cases signoff-ci signoff
 

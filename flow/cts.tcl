@@ -1,4 +1,4 @@
-# Clock trees: own trunks on M6 and M7 down to leaf buffers, leaf trees by the tree builder, then repair
+# Clock trees: own trunks on M6 and M7 down to a leaf level that drives the gates and registers, then repair
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -70,6 +70,9 @@ proc middle_of {points} {
 
 # Median cut of a set of points, across the axis that leaves the two halves smaller
 proc cut_in_two {points} {
+  if {[llength $points] < 2} {
+    error "clock tree: a part of [llength $points] points cannot be cut in two; the trunk has more levels than its groups allow"
+  }
   set best {}
   foreach index {1 2} {
     set sorted [lsort -real -index $index $points]
@@ -114,6 +117,54 @@ proc groups_of {points count span} {
     return [list $points]
   }
   concat {*}[lmap half [cut_in_two $points] { groups_of $half $count $span }]
+}
+
+# Place of each scan flop in the chains, as chain and position, walked from the scan inputs through repeaters
+proc chain_places {} {
+  set places {}
+  for {set chain 0} {$chain < [tcl::mathop::+ {*}[dict values $::scan_chains]]} {incr chain} {
+    set net [[$::block findBTerm ${::scan_in_port}\[$chain\]] getNet]
+    set position 0
+    while {1} {
+      set flop NULL
+      set pending [list $net]
+      while {$flop eq "NULL" && [llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            set flop $inst
+            break
+          } elseif {[repeater $inst]} {
+            lappend pending [[repeater_output $inst] getNet]
+          }
+        }
+      }
+      if {$flop eq "NULL"} break
+      dict set places [$flop getName] [list $chain [incr position]]
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  return $places
+}
+
+# Groups of registers for one clock net: runs of neighbors in the scan chains, so that a shift path mostly joins
+# two registers on one gate, each run cut further where it exceeds count or span
+proc chain_groups {points count span} {
+  set keyed {}
+  foreach point $points {
+    set name [[[lindex $point 0] getInst] getName]
+    set place [expr {[dict exists $::chain_place $name] ? [dict get $::chain_place $name] : {99 0}}]
+    lappend keyed [list $point {*}$place]
+  }
+  set ordered [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] { lindex $entry 0 }]
+  set groups {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $count} {
+    lappend groups {*}[groups_of [lrange $ordered $first [expr {$first + $count - 1}]] $count $span]
+  }
+  return $groups
 }
 
 # Obstructions to new cells: macros with their halo, and placement blockages
@@ -215,6 +266,9 @@ foreach clock $clock_ports {
   set_propagated_clock [get_clocks $clock]
 }
 
+set chain_place [chain_places]
+puts "clock tree: [dict size $chain_place] scan flops in the chains"
+
 # Gates by region
 # Each gate drives at most gate_sinks registers, so that it meets the clock slew limit at SS with no tree behind
 # it. The parts beyond the first are copies of the gate on the same enables, each placed among its registers.
@@ -227,13 +281,16 @@ foreach clock $clock_ports {
     set net [$output getNet]
     $inst swapMaster [$db findMaster $clock_gate_cell]
     incr gate_count
-    set registers [registers_of $net]
-    foreach load $registers {
+    set registers {}
+    foreach load [registers_of $net] {
       if {[[[[lindex $load 0] getInst] getMaster] isBlock]} {
         lappend macro_pins [list [lindex $load 0] $net]
+      } else {
+        lappend registers $load
       }
     }
-    set groups [groups_of $registers $gate_sinks $gate_span]
+    if {![llength $registers]} continue
+    set groups [chain_groups $registers $gate_sinks $gate_span]
     place_cell $inst {*}[centroid [lindex $groups 0]]
     set index 0
     foreach group [lrange $groups 1 end] {
@@ -257,14 +314,29 @@ foreach clock $clock_ports {
 }
 puts "clock tree: $gate_count gates, $copy_count copies"
 
+# Macro clock pins
+# A macro clock pin takes 25 fF, more than a gate drives within the clock slew limit at SS, so each macro's gate
+# drives a buffer at the pin.
+set macro_gates {}
+foreach pair $macro_pins {
+  lassign $pair iterm net
+  lassign [$iterm getAvgXY] found x y
+  set buffer [drive [[$iterm getInst] getName]_clock $clock_free_cell [um $x] [um $y] [list $iterm]]
+  [lindex $buffer 0] connect $net
+  lappend macro_gates [[$net getFirstOutput] getInst]
+}
+
 # Free registers behind buffers
-# Registers on a root net get buffers of their own, so that every register sits one stage below a leaf.
+# Registers on a root net get buffers of their own among them. These buffers stand at the leaf level, and a
+# trunk repeater for each few of them stands for the clock gate that a gated register has above it.
+set free_buffers {}
 foreach clock $clock_ports {
   set root_net [[$block findBTerm $clock] getNet]
   set index 0
-  foreach group [groups_of [registers_of $root_net] $gate_sinks $gate_span] {
+  foreach group [chain_groups [registers_of $root_net] $gate_sinks $gate_span] {
     set free [drive ${clock}_free_[incr index] $clock_free_cell {*}[centroid $group] [lmap load $group { lindex $load 0 }]]
     [lindex $free 0] connect $root_net
+    lappend free_buffers [[lindex $free 0] getInst]
   }
   puts "clock tree: $clock has $index buffers for free registers"
 }
@@ -310,28 +382,54 @@ proc repeat_toward {name x y load count} {
 }
 
 # Trunk over the leaves, from the top down
-# Each level cuts the leaves into as many parts as its count, so that every leaf lies the same number of stages
-# below the root, and the last level's nodes drive their leaves. A node stands at the middle of its loads' span.
-# Where its net would take more than trunk_load or reach farther than trunk_reach, every load of the node gets the
-# same number of repeaters.
-proc trunk_node {leaves levels path} {
-  if {![llength $levels]} {
-    set loads $leaves
-  } else {
-    set loads {}
-    set index 0
-    foreach part [cut_into $leaves [lindex $levels 0]] {
-      lappend loads [trunk_node $part [lrange $levels 1 end] ${path}_[incr index]]
+# The leaves are first gathered into groups of at most trunk_group_leaves within trunk_group_span, each under a
+# node of its own. Each level above cuts the groups into as many parts as its count, so that every leaf lies the
+# same number of stages below the root. A node stands at the middle of its loads' span. Where a node's net would
+# take more than trunk_load or reach farther than trunk_reach, every load of the node gets repeaters, and every
+# node of that level gets as many as the node that needs the most, so that the stages stay equal on every branch.
+# Repeaters on each branch of a node: the fewest that keep the node's own net, which reaches the first repeater
+# of every branch, within trunk_load and trunk_reach
+proc node_repeaters {x y loads} {
+  set distances [lmap point $loads { expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)} }]
+  set pins [expr {[llength $loads] * $::trunk_pin_cap}]
+  if {$pins > $::trunk_load} {
+    error "clock tree: a node with [llength $loads] loads takes more than $::trunk_load fF at their pins alone"
+  }
+  for {set repeaters 0} {$repeaters < 8} {incr repeaters} {
+    if {$repeaters == 0} {
+      set wire [tree_length $x $y $loads]
+    } else {
+      set wire [expr {[tcl::mathop::+ {*}$distances] / ($repeaters + 1.0)}]
+    }
+    set reach [expr {[tcl::mathfunc::max {*}$distances] / ($repeaters + 1.0)}]
+    if {$wire * $::trunk_wire_cap + $pins <= $::trunk_load && $reach <= $::trunk_reach} {
+      return $repeaters
     }
   }
+  error "clock tree: a node at $x $y needs more than 8 repeaters on each branch"
+}
+
+proc plan_node {loads depth} {
   lassign [free_spot {*}[lrange [middle_of $loads] 1 2]] x y
-  set load [expr {[tree_length $x $y $loads] * $::trunk_wire_cap + [llength $loads] * $::trunk_pin_cap}]
-  set farthest [tcl::mathfunc::max {*}[lmap point $loads { expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)} }]]
-  set repeaters [expr {max(0, int(ceil(max($load / $::trunk_load, $farthest / $::trunk_reach))) - 1)}]
-  if {$repeaters} {
-    puts [format "clock tree: node %s takes %.1f fF and reaches %.1f um, so each branch gets %d repeaters" \
-      $::clock$path $load $farthest $repeaters]
+  set repeaters [node_repeaters $x $y $loads]
+  if {![info exists ::level_repeaters($depth)] || $repeaters > $::level_repeaters($depth)} {
+    set ::level_repeaters($depth) $repeaters
   }
+  list {} $x $y
+}
+
+proc trunk_plan {groups levels depth} {
+  if {![llength $levels]} {
+    set loads [lmap group $groups { plan_node [lindex $group 0] [expr {$depth + 1}] }]
+  } else {
+    set loads [lmap part [cut_into $groups [lindex $levels 0]] { trunk_plan $part [lrange $levels 1 end] [expr {$depth + 1}] }]
+  }
+  plan_node $loads $depth
+}
+
+proc build_node {loads depth path} {
+  lassign [free_spot {*}[lrange [middle_of $loads] 1 2]] x y
+  set repeaters $::level_repeaters($depth)
   set index 0
   set inputs {}
   foreach load $loads {
@@ -345,6 +443,21 @@ proc trunk_node {leaves levels path} {
   return $node
 }
 
+proc trunk_node {groups levels depth path} {
+  set loads {}
+  set index 0
+  if {![llength $levels]} {
+    foreach group $groups {
+      lappend loads [build_node [lindex $group 0] [expr {$depth + 1}] ${path}_[incr index]]
+    }
+  } else {
+    foreach part [cut_into $groups [lindex $levels 0]] {
+      lappend loads [trunk_node $part [lrange $levels 1 end] [expr {$depth + 1}] ${path}_[incr index]]
+    }
+  }
+  build_node $loads $depth $path
+}
+
 proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -352,30 +465,47 @@ proc centre_of {box} {
 # Leaves and trunks
 foreach clock $clock_ports {
   set trunk_nets($clock) {}
-  set leaf_nets($clock) {}
+  set sized_leaves($clock) {}
   set port [$block findBTerm $clock]
   set port_net [$port getNet]
   set sinks [net_loads $port_net]
 
-  # A macro's gate gets a leaf of its own, so that the balance below sets the macro's clock alone.
-  set macro_gates [lmap pair $macro_pins { [[lindex $pair 1] getFirstOutput] getInst }]
-  set groups {}
-  set others {}
+  # The leaf level drives the clock gates, the macros' gates and the free registers' buffers directly, so that
+  # the trunk ends at its inputs. Gates share leaf buffers, each macro's gate is a leaf itself, and the free
+  # buffers hang below repeaters of their own.
+  set gates {}
+  set leaves {}
+  set free_leaves {}
   foreach sink $sinks {
-    if {[lsearch -exact $macro_gates [[lindex $sink 0] getInst]] >= 0} {
-      lappend groups [list $sink]
+    lassign $sink iterm x y
+    set inst [$iterm getInst]
+    if {[lsearch -exact $free_buffers $inst] >= 0} {
+      lappend free_leaves [list $iterm $x $y [[repeater_output $inst] getNet]]
+      lappend sized_leaves($clock) $inst
+    } elseif {[lsearch -exact $macro_gates $inst] >= 0} {
+      lappend leaves [list $iterm $x $y [[$inst getFirstOutput] getNet]]
+      lappend sized_leaves($clock) [[lindex [lindex [net_loads [[$inst getFirstOutput] getNet]] 0] 0] getInst]
     } else {
-      lappend others $sink
+      lappend gates $sink
     }
   }
-  set leaves {}
   set index 0
-  foreach group [concat [groups_of $others $leaf_sinks $leaf_span] $groups] {
+  foreach group [groups_of $gates $leaf_sinks $leaf_span] {
     set leaf [drive ${clock}_leaf_[incr index] $clock_leaf_cell {*}[centroid $group] [lmap sink $group { lindex $sink 0 }]]
-    lappend leaf_nets($clock) [lindex $leaf 3]
     lappend leaves $leaf
+    lappend sized_leaves($clock) [[lindex $leaf 0] getInst]
   }
-  set top [trunk_node $leaves [dict get $trunk_levels $clock] ""]
+  set index 0
+  foreach group [groups_of $free_leaves $free_leaf_count $free_leaf_span] {
+    set repeater [drive ${clock}_free_repeater_[incr index] $clock_trunk_cell {*}[centroid $group] [lmap leaf $group { lindex $leaf 0 }]]
+    lappend trunk_nets($clock) [lindex $repeater 3]
+    lappend leaves $repeater
+  }
+  set groups [lmap group [groups_of $leaves $trunk_group_leaves $trunk_group_span] { list $group {*}[lrange [middle_of $group] 1 2] }]
+  array unset level_repeaters
+  trunk_plan $groups [dict get $trunk_levels $clock] 0
+  puts "clock tree: $clock has [llength $groups] leaf groups, repeaters on each branch by level: [lmap depth [lsort -integer [array names level_repeaters]] { set level_repeaters($depth) }]"
+  set top [trunk_node $groups [dict get $trunk_levels $clock] 0 ""]
 
   # Root under the pin, with repeaters to the first node where it lies beyond reach
   lassign [centre_of [[lindex [$port getBPins] 0] getBBox]] pin_x pin_y
@@ -387,40 +517,6 @@ foreach clock $clock_ports {
   lappend trunk_nets($clock) [lindex $root 3]
   [lindex $root 0] connect $port_net
   puts "clock tree: $clock trunk of [llength $trunk_nets($clock)] nets to [llength $leaves] leaves for [llength $sinks] sinks"
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# Leaf trees
-# The macros leave their gates' nets for the tree builder, which would give them a tree of their own, and come
-# back after it behind a buffer at the pin: a macro clock pin takes 25 fF, more than a gate drives within the
-# clock slew limit at SS.
-foreach pair $macro_pins {
-  [lindex $pair 0] disconnect
-}
-set tree_nets {}
-foreach clock $clock_ports {
-  foreach net $leaf_nets($clock) {
-    lappend tree_nets [$net getName]
-  }
-  foreach net $leaf_nets($clock) {
-    foreach load [net_loads $net] {
-      foreach output [[[lindex $load 0] getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-          lappend tree_nets [[$output getNet] getName]
-        }
-      }
-    }
-  }
-}
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_tree_cells -sink_clustering_size $clock_cluster_sinks \
-  -apply_ndr none
-foreach pair $macro_pins {
-  lassign $pair iterm net
-  lassign [$iterm getAvgXY] found x y
-  set buffer [drive [[$iterm getInst] getName]_clock $clock_free_cell [um $x] [um $y] [list $iterm]]
-  [lindex $buffer 0] connect $net
 }
 global_connect
 detailed_placement
@@ -454,43 +550,62 @@ proc mean_latency {pins} {
   expr {$sum / [llength $pins]}
 }
 
+# Below the leaf level no repeater drives another, and every clock gate drives registers or a macro's buffer only.
+foreach clock $clock_ports {
+  foreach leaf $sized_leaves($clock) {
+    foreach load [net_loads [[repeater_output $leaf] getNet]] {
+      set iterm [lindex $load 0]
+      set inst [$iterm getInst]
+      if {[get_property [pin_of $iterm] is_register_clock]} continue
+      if {[repeater $inst]} {
+        error "clock tree: leaf [$leaf getName] drives the buffer [$inst getName]"
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach gated [net_loads [$output getNet]] {
+          if {![get_property [pin_of [lindex $gated 0]] is_register_clock]} {
+            error "clock tree: gate [$inst getName] drives [[[lindex $gated 0] getInst] getName], which is no register"
+          }
+        }
+      }
+    }
+  }
+}
+
 # Leaf balance
-# The tree builder balances each leaf net alone, so the leaves' mean register latencies differ by the depth of
-# their trees. An early leaf gets delay buffers at its output, each of the cell that brings its mean closest to
-# that of the latest leaf.
-set delay_count 0
+# The leaves' mean register latencies differ by their loads and their place on the trunk. Each leaf cell is
+# sized to bring its mean closest to that of the latest leaf, within the slew that the limit leaves.
+set resized 0
 foreach clock $clock_ports {
   set registers {}
-  foreach net $leaf_nets($clock) {
-    dict set registers [$net getName] [registers_behind $net]
+  foreach leaf $sized_leaves($clock) {
+    dict set registers [$leaf getName] [registers_behind [[repeater_output $leaf] getNet]]
   }
-  set latest [tcl::mathfunc::max {*}[lmap {name pins} $registers { mean_latency $pins }]]
-  foreach net $leaf_nets($clock) {
-    set pins [dict get $registers [$net getName]]
-    set leaf [[$net getFirstOutput] getInst]
-    lassign [$leaf getLocation] x y
-    for {set round 1} {$round <= $balance_rounds} {incr round} {
-      if {$latest - [mean_latency $pins] < $balance_tolerance} break
-      set loads [lmap load [net_loads $net] { lindex $load 0 }]
-      set delay [drive [$leaf getName]_delay_$round [lindex $balance_cells 0] [um $x] [um $y] $loads]
-      [lindex $delay 0] connect $net
-      set inst [[lindex $delay 0] getInst]
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set latest [tcl::mathfunc::max {*}[lmap {name pins} $registers { mean_latency $pins }]]
+    foreach leaf $sized_leaves($clock) {
+      set pins [dict get $registers [$leaf getName]]
+      if {$latest - [mean_latency $pins] < $balance_tolerance} continue
+      set original [[$leaf getMaster] getName]
       set best {}
       foreach cell $balance_cells {
-        $inst swapMaster [$db findMaster $cell]
+        $leaf swapMaster [$db findMaster $cell]
+        if {[get_property [pin_of [repeater_output $leaf]] slew_max] > $balance_slew} continue
         set miss [expr {abs($latest - [mean_latency $pins])}]
-        if {[get_property [pin_of [repeater_output $inst]] slew_max] > $balance_slew} continue
         if {![llength $best] || $miss < [lindex $best 0]} {
           set best [list $miss $cell]
         }
       }
-      $inst swapMaster [$db findMaster [lindex $best 1]]
-      set net [lindex $delay 3]
-      incr delay_count
+      set chosen [expr {[llength $best] ? [lindex $best 1] : $original}]
+      $leaf swapMaster [$db findMaster $chosen]
+      if {$chosen ne $original} { incr resized }
     }
   }
+  set means [lmap {name pins} $registers { mean_latency $pins }]
+  puts [format "clock tree: %s leaves' mean latencies %.1f to %.1f ps" $clock \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
-puts "clock tree: $delay_count delay buffers at leaf outputs"
+puts "clock tree: $resized leaf cells resized for balance"
 global_connect
 detailed_placement
 
@@ -573,9 +688,10 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 set file [open $flow_dir/reports/cts_leaves.txt w]
 foreach clock $clock_ports {
-  foreach net $leaf_nets($clock) {
+  foreach leaf $sized_leaves($clock) {
+    set net [[repeater_output $leaf] getNet]
     set latencies [lmap pin [registers_behind $net] { expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2} }]
-    puts $file [format "%-8s %-20s %4d registers, latency %.1f to %.1f ps" $clock [$net getName] [llength $latencies] \
+    puts $file [format "%-8s %-36s %-22s %4d registers, latency %.1f to %.1f ps" $clock [$leaf getName] [[$leaf getMaster] getName] [llength $latencies] \
       [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
   }
 }

@@ -126,9 +126,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
+    # A pin of a clock cell, which the repairs keep untouched, cannot be taken off.
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
   }
   # The router runs even after a round without changes, since the global route may take wires off nets that a
   # repair tried and took back.
@@ -207,8 +212,9 @@ close $file
 puts [format "eco: worst clock transition %.1f ps at %s, %d pins over %.0f ps" {*}$worst $over $clock_slew_limit]
 
 # Trunk layers
-# The trunk runs from a clock port to the inputs of its leaf buffers. Its wire is added up by layer from the
-# routed shapes, each segment at its length less its width; vias count for nothing.
+# The trunk runs from a clock port through repeaters to the inputs of the last level of buffers: a net of the
+# walk that feeds a buffer is trunk, and one that feeds only gates, registers and macros is not. Its wire is added
+# up by layer from the routed shapes, each segment at its length less its width; vias count for nothing.
 set file [open $flow_dir/reports/final_trunk_layers.txt w]
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -222,6 +228,14 @@ foreach clock $clock_ports {
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+        lappend next [[repeater_output [$iterm getInst]] getNet]
+      }
+    }
+    if {![llength $next]} continue
+    lappend pending {*}$next
     incr nets
     if {[$net getWire] eq "NULL"} {
       error "trunk net [$net getName] has no wire"
@@ -232,14 +246,6 @@ foreach clock $clock_ports {
       set length [expr {(max([$shape getDX], [$shape getDY]) - min([$shape getDX], [$shape getDY])) / double($dbu)}]
       set layer [[$shape getTechLayer] getName]
       dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0) + $length}]
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [regexp "^${clock}_leaf_\\d+\$" [$inst getName]]} continue
-      if {![repeater $inst]} {
-        error "trunk net [$net getName] reaches [$inst getName], which is no buffer"
-      }
-      lappend pending [[repeater_output $inst] getNet]
     }
   }
   set clock_total [tcl::mathop::+ 0 {*}[dict values $lengths]]

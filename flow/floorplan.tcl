@@ -137,6 +137,34 @@ place_at [lindex $output_macros 0] $output_x(west) $output_y R180
 place_at [lindex $output_macros 1] $output_x(east) $output_y MX
 check_macros
 
+# Quad channels
+# The first level of each quad's bank select is kept in its channel, between the read-data pins of its four macros,
+# so that only one word per lane crosses to the lanes. The region spans the whole channel, so that the select's
+# outputs leave it spread over the channel's height.
+set channel_y0 [expr {$lower_y + $macro_row_halo}]
+set channel_y1 [expr {$upper_y + $ingress_height - $macro_row_halo}]
+foreach quad {west east} {
+  set x0 [expr {$quad_x0($quad) + $ingress_width + $macro_row_halo}]
+  set x1 [expr {$quad_x0($quad) + $ingress_width + $quad_channel_width - $macro_row_halo}]
+  set region [odb::dbRegion_create $block quad_select_$quad]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+  set select_group($quad) [odb::dbGroup_create $region quad_select_$quad]
+}
+set members {west 0 east 0}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp -- $quad_select_pattern $name -> quad_index]} continue
+  set quad [expr {$quad_index == 0 ? "west" : "east"}]
+  $select_group($quad) addInst $inst
+  dict incr members $quad
+}
+if {[dict get $members west] == 0 || [dict get $members east] == 0} {
+  error "quad select cells not found: [dict get $members west] west, [dict get $members east] east"
+}
+puts "quad select cells: [dict get $members west] in the west channel, [dict get $members east] in the east channel"
+
 # Taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
@@ -186,17 +214,52 @@ for {set child 0} {$child < 8} {incr child} {
 }
 
 # Pass-through bus
-# It crosses the die straight, bit 0 to the south, with both ends of a bit on one M6 track.
+# It crosses the die straight, bit 0 to the south, with both ends of a bit on one M6 track. The grid's stacked vias
+# from M5 to M8 stand under every M8 strap and cut the M6 tracks there, so a bit on such a track would have to
+# step round some fifty stacks on its way. The middle of the die, where each quad's read data leaves its channel
+# over the inner macro column on M6, is left to that crossing. The bits take the free tracks nearest to an even
+# spread over the rest.
 set pass_width [llength [get_ports {pass_in[*]}]]
 set track_pitch 0.064
 set track_offset 0.016
-set pass_step [expr {floor($core_height / $track_pitch / $pass_width) * $track_pitch}]
-set pass_y0 [expr {$track_offset + round(($core_y0 + ($core_height - $pass_step * ($pass_width - 1)) / 2) / $track_pitch) * $track_pitch}]
+set stack_reach [expr {$stack_max_rows * $stack_cut_pitch / 2 + $stack_track_clearance}]
+set strap_rows {}
+for {set y [expr {$core_y0 + $m8_offset}]} {$y < $core_y1} {set y [expr {$y + $m8_pitch / 2}]} {
+  lappend strap_rows $y
+}
+set crossing_middle [expr {($lower_y + $ingress_height + $upper_y) / 2}]
+set free_tracks {}
+for {set y [expr {$track_offset + ceil(($core_y0 - $track_offset) / $track_pitch) * $track_pitch}]} {$y < $core_y1} \
+    {set y [expr {$y + $track_pitch}]} {
+  set free [expr {abs($y - $crossing_middle) >= $pass_crossing_half}]
+  foreach row $strap_rows {
+    if {abs($y - $row) < $stack_reach} { set free 0; break }
+  }
+  if {$free} { lappend free_tracks $y }
+}
+set pass_tracks {}
+set next_track 0
+set open_height [expr {$core_height - 2 * $pass_crossing_half}]
 for {set bit 0} {$bit < $pass_width} {incr bit} {
-  set y [expr {$pass_y0 + $bit * $pass_step}]
+  set target [expr {$core_y0 + ($bit + 0.5) * $open_height / $pass_width}]
+  if {$target >= $crossing_middle - $pass_crossing_half} {
+    set target [expr {$target + 2 * $pass_crossing_half}]
+  }
+  while {$next_track < [llength $free_tracks] - 1 && [lindex $free_tracks [expr {$next_track + 1}]] <= $target} {
+    incr next_track
+  }
+  if {$next_track >= [llength $free_tracks]} {
+    error "no free M6 track left for pass-through bit $bit"
+  }
+  lappend pass_tracks [lindex $free_tracks $next_track]
+  incr next_track
+}
+for {set bit 0} {$bit < $pass_width} {incr bit} {
+  set y [lindex $pass_tracks $bit]
   place_pin -pin_name pass_in\[$bit\] -layer $pin_layer_horizontal -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name pass_out\[$bit\] -layer $pin_layer_horizontal -location [list $die_x1 $y] -force_to_die_boundary
 }
+puts "pass-through bus: [llength $free_tracks] free M6 tracks, bits from [format %.3f [lindex $pass_tracks 0]] to [format %.3f [lindex $pass_tracks end]] um"
 
 # North edge: AHB-Lite with the fabric clock, core clock and reset, parent port, scan
 set north_ports [dict create \
@@ -261,5 +324,6 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 puts "pass-through stages: [dict get $members west] registers west, [dict get $members east] east"
+
 
 save_stage 2_floorplan

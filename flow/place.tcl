@@ -18,5 +18,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The quad channels' regions served global placement, which has put each select level in its channel. They go
+# now, since the legalizer keeps every other cell out of a region, and the repair buffers on the select's own
+# nets must stand beside it.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 write_verilog $flow_dir/5_place.v
 save_stage 5_place

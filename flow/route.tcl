@@ -25,7 +25,9 @@ set_routing_layers -signal $signal_layers -clock $trunk_layers
 foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
-global_route -congestion_report_file $flow_dir/reports/groute_congestion.rpt -verbose
+# The router ends its rounds early once a few gain nothing, which left single tracks of overflow; the rounds are
+# given as a number, so that it goes on until none is left.
+global_route -congestion_report_file $flow_dir/reports/groute_congestion.rpt -congestion_iterations $route_rounds -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -41,7 +43,8 @@ repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_delay_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_repair_congestion.rpt \
+  -congestion_iterations $route_rounds
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

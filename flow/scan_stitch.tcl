@@ -101,6 +101,7 @@ foreach inst [$block getInsts] {
 # half of its strip and back north along the east half, so both its ends lie near the scan pins.
 set chain 0
 set report {}
+set scan_order_stretch [expr {round($scan_order_stretch_um * [$block getDbUnitsPerMicron])}]
 foreach {domain count} $scan_chains {
   set flops [lsort -integer -index 1 [dict get $members $domain]]
   set total [llength $flops]
@@ -112,7 +113,22 @@ foreach {domain count} $scan_chains {
     set order [concat \
       [lsort -integer -decreasing -index 2 [lrange $part 0 [expr {$half - 1}]]] \
       [lsort -integer -index 2 [lrange $part $half end]]]
-    set order [lmap entry $order { lindex $entry 0 }]
+
+    # Along the chain, neighbors on one clock net share a gate, and so its clock arrival, which keeps the
+    # shift paths out of hold repair. The chain therefore takes each stretch of its path one clock net at a time.
+    set keyed {}
+    set distance 0
+    set previous_point {}
+    foreach entry $order {
+      lassign $entry inst x y
+      if {[llength $previous_point]} {
+        set distance [expr {$distance + abs($x - [lindex $previous_point 0]) + abs($y - [lindex $previous_point 1])}]
+      }
+      set previous_point [list $x $y]
+      set net [[$inst findITerm CLK] getNet]
+      lappend keyed [list $inst [expr {int($distance / $scan_order_stretch)}] [$net getName] $distance]
+    }
+    set order [lmap entry [lsort -integer -index 1 [lsort -index 2 [lsort -real -index 3 $keyed]]] { lindex $entry 0 }]
 
     set end [expr {[llength $order] - 1}]
     while {$end >= 0 && [captures_crossing [lindex $order $end] $domain $domains]} {

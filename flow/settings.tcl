@@ -1,7 +1,13 @@
 # Flow settings by stage
 
 # Kit
-set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} elseif {[info exists ::env(FLOW_HOME)]} {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+} else {
+  error "settings.tcl: FLOW_HOME is not set; it must name the OpenROAD flow scripts' flow folder, which holds platforms/asap7"
+}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -38,7 +44,7 @@ set core_height 199.800
 set core_margin_x 3.240
 set core_margin_y 2.160
 set pass_column_width 12.96
-set quad_channel_width 14.04
+set quad_channel_width 17.28
 set column_gap 1.056
 set egress_channel_width 25.92
 set macro_row_halo 2.0
@@ -51,7 +57,13 @@ set macro_y_grid 0.048
 set quad_slots {{west lower} {west upper} {east upper} {east lower}}
 set pass_prefix u_passthru.
 set pass_edge_space 0.432
+# Space beyond a grid stack that a pass-through bit keeps, half the M6 pitch and the wire's half width
+set stack_track_clearance 0.05
+# Half height of the band at mid-die that the pass-through bus leaves to the quads' read-data crossing
+set pass_crossing_half 20.0
 set ingress_index_patterns {{sram_in_?(\d+)} {ingress_?(\d+)} {\[(\d+)\]}}
+# Cells of each quad's first select level, quad 0 (children 0 to 3) to the west
+set quad_select_pattern {^u_combiner\.g_quad\[(\d)\]\.u_quad_select\.}
 
 # Pins
 set signal_layers M2-M7
@@ -93,6 +105,8 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set asynchronous_inputs {core_rst_n fab_rst_n}
+# Length of the chain's path that is taken one clock net at a time
+set scan_order_stretch_um 15.0
 set scan_twins {
   DFFHQNx1 SDFHx1
   DFFHQNx2 SDFHx2
@@ -127,11 +141,15 @@ set clock_ports {core_clk fab_clk}
 set trunk_layers M6-M7
 set gate_sinks 20
 set gate_span 30.0
-set leaf_sinks 26
-set leaf_span 100.0
-set trunk_levels {core_clk {2 2 4} fab_clk {}}
-set trunk_load 45.0
-set trunk_reach 45.0
+set leaf_sinks 4
+set leaf_span 40.0
+set free_leaf_count 6
+set free_leaf_span 60.0
+set trunk_levels {core_clk {4 4} fab_clk {}}
+set trunk_group_leaves 8
+set trunk_group_span 70.0
+set trunk_load 36.0
+set trunk_reach 90.0
 set trunk_wire_cap 0.17
 set trunk_pin_cap 2.2
 set clock_root_inset 2.0
@@ -150,11 +168,15 @@ set balance_tolerance 8.0
 set balance_slew 34.0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set cts_setup_margin 20
-set cts_hold_margin 10
+set cts_hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
-set route_adjustments {M2-M7 0.25}
+# M6 keeps less in reserve than the others, because most of its wire is long straight runs (the pass-through bus,
+# the read-data crossings, the clock trunk) that need room at their ends only, and the grid's stacks are already
+# counted as obstructions.
+set route_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
+set route_rounds 100
 set route_setup_margin 10
 set route_hold_margin 5
 
