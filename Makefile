@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 BUILD := build
 SIGNOFF_CONFIG := signoff/are_top.toml
+# Extra options of the sign-off run, such as --record, which writes its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/tools.mk
 include make/flow.mk
@@ -20,12 +22,14 @@ ci: model-test signoff-ci flow-ci checks-ci
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
-# Sign-off: every result from the committed files to GDS, the own checks, then the whole sign-off run.
-# The own checks all run even when one misses, and a miss fails the target as sign-off's FAIL does.
-signoff: flow-layout handoff
+# Sign-off: every result from the committed files to GDS, the own checks, the whole sign-off run, then the
+# hand-off views, whose IR report comes from that run. Every step runs even when one misses, and a miss fails
+# the target as sign-off's FAIL does.
+signoff: flow-layout
 	status=0; \
 	$(MAKE) -k checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) -k handoff || status=1; \
 	exit $$status
 
 help:

@@ -5,10 +5,13 @@ include tools/tools.mk
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 SYNTH_DIR ?= build/synth
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 ROUTE_THREADS ?= 8
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+ifeq ($(FLOW_HOME)$(PLATFORM_DIR),)
+$(error FLOW_HOME is not set; it must name the OpenROAD flow scripts' flow folder, which holds platforms/asap7)
+endif
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/are_top.toml
 
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))

@@ -22,10 +22,9 @@ HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(vie
 .PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment fault-handoff-sdc fault-pass-latency \
   fault-abutment picture
 
-# Within make signoff the views come before the sign-off run, whose grid analysis the IR report reads, so
-# there the report waits for the next make handoff.
+# The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency check-abutment \
-  $(if $(filter signoff,$(MAKECMDGOALS)),,handoff-ir)
+  handoff-ir
 
 # Copies
 # The GDS has a rule of its own in the flow, which a prerequisite here would start, so its copy follows the
