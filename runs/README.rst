@@ -88,6 +88,26 @@ run did not reach them. Each record explains its run.
      - 0
      - 10,094 (76,211 cells)
      - ``signoff-first.rst``, ``signoff-f2-summary.txt``
+   * - m3
+     - 377f86b
+     - bench mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-second.rst``
+   * - m4
+     - 7cb98f2
+     - bench mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants-second.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
 (run f2), and later runs are compared with it. ``signoff-f2-summary.txt`` holds
