@@ -103,7 +103,7 @@ Run ``m4`` printed::
             note: survivor 95 (control): rtl/are_ingress.sv:155: '~position[s][5]' stuck at 1, in the logic of g_child[2].u_ingress.slot_greater
 
 The survivor left is the one that the proof covers. The whole bench
-simulates for 6.8 s in Verilator against its budget of 40 s. The seed-2 draw
+simulates for 6.7 s in Verilator against its budget of 40 s. The seed-2 draw
 of the first record was not repeated, so its three unexplained survivors
 (the release queue's head select, a bad-flag hold and a FILL select) are
 still open.
