@@ -233,3 +233,68 @@ Model check
      - serious
      - as S2
      - ``make model`` (the variant without the rule must fail)
+
+Closure
+-------
+
+The layout work after the RTL freeze changed the plan in the rows below.
+Each was checked against the requirements and the plan as the first review
+was, and each is covered by a layout run (see ``runs/closure-first.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Synthesis merged the bank select of both quads and placement put it
+       in the center, so read data crossed the quads at four wires a bit.
+       Global routing ended with 655 and 738 tracks of overflow.
+     - serious
+     - ``are_quad_select`` for each quad, kept as a unit and placed in its
+       channel. The RTL changed after the freeze for this.
+     - runs ``q3`` to ``q14`` (0 overflow), the closing run, bench and
+       equivalence
+   * - L2
+     - The tree builder put buffers below the planned leaf buffers, so the
+       leaf nets counted as trunk and their pin access below M6 took the
+       share to 94.46% and 91.03%.
+     - serious
+     - The leaf level drives the gates, macro gates and free buffers
+       directly, four gates a leaf for their 5.9 fF clock pins, and no tree
+       builder runs below it. About 290 leaves instead of 64 to 100.
+     - ``scripts/check_trunk_layers.tcl`` on the closing run
+   * - L3
+     - A leaf with twelve gates reached 77 ps of clock transition once
+       routed, and a trunk node with ten branches 44 ps, since its load was
+       counted to the far ends of its branches.
+     - serious
+     - Four gates a leaf, and each node's own net sized with the repeaters
+       of its branches at 36 fF.
+     - ``scripts/check_clock_slew.tcl`` on the closing run
+   * - L4
+     - Pass-through bits on M6 tracks under the M8 straps met a stacked via
+       every 5.4 um and left overflow where the read data crosses the
+       inner macro columns.
+     - moderate
+     - Pass-through bits keep off those tracks and off a 40 um band at
+       mid-die. The quad channel is 17.28 um wide instead of 14.
+     - runs ``q6`` and ``q10``, the abutment check of the hand-off LEF
+   * - L5
+     - The requirements check hold at SS without aging, but the timer
+       applies the late clock derate to hold's capture clock as well.
+     - minor
+     - Kept as added pessimism, stated in the timing budget with its cost
+       (about 2,200 hold cells).
+     - run ``q9`` against its copy without the SS aging
+   * - L6
+     - The read cycle's wire was planned at 140 ps and is 387 ps with its
+       repeaters.
+     - minor
+     - The budget is redone with the built figures; 305 ps remain, so no
+       register stage.
+     - closing run's setup at SS

@@ -401,6 +401,11 @@ Status crosses back the same way, as a snapshot of the core's counters and
 flags that is renewed at least every 100 core cycles, so a read shows the state of
 a recent moment, not of the read cycle.
 
+Both handshakes work at any ratio and phase of the two clocks, a fabric clock
+divided from the core clock included. The bounds of 100 core cycles hold for a
+fabric clock from a quarter of the core clock (212.5 MHz) up to 250 MHz. The
+lower end is what the testbench's crossing run shows, not a derived figure.
+
 
 Resets
 ------
@@ -523,15 +528,24 @@ and bottom margins of 2.16 um make the die 306.18 x 204.12 um
 (62,497 um2), 1.5 times as wide as tall. The macros take most of the area. The eight ingress macros
 (33.25 x 84 um) stand in two quads of four, children 0 to 3 in the west quad
 and 4 to 7 in the east quad. In each quad two columns of two macros face their
-pin edges into one channel of about 14 um, with read-data pins toward the
+pin edges into one channel of 17.28 um, with read-data pins toward the
 quad's middle and write-data pins toward its ends. The first level of the bank
-select sits in the channel, so only 256 read wires leave each quad. The
-combiner and lanes sit in the center column between the quads at mid-height.
+select, ``are_quad_select``, picks among the quad's four SRAMs and sits in the
+channel, so only 256 read wires leave each quad. Synthesis keeps it as a unit,
+and a region over the channel holds it there during global placement. The
+region goes after that, because the legalizer would keep every other cell out
+of it, the select's own repair buffers included. The combiner, with the second
+level of the select, and the lanes sit in the center column between the quads
+at mid-height.
 The two output macros (16.72 x 84 um) stand at the north end of the center
 column facing the egress, which sits under the parent pins. Each ingress unit
 sits in a band along the south edge near its child's pins. Narrow columns
 along the west and east edges hold the two pass-through stages, and the bus
-between them crosses the die on M6.
+between them crosses the die on M6. Each bit keeps one M6 track from pin to
+pin. The tracks under the M8 straps are left out, since the grid's stacked
+vias from M5 to M8 cut them every 5.4 um, and so is a band of 40 um at
+mid-die, where the quads' read data leaves the channels over the inner macro
+columns on M6. The remaining tracks are shared out evenly.
 
 Pins: child links on the south edge in child order, child 0 at the west end;
 the parent port in the middle of the north edge, AHB-Lite in its west part and
@@ -555,14 +569,31 @@ Clock          func        shift       Skew target
 =============  ==========  ==========  ============
 
 The ``core_clk`` trunk runs from the north pin down the center on M7 and out to
-the quads and edge columns on M6, and ends at 64 to 100 leaf buffers. Each
-leaf buffer drives the clock gates, macros and flops of its region on M2 to
-M5. At least 95% of the trunk wire is on M6 and M7. Ending the trunk at the
-leaf buffers rather than at some 520 clock gates keeps its pin-access wire
-below M6 to about 2% of its length. Clock nets stay under 40 ps of transition
-at every corner, which needs strong gates and buffers and about 20 sinks per
-gate at the slow corner. The macros sit on the balanced tree, and the 50 ps of
-hold at their inputs is met with delay cells in the channels.
+the quads and edge columns on M6, and ends at the inputs of the leaf level.
+The leaf level drives the clock gates, the macros' gates and the free
+registers' buffers directly, and nothing below it buffers a clock but the
+gates themselves. Each clock gate (ICGx8DC) drives at most 20 registers
+within 30 um, so about 820 gates and copies serve the 216 gates of the RTL.
+A gate's clock pin takes 5.9 fF, so a leaf buffer (BUFx16f) drives four
+gates within 40 um and stays under 35 ps of transition once routed, which
+makes about 200 gate leaves. A free buffer drives up to 20 pass-through or
+other ungated registers, and stands one stage below a trunk repeater, for
+the stage that a gate adds on the other branches. Each macro's gate is a
+leaf of its own and drives a buffer at the macro's clock pin, which takes
+25 fF. In all about 290 leaves hang in groups of up to eight under group
+nodes, and two levels of four-way cuts join the groups to the root. Every
+branch has the same stages. Where a node's net would take more than 36 fF or
+reach farther than 90 um, each of its branches gets repeaters, and every node
+of that level gets as many as the one that needs most. The leaf cells are
+then sized so that the leaves' mean register latencies meet. Trunk nets are
+routed on M6 and M7, and at least 95% of the trunk wire is on them. Clock
+nets stay under 40 ps of transition at every corner. The macros sit on the
+balanced tree, and the 50 ps of hold at their inputs is met with delay cells
+in the channels.
+
+Scan chains take each 15 um of their path one clock net at a time, and the
+copies of a gate take runs of their registers' chain order, so that most
+shift paths join two registers on one gate copy.
 
 Power grid
 ~~~~~~~~~~
@@ -586,17 +617,38 @@ late derate is 1.05 x 1.07 on data cells, 1.05 x 1.05 on clock cells and 1.05
 on nets, and 1.10 x 1.07 on the macros, which have a typical view only (so
 figures that rest on them are estimates).
 
-====================================================  =====
-Read cycle at the slow corner                         ps
-====================================================  =====
-SRAM clock to output, 218 x 1.10 x 1.07               257
-wire from the farthest macro to the lanes, 180 um     140
-bank select, three levels                             80
-operand register setup                                25
-clock pessimism after reconvergence                   30
-uncertainty                                           35
-total against 1176 ps                                 567
-====================================================  =====
+Hold is to be checked without aging. The timer applies one late clock derate
+to the launch clock of a setup check and to the capture clock of a hold
+check alike, and each corner is timed in one session, so the SS hold check
+carries the aging factor on its capture clock as well. We keep it as added
+pessimism rather than split the corner. At SS it widens the gap between
+launch and capture at a port register by about 13 ps of a 250 ps insertion,
+and a layout run with the SS clock derate at 1.05 alone needed about 2,200
+fewer hold cells, a fifth of them (see the runs record of the closure). FF
+hold carries no aging.
+
+The read cycle was planned as below, and the built figures are those of the
+slowest read path of run f3 at SS with the router's extraction, from child
+0's macro in the west quad to lane 4's operand register.
+
+====================================================  =======  =======
+Read cycle at the slow corner, ps                     planned  built
+====================================================  =======  =======
+SRAM clock to output, 218 x 1.10 x 1.07               257      257
+first level of the select, in the quad's channel      80       115
+wire from the channel to the lanes, with repeaters,   140      387
+and the second level
+operand register setup                                25       30
+clock skew, macro late against register early,       30       47
+after reconvergence credit
+uncertainty                                           35       35
+total against 1176.5                                  567      871
+====================================================  =======  =======
+
+The wire from the west quad's channel to the lanes crosses the inner macro
+column and takes nine repeaters, so it costs far more than planned, but the
+cycle still has 305 ps to spare. The select therefore carries no register
+stage.
 
 The longest lane stage, normalize and round, is about 18 levels or 500 ps.
 Input ports leave about 500 ps from pin to register and output ports about
