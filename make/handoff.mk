@@ -27,13 +27,10 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log 
   handoff-ir
 
 # Copies
-# The GDS has a rule of its own in the flow, which a prerequisite here would start, so its copy follows the
-# database that it was merged from.
-$(HANDOFF_DIR)/are_top.gds: $(HANDOFF_LAYOUT)
+# The flow's GDS rule goes by the content of its inputs, so a layout rebuilt unchanged keeps its GDS.
+$(HANDOFF_DIR)/are_top.gds: $(FLOW_DIR)/final.gds
 	mkdir -p $(@D)
-	@if [ ! $(FLOW_DIR)/final.gds -nt $(HANDOFF_LAYOUT) ]; then \
-	  echo "$(FLOW_DIR)/final.gds is missing or older than $(HANDOFF_LAYOUT)" >&2; exit 1; fi
-	cp $(FLOW_DIR)/final.gds $@
+	cp $< $@
 
 $(HANDOFF_DIR)/are_top.v: $(FLOW_DIR)/final.v
 	mkdir -p $(@D)
