@@ -641,14 +641,9 @@ estimate_parasitics -placement
 # Repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $cts_setup_margin
-# Hold repair may use the kit's delay cells, which the general list bars as weak drivers. They leave some nets
-# over the slew limit, and mending those takes a little hold back, so both repairs run twice.
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $cts_hold_margin
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $cts_hold_margin
-set_dont_use $hold_delay_cells
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+# Hold waits for the global routes. On the placement's estimates a port register's hold path read some 40 ps
+# tighter than routed, and hold repair here left port inputs about 50 ps beyond their need at FF, two or three
+# delay cells each (run q19).
 
 # Port buffers
 # Sign-off asks for a buffer at every port that switches, and the repairs leave a few ports that meet logic directly.

@@ -168,7 +168,6 @@ set balance_tolerance 8.0
 set balance_slew 34.0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set cts_setup_margin 20
-set cts_hold_margin 5
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
