@@ -1,10 +1,10 @@
 Closure of congestion, clock trunk and hold
 ===========================================
 
-Runs ``q3`` to ``q18`` were layout runs of the working tree between commits
-377f86b and 25efb3b, each ``make flow-layout`` at 8 threads, judged at global
-route and at the ECO round's own report. ``q18`` repeated the committed
-state of 25efb3b and gave the same figures as ``q14``. The record keeps the
+Runs ``q3`` to ``q20`` were layout runs of the working tree between commits
+377f86b and d519e75, each ``make flow-layout`` at 8 threads unless noted,
+judged at global route and at the ECO round's own report. ``q18`` repeated
+the committed state of 25efb3b and gave the same figures as ``q14``. The record keeps the
 runs that decided something, the failed ones too.
 
 Congestion
@@ -91,18 +91,18 @@ Hold cells
 
 Counted by ``scripts/report_hold_cells.tcl`` on the final database:
 
-=====================  ======  ======  ============
-Class                  f2      q14     q9 without
-                                       SS aging
-=====================  ======  ======  ============
-port input             5,209   5,884   4,319
-macro input            3,884   3,280   2,844
-scan shift             1,516   1,385   941
-port output            743     56      374
-functional             339     567     356
-scan and functional    18      28      16
-total                  11,709  11,200  8,850
-=====================  ======  ======  ============
+=====================  ======  ======  ======  ============
+Class                  f2      q14     q20     q9 without
+                                               SS aging
+=====================  ======  ======  ======  ============
+port input             5,209   5,884   4,041   4,319
+macro input            3,884   3,280   3,883   2,844
+scan shift             1,516   1,385   1,337   941
+port output            743     56      43      374
+functional             339     567     522     356
+scan and functional    18      28      30      16
+total                  11,709  11,200  9,856   8,850
+=====================  ======  ======  ======  ============
 
 Port inputs and outputs are timed against the mean clock arrival. At SS
 the capture clock carries 1.05 x 1.05 late and the launch 0.95 early, about
@@ -110,6 +110,13 @@ the capture clock carries 1.05 x 1.05 late and the launch 0.95 early, about
 two delay cells. The last column is a run of the same layout with the SS
 clock derate at 1.05 alone, made in a copy outside the repository: the aging
 derate on the SS hold check costs about 2,200 hold cells, a fifth of them.
+The clock-tree stage repaired hold on the placement's estimates, which read
+a port register's hold path about 40 ps tighter than routed. At FF the routed
+``child_flit_data[5]`` path of ``q14`` had +58.1 ps of hold slack on five
+delay cells, where it needed about 45 ps of delay in all. Runs ``q19`` (6
+threads) and ``q20`` (8 threads, commit d519e75, the same figures) repair
+hold only at global routing and in the ECO round: 9,856 hold cells, no
+overflow, ECO setup +72.9 ps and hold +7.6 ps.
 Macro inputs need the SRAM's 50 ps of hold at every corner, met at FF. Scan
 shift cells sit where a chain passes from one clock gate to another (1,693
 of 1,708 in ``q6``); chains now take each 15 um of their path one clock net
