@@ -255,9 +255,13 @@ module are_tb;
     $display("test %s, seed %0d, core period %0.4f ns", test, seed, core_period);
 
     // Power-up reset of both domains
+    // Neither reset is released before both have been low for 4 fabric cycles.
     fork
       begin
-        are_tests::wait_core(8);
+        fork
+          are_tests::wait_core(8);
+          are_tests::wait_fabric(4);
+        join
         core_reset_pin = 1'b1;
       end
       begin
