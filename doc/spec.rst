@@ -631,19 +631,17 @@ The read cycle was planned as below, and the built figures are those of the
 slowest read path of run f3 at SS with the router's extraction, from child
 0's macro in the west quad to lane 4's operand register.
 
-====================================================  =======  =======
-Read cycle at the slow corner, ps                     planned  built
-====================================================  =======  =======
-SRAM clock to output, 218 x 1.10 x 1.07               257      257
-first level of the select, in the quad's channel      80       115
-wire from the channel to the lanes, with repeaters,   140      387
-and the second level
-operand register setup                                25       30
-clock skew, macro late against register early,       30       47
-after reconvergence credit
-uncertainty                                           35       35
-total against 1176.5                                  567      871
-====================================================  =======  =======
+========================================================  =======  =====
+Read cycle at the slow corner, ps                         planned  built
+========================================================  =======  =====
+SRAM clock to output, 218 x 1.10 x 1.07                   257      257
+first level of the select, in the quad's channel          80       115
+wire to the lanes with repeaters, and the second level    140      387
+operand register setup                                    25       30
+clock skew, macro late against register early             30       47
+uncertainty                                               35       35
+total against 1176.5                                      567      871
+========================================================  =======  =====
 
 The wire from the west quad's channel to the lanes crosses the inner macro
 column and takes nine repeaters, so it costs far more than planned, but the

@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner in
 ``func`` with the aging derates, in ps; the later columns are empty where the
-run did not reach them. Each record explains its run.
+run did not reach them. Runs named ``q`` are layout runs whose timing is the
+ECO round's own (the router's extraction, both corners in one session); the
+others are the sign-off command's. Each record explains its run.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +110,128 @@ run did not reach them. Each record explains its run.
      -
      -
      - ``mutants-second.rst``
+   * - q3
+     - 377f86b, working tree
+     - ECO round, stopped: 646 clock pins over 40 ps
+     - +70.4
+     -
+     - +10.7
+     - 102 tracks at global route
+     - 0
+     -
+     - ``closure-first.rst``
+   * - q5
+     - working tree
+     - GDS
+     - +109.3
+     -
+     - +10.2
+     - 38 tracks
+     - 0
+     -
+     - ``closure-first.rst``
+   * - q6
+     - working tree
+     - GDS
+     - +83.9
+     -
+     - +9.8
+     - 12 tracks
+     - 0
+     -
+     - ``closure-first.rst``
+   * - q8
+     - working tree
+     - GDS
+     - +59.8
+     -
+     - +10.3
+     - 784 tracks (M6 reserve by region, taken back)
+     - 0
+     -
+     - ``closure-first.rst``
+   * - q11
+     - working tree
+     - GDS
+     - +51.3
+     -
+     - +9.6
+     - 48 tracks (middle inverter, taken back)
+     - 0
+     -
+     - ``closure-first.rst``
+   * - q14
+     - working tree, as 25efb3b
+     - GDS
+     - +95.3
+     -
+     - +8.7
+     - 0
+     - 0
+     - (76,470 cells)
+     - ``closure-first.rst``
+   * - q16
+     - working tree
+     - ECO round, failed
+     -
+     -
+     -
+     - 1,490 tracks (placer without repair, taken back)
+     -
+     -
+     - ``closure-first.rst``
+   * - q20
+     - d519e75
+     - GDS
+     - +72.9
+     -
+     - +7.6
+     - 0
+     - 0
+     - (75,126 cells)
+     - ``closure-first.rst``
+   * - f3
+     - d57610f, working tree
+     - GDS, whole sign-off
+     - +87.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,185 (76,460 cells)
+     - ``signoff-closing.rst``
+   * - f4
+     - 1af38ae
+     - GDS, whole sign-off with ``--record``, clean clone
+     - +87.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,185 (76,460 cells)
+     - ``signoff-closing.rst``
+   * - f5
+     - a413dee
+     - whole sign-off, stopped after gate-level FAIL
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``signoff-closing.rst``
+   * - f6
+     - 040b1ff
+     - GDS, whole sign-off with ``--record``, clean clone: SIGNOFF PASS
+     - +69.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,153 (76,208 cells)
+     - ``signoff-closing.rst``, ``signoff-f6-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
-(run f2), and later runs are compared with it. ``signoff-f2-summary.txt`` holds
-the check lines of that run's log.
+(run f6, the closing run), and later runs are compared with it.
+``signoff-f2-summary.txt`` and ``signoff-f6-summary.txt`` hold the check lines
+of those runs' logs.

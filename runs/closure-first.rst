@@ -116,7 +116,11 @@ a port register's hold path about 40 ps tighter than routed. At FF the routed
 delay cells, where it needed about 45 ps of delay in all. Runs ``q19`` (6
 threads) and ``q20`` (8 threads, commit d519e75, the same figures) repair
 hold only at global routing and in the ECO round: 9,856 hold cells, no
-overflow, ECO setup +72.9 ps and hold +7.6 ps.
+overflow, ECO setup +72.9 ps and hold +7.6 ps. The block holds only 252 cells
+fewer, though. The clock-tree stage puts a buffer at every port that meets
+logic directly, and a port whose first cell was a hold cell needed none; in
+``q20`` 1,105 more ports took one (``buf`` cells, 1,320 in all against 215),
+and these count as port buffers, not hold cells.
 Macro inputs need the SRAM's 50 ps of hold at every corner, met at FF. Scan
 shift cells sit where a chain passes from one clock gate to another (1,693
 of 1,708 in ``q6``); chains now take each 15 um of their path one clock net

@@ -11,33 +11,38 @@ of the port group crosses the block through two register stages. The block is
 register file at 250 MHz, closed for the long-life grade (slow corner at
 0.63 V and 100 C with aging derates).
 
-![Routed are_top, 306 x 204 um](doc/images/are_top.png)
+![Routed are_top, 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: not signed off.** The last whole run (the steps of `make signoff`
-with `--record` added, at commit 45232c0, run f2) gave SIGNOFF PASS from the sign-off command, but one of the
-project's own checks, the share of clock trunk on M6 and M7, misses, so the
-block is not signed off. RTL is frozen at commit 730bc21 with the outline
-below. What is open is listed under "Open items". Figures are from run f2;
-the sign-off summary is in `runs/signoff-f2-summary.txt`.
+**Status: signed off at commit 040b1ff.** Run f6, `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of that commit, gave SIGNOFF
+PASS from the sign-off command (27 checks passed, the others not applicable),
+and every own check of the project and both integration checks of the
+hand-off views passed. `signoff/pending` is empty. The figures below are from
+that run; its summary lines are in `runs/signoff-f6-summary.txt` and its
+figures in `runs/signoff.csv`. The commits after 040b1ff change only
+documents, records and the picture (drawn from run f6's layout). RTL was
+frozen at commit 730bc21; one change followed for routing, the per-quad bank
+select (commit 5e11851), with its reason in `runs/closure-first.rst`. What
+stays open is listed under "Open items".
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +51.4 ps func, +773.6 ps shift | f2 |
-| Hold slack, FF and SS | 8 ps uncertainty, no aging | +7.9 ps FF, +26.9 ps SS | f2 |
-| Core-domain skew | 80 ps | 38.0 ps SS, 27.3 ps FF (own check); 35.5 ps (sign-off) | f2 |
-| Clock transition at every tree pin | 40 ps | 38.9 ps SS, 32.2 ps FF | f2 |
-| Data transition | 80 ps | 71.9 ps worst at SS | f2 |
-| Clock trunk on M6 and M7 | 95% | **94.46% core_clk, 91.03% fab_clk** (open) | f2 |
-| SLVT share of cells | 28% | 3.5% | f2 |
-| Static IR drop per rail | 2% | 1.43% VDD, 1.60% VSS (block level alone) | f2 |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 (32,739 x 8 against 64 x 4,096) | f2 bench |
-| Port budgets, uncertainty, derates | as the specification | sdc and constrained checks PASS | f2 |
-| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2), 52.0% | f2 |
-| Pass-through latency | exactly 2 cycles | 2 (bench, every run) | f2 bench |
-| Size | about 50,000 instances, 10 macros | 36,091 cells at synthesis, 76,211 placed after routing (buffers for the 80 ps slew limit and 11,800 hold cells) | f2 |
-| Mutants caught | 85% overall, 70% control | 29 of 30, 18 of 20 | f2 |
-| Coverage | 90% lines and branches | PASS | f2 |
-| DRC, LVS | no class beyond a stock block's | PASS | f2 |
+| Target | Limit | Measured (run f6) |
+|---|---|---|
+| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +69.4 ps func, +765.0 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty | +7.5 ps FF, +20.5 ps SS (SS carries the aging derate as added pessimism) |
+| Core-domain skew | 80 ps | 38.9 ps SS, 25.3 ps FF (own check); 35.8 ps (sign-off) |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 34.5 ps SS, 29.4 ps FF |
+| Clock trunk on M6 and M7 | 95% | 97.44% core_clk (6,206 um), 97.76% fab_clk (277 um) |
+| SLVT share of cells | 28% | 3.55% |
+| Static IR drop per rail | 2% | 1.40% VDD, 1.47% VSS (the block's own; the top's share adds) |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 (32,739 x 8 against 64 x 4,096) |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS; port registers within 23.6 ps of the mean |
+| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2), 52.0% at freeze, 59.4% routed |
+| Pass-through latency | exactly 2 cycles | 2 (bench, every run; gate-level check of two abutted copies, also across core resets) |
+| Global route before detailed routing | no overflow | 0 tracks before and after repair; detailed route 0 violations |
+| Size | about 50,000 instances, 10 macros | 36,441 cells at synthesis, 76,208 placed (9,856 hold cells, 29,844 repair buffers, 1,320 port buffers) |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches |
+| DRC, LVS | no class beyond a stock block's | PASS |
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
@@ -46,25 +51,30 @@ figure (see the specification's power grid section).
 
 ## Open items
 
-- Clock trunk on M6 and M7 (own check `scripts/check_trunk_layers.tcl`):
-  94.46% for `core_clk` and 91.03% for `fab_clk` against 95%. The tree
-  builder adds buffers below the leaf buffers, so the nets between them
-  count as trunk, and their pin access below M6 passes 5%. The denser M8
-  grid of f2 took M6 and M7 tracks and lowered both from f1 (95.27% and
-  93.79%). The fix is leaf buffers that drive the gates and registers with
-  no buffer below them. Listed in `signoff/pending`.
-- Global routing ends with about 740 tracks of overflow before detailed
-  routing starts, against the team's rule of none. Detailed routing then
-  finishes with no violation. The cause is the bank select, which synthesis
-  maps into cells that mix macros of both quads and placement puts in the
-  center, so read data crosses each inner quad column on M6 at nearly four
-  wires a bit. The fix is an explicit first-level select per quad kept in
-  the quad channel, which changes the RTL after its freeze and so needs a
-  reason of its own and a new run.
+- Repair buffers: 29,844 of the 76,208 placed cells are the timing-driven
+  placer's and the repairs' buffers, about 6,300 of them on the pass-through
+  bus's middle hop, which the estimate before routing prices as the kit's
+  average wire. Three attempts to take them out were made and taken back
+  (`runs/closure-first.rst`); the count is what it was in run f2.
+- Hold cells: 9,856, a sixth fewer than in run f2. Port inputs (4,041) need
+  the derate spread at a 313 ps insertion, and the aging derate that the SS
+  hold check carries as added pessimism accounts for about 2,200 cells
+  (specification, timing budget). Macro inputs (3,883) meet the SRAM's 50 ps
+  hold. Scan shift paths (1,337) sit where a chain passes from one clock gate
+  to another.
+- The mutant that survives (the position-32 guard of the ingress) is proved
+  equivalent by `make proofs` (SBY with abc pdr), which the sign-off command
+  does not read, so the control figure stays at 95%. The seed-2 draw of the
+  first mutant record had three unexplained survivors and was not repeated.
+- The lock was not compared in run f6, whose clone stood outside the
+  project's parent folder; the limits file is the locked one, as run f3
+  compared.
 - The IR figure is the block's own drop. The switch top's drop from its
-  bumps to the block's M9 straps adds to it within the 2% per rail.
-- The SRAM macros have a typical timing view only, so the read-cycle slack
-  and the power and IR figures that rest on them are estimates.
+  bumps to the block's M9 straps adds to it within the 2% per rail
+  (`doc/integration.rst`).
+- The hand-off timing counts port delays from the clock edge at the port, so
+  port paths read a few tens of picoseconds worse there than at sign-off.
+  The shift-mode timing views come out nearly the same as the func views.
 
 ## Documents
 
@@ -95,13 +105,17 @@ the design description, the testbench, its coverage and its mutants, the
 flow through detailed placement with the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed design, the
 floorplan check and the own checks that fit the placed design. It takes
-about ten minutes. `make signoff` rebuilds every result from a clean checkout
-to GDS, runs the project's own checks (clock transition, skew, trunk layers,
-SLVT share, floorplan, scan shift through every chain, four-state reset) and
-then the whole sign-off. `make handoff` writes the views for the switch top
-into `build/handoff`, `make model` runs the model checks of the round rules
-and of the judging pipeline (outside CI), and `make cases` regenerates the
-reference model's test cases.
+about five minutes. `make signoff` rebuilds every result from a clean checkout
+to GDS (about five minutes at 8 threads), runs the project's own checks
+(clock transition, skew, trunk layers, SLVT share, floorplan, scan shift
+through every chain, four-state reset), the whole sign-off (about 30
+minutes) and then `make handoff`; `SIGNOFF_FLAGS=--record` writes the run's
+figures to `runs/signoff.csv`. `make handoff` writes the views for the switch
+top into `build/handoff` and runs the pass-through latency and abutment
+checks (`doc/integration.rst`), `make model` runs the model checks of the
+round rules and of the judging pipeline (outside CI), `make proofs` runs the
+mutant proof (outside CI), and `make cases` regenerates the reference
+model's test cases.
 
 `build/` is a working folder and is never committed. Point it at a cache
 folder if you like (`ln -s /var/cache/galveston/build build`).
