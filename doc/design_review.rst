@@ -266,7 +266,7 @@ was, and each is covered by a layout run (see ``runs/closure-first.rst``).
      - serious
      - The leaf level drives the gates, macro gates and free buffers
        directly, four gates a leaf for their 5.9 fF clock pins, and no tree
-       builder runs below it. About 290 leaves instead of 64 to 100.
+       builder runs below it. About 300 leaves instead of 64 to 100.
      - ``scripts/check_trunk_layers.tcl`` on the closing run
    * - L3
      - A leaf with twelve gates reached 77 ps of clock transition once

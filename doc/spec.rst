@@ -573,14 +573,14 @@ the quads and edge columns on M6, and ends at the inputs of the leaf level.
 The leaf level drives the clock gates, the macros' gates and the free
 registers' buffers directly, and nothing below it buffers a clock but the
 gates themselves. Each clock gate (ICGx8DC) drives at most 20 registers
-within 30 um, so about 820 gates and copies serve the 216 gates of the RTL.
+within 30 um, so about 840 gates and copies serve the 216 gates of the RTL.
 A gate's clock pin takes 5.9 fF, so a leaf buffer (BUFx16f) drives four
 gates within 40 um and stays under 35 ps of transition once routed, which
-makes about 200 gate leaves. A free buffer drives up to 20 pass-through or
+makes about 270 gate leaves. A free buffer drives up to 20 pass-through or
 other ungated registers, and stands one stage below a trunk repeater, for
 the stage that a gate adds on the other branches. Each macro's gate is a
 leaf of its own and drives a buffer at the macro's clock pin, which takes
-25 fF. In all about 290 leaves hang in groups of up to eight under group
+25 fF. In all about 300 leaves hang in groups of up to eight under group
 nodes, and two levels of four-way cuts join the groups to the root. Every
 branch has the same stages. Where a node's net would take more than 36 fF or
 reach farther than 90 um, each of its branches gets repeaters, and every node
