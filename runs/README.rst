@@ -230,6 +230,16 @@ others are the sign-off command's. Each record explains its run.
      - 0
      - 10,153 (76,208 cells)
      - ``signoff-closing.rst``, ``signoff-f6-summary.txt``
+   * - r1
+     - a2a3ab9
+     - release 1.0: GDS, whole sign-off with ``--release``, hand-off: SIGNOFF PASS
+     - +69.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 10,153 (76,208 cells)
+     - ``release-1.0.rst``, ``signoff-r1-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
 (run f6, the closing run), and later runs are compared with it.

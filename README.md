@@ -13,25 +13,26 @@ register file at 250 MHz, closed for the long-life grade (slow corner at
 
 ![Routed are_top, 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: signed off at commit 040b1ff.** Run f6, `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of that commit, gave SIGNOFF
-PASS from the sign-off command (27 checks passed, the others not applicable),
-and every own check of the project and both integration checks of the
-hand-off views passed. `signoff/pending` is empty. The figures below are from
-that run; its summary lines are in `runs/signoff-f6-summary.txt` and its
-figures in `runs/signoff.csv`. The commits after 040b1ff change only
-documents, records and the picture (drawn from run f6's layout). RTL was
-frozen at commit 730bc21; one change followed for routing, the per-quad bank
-select (commit 5e11851), with its reason in `runs/closure-first.rst`. What
-stays open is listed under "Open items".
+**Status: signed off. Release 1.0 is commit a2a3ab9.** Its release run r1,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
+gave SIGNOFF PASS from the sign-off command (29 checks passed, lock and
+record among them), and every own check of the project and both integration
+checks of the hand-off views passed. The closing run f6 (commit 040b1ff,
+with `--record`) built the same layout and gave the same figures, which the
+table below gives; `signoff/pending` is empty. The summary lines are in
+`runs/signoff-r1-summary.txt` and `runs/signoff-f6-summary.txt`, the figures
+in `runs/signoff.csv`. The commits after a2a3ab9 change only documents and
+records. RTL was frozen at commit 730bc21; one change followed for routing,
+the per-quad bank select (commit 5e11851), with its reason in
+`runs/closure-first.rst`. What stays open is listed under "Open items".
 
-| Target | Limit | Measured (run f6) |
+| Target | Limit | Measured (runs f6 and r1) |
 |---|---|---|
 | Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +69.4 ps func, +765.0 ps shift |
 | Hold slack, FF and SS | 8 ps uncertainty | +7.5 ps FF, +20.5 ps SS (SS carries the aging derate as added pessimism) |
 | Core-domain skew | 80 ps | 38.9 ps SS, 25.3 ps FF (own check); 35.8 ps (sign-off) |
 | Clock transition at every tree pin, every corner and mode | 40 ps | 34.5 ps SS, 29.4 ps FF |
-| Clock trunk on M6 and M7 | 95% | 97.44% core_clk (6,206 um), 97.76% fab_clk (277 um) |
+| Clock trunk on M6 and M7 | 95% | 97.44% core_clk (6,218 um), 97.76% fab_clk (276 um) |
 | SLVT share of cells | 28% | 3.55% |
 | Static IR drop per rail | 2% | 1.40% VDD, 1.47% VSS (the block's own; the top's share adds) |
 | Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 (32,739 x 8 against 64 x 4,096) |
@@ -48,6 +49,31 @@ The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
 typical timing view only and their power is the Liberty's plus a fixed
 figure (see the specification's power grid section).
+
+## Release 1.0
+
+Release 1.0 is the block `are_top` at commit a2a3ab9, signed off in `func`
+and `shift` at SS and FF with the aging derates and transition limits. It
+consists of the RTL, testbench and constraints of that commit and the views
+that `make handoff` builds from it (`doc/integration.rst`):
+
+| View | File | Size |
+|---|---|---|
+| layout | `are_top.gds` | 135 MB |
+| abstract | `are_top.lef` | 0.43 MB |
+| routed netlist, without fill and taps | `are_top.v` | 11.0 MB |
+| parasitics at SS and FF | `are_top_SS.spef`, `are_top_FF.spef` | 89 MB each |
+| timing views, func and shift at SS and FF | `are_top_MODE_CORNER.lib` | 6.8 MB each |
+| stand-alone constraints by mode and corner | `are_top_MODE_CORNER.sdc` | 0.14 MB each |
+| derates by corner | `derate.tcl` | 1.5 kB |
+| reports | setup and hold by mode and corner, static drop by rail, trunk layers | |
+
+The two integration checks passed in r1: the pass-through latency of two
+abutted copies of the routed netlist is exactly two `core_clk` cycles in
+every one of 398 and 396 cycles, across core resets of either copy, and all
+576 pass-through pin pairs of the LEF lie on one layer at one height. What
+release 1.0 leaves open is listed below; none of it is a limit of the
+specification that the block misses.
 
 ## Open items
 
@@ -66,9 +92,6 @@ figure (see the specification's power grid section).
   equivalent by `make proofs` (SBY with abc pdr), which the sign-off command
   does not read, so the control figure stays at 95%. The seed-2 draw of the
   first mutant record had three unexplained survivors and was not repeated.
-- The lock was not compared in run f6, whose clone stood outside the
-  project's parent folder; the limits file is the locked one, as run f3
-  compared.
 - The IR figure is the block's own drop. The switch top's drop from its
   bumps to the block's M9 straps adds to it within the 2% per rail
   (`doc/integration.rst`).
