@@ -23,12 +23,13 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Sign-off: every result from the committed files to GDS, the own checks, the whole sign-off run, then the
-# hand-off views, whose IR report comes from that run. Every step runs even when one misses, and a miss fails
+# cell count by class with that run's power, and the hand-off views, whose IR report comes from that run. Every step runs even when one misses, and a miss fails
 # the target as sign-off's FAIL does.
 signoff: flow-layout
 	status=0; \
 	$(MAKE) -k checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) cell-report || status=1; \
 	$(MAKE) -k handoff || status=1; \
 	exit $$status
 

@@ -33,12 +33,21 @@ SCAN_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/are_top.v scripts/scan_s
 RESET_BENCH = $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(DESIGN_FILES) scripts/reset_unknown_tb.sv
 RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) scripts/reset_unknown_tb.sv
 
-.PHONY: checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
+.PHONY: cell-report checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
   check-floorplan-final check-scan check-reset check-reset-synth \
   fault-clock-net fault-trunk fault-slvt fault-scan fault-reset
 
 checks: check-slew check-skew check-slvt check-trunk check-floorplan-final check-scan check-reset check-reset-synth
 checks-ci: flow-check check-slvt-placed check-reset fault-slvt fault-reset
+
+# Placed cells by class and source, with power from the sign-off run's table of instances
+CELL_POWER ?= build/signoff/power/instances.tsv
+CELL_LIMIT ?= 60000
+CELL_REPORT ?= $(CHECKS_DIR)/cell_classes.rst
+
+cell-report: $(CHECKS_LAYOUT) scripts/report_cell_classes.tcl
+	$(call run_check,scripts/report_cell_classes.tcl,$(CHECK_LOGS)/cell_classes.log,\
+	  $(check_env) CELL_POWER=$(CELL_POWER) CELL_REPORT=$(CELL_REPORT) CELL_LIMIT=$(CELL_LIMIT))
 
 # Parasitics of the final layout
 $(CHECK_SPEF): $(CHECKS_LAYOUT) scripts/extract_layout.tcl $(LAYOUT_CHECK_SCRIPTS)
