@@ -542,10 +542,13 @@ column facing the egress, which sits under the parent pins. Each ingress unit
 sits in a band along the south edge near its child's pins. Narrow columns
 along the west and east edges hold the two pass-through stages, and the bus
 between them crosses the die on M6. Each bit keeps one M6 track from pin to
-pin. The tracks under the M8 straps are left out, since the grid's stacked
+pin. The tracks near the M8 straps are left out, since the grid's stacked
 vias from M5 to M8 cut them every 5.4 um, and so is a band of 40 um at
 mid-die, where the quads' read data leaves the channels over the inner macro
-columns on M6. The remaining tracks are shared out evenly.
+columns on M6. A bit also keeps one global-route cell (0.57 um) away from a
+stack, because the router counts capacity per cell row, and a row that a
+stack touches has a single free track left. The bits are spread evenly over
+the remaining 1,803 tracks.
 
 Pins: child links on the south edge in child order, child 0 at the west end;
 the parent port in the middle of the north edge, AHB-Lite in its west part and
@@ -557,6 +560,39 @@ The macros' signal pins lie on a 0.144 um pitch 0.012 um off the M4 grid, so
 every macro origin is chosen to put its pins on M4 tracks, and the two macros
 of a column do not abut. Rows beside macros keep a tap within 30 um, so
 channels too narrow for tapped rows get placement blockages.
+
+Pass-through hop
+~~~~~~~~~~~~~~~~
+
+The middle hop of each bit runs about 296 um from the west stage to the east
+stage. Placement prices a wire at the kit's average of 32 ohm/um, so its
+repairs would buffer the hop every 30 um (release 1.0 had 6,283 repair cells on
+it, 4.98 mW at the workload). The hop is planned instead, from the M6 wire
+that it is held to: 11.9 ohm/um by the extraction rules, and up to 0.26 fF/um
+where the bit runs over a macro between two busy tracks (0.12 fF/um over open
+rows). A piece of 100 um therefore has up to 1.3 kOhm and 26 fF. The data
+transition limit is 80 ps at SS, and the repairs keep 10% of it in hand.
+
+===================================  ==========  ========  ===========
+Piece of the hop                     Length      Driver    Worst at SS
+===================================  ==========  ========  ===========
+west stage to first repeater         97 um       INVx13    61.5 ps
+first repeater to second repeater    101 um      BUFx12    60.4 ps
+second repeater to east stage        98 um       BUFx12    57.4 ps
+===================================  ==========  ========  ===========
+
+The driver is the bit's own inverter from synthesis, moved beside its west
+register and sized up. The two repeaters stand 2.16 um outside the quads'
+inner macro columns, at x = 102.1 and 203.2 um, where every bit's row is free
+of macros. One repeater in the middle would leave pieces of 148 um, whose wire
+alone degrades the edge by about ln 9 x 1.9 kOhm x 19 fF = 80 ps, so two are
+needed. The repeaters are LVT: with RVT repeaters the second piece reached
+69.4 ps, within 1 ps of the margin. The worst transitions in the table are
+from the ECO round's extraction of run a8, and the three pieces take about
+200 ps of the 1176 ps period, so the hop's setup slack is large. The cells and
+nets of the hop are held from placement on, and the nets are routed on M6.
+Where two bits meet in one cell row the router jogs between neighbouring
+tracks, so about half of the 1,728 nets have a short piece on M5 or M4.
 
 Clocking
 ~~~~~~~~

@@ -1,6 +1,7 @@
 # Shared steps of the flow stages
 
 source [file join [file dirname [info script]] settings.tcl]
+source tools/net_layers.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set design_top $::env(DESIGN_TOP)
@@ -27,6 +28,21 @@ proc open_stage {stage {mode func}} {
   read_constraints $mode
   set_dont_use $::dont_use_cells
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The pass-through hop's nets, between its driver, its two repeaters and the east stage, keep to their layer.
+proc hold_pass_hop {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match pass_repeater_* [$inst getName]]} continue
+    lappend nets [[repeater_input $inst] getNet] [[repeater_output $inst] getNet]
+  }
+  set names [lsort -unique [lmap net $nets { $net getName }]]
+  if {![llength $names]} {
+    error "no pass-through repeaters found"
+  }
+  hold_net_layers $names $::pass_hop_layer
+  return $nets
 }
 
 proc save_stage {stage} {

@@ -217,8 +217,7 @@ for {set child 0} {$child < 8} {incr child} {
 # It crosses the die straight, bit 0 to the south, with both ends of a bit on one M6 track. The grid's stacked vias
 # from M5 to M8 stand under every M8 strap and cut the M6 tracks there, so a bit on such a track would have to
 # step round some fifty stacks on its way. The middle of the die, where each quad's read data leaves its channel
-# over the inner macro column on M6, is left to that crossing. The bits take the free tracks nearest to an even
-# spread over the rest.
+# over the inner macro column on M6, is left to that crossing. The bits are spread evenly over the free tracks.
 set pass_width [llength [get_ports {pass_in[*]}]]
 set track_pitch 0.064
 set track_offset 0.016
@@ -237,22 +236,12 @@ for {set y [expr {$track_offset + ceil(($core_y0 - $track_offset) / $track_pitch
   }
   if {$free} { lappend free_tracks $y }
 }
+if {[llength $free_tracks] < $pass_width} {
+  error "[llength $free_tracks] free M6 tracks for $pass_width pass-through bits"
+}
 set pass_tracks {}
-set next_track 0
-set open_height [expr {$core_height - 2 * $pass_crossing_half}]
 for {set bit 0} {$bit < $pass_width} {incr bit} {
-  set target [expr {$core_y0 + ($bit + 0.5) * $open_height / $pass_width}]
-  if {$target >= $crossing_middle - $pass_crossing_half} {
-    set target [expr {$target + 2 * $pass_crossing_half}]
-  }
-  while {$next_track < [llength $free_tracks] - 1 && [lindex $free_tracks [expr {$next_track + 1}]] <= $target} {
-    incr next_track
-  }
-  if {$next_track >= [llength $free_tracks]} {
-    error "no free M6 track left for pass-through bit $bit"
-  }
-  lappend pass_tracks [lindex $free_tracks $next_track]
-  incr next_track
+  lappend pass_tracks [lindex $free_tracks [expr {int(($bit + 0.5) * [llength $free_tracks] / $pass_width)}]]
 }
 for {set bit 0} {$bit < $pass_width} {incr bit} {
   set y [lindex $pass_tracks $bit]
@@ -324,6 +313,82 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 puts "pass-through stages: [dict get $members west] registers west, [dict get $members east] east"
+
+# Pass-through repeaters
+# The middle hop is driven by its inverter, moved beside the west register and sized up, and repeated by two
+# buffers just outside the quads, where every bit's row is free of macros, so no piece of the bit is longer than
+# about 100 um of M6. The cells, their nets and the nets' layer are held from here on, because the repairs would
+# otherwise buffer the hop every 30 um on the average wire. The nets are held from placement on, once the scan swap
+# has connected the new flops.
+proc hop_inverter {inst} {
+  set net [[$inst findITerm QN] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [repeater [$iterm getInst]]} {
+      set inverter [$iterm getInst]
+      set output [[repeater_output $inverter] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [string match $::pass_prefix* [[$load getInst] getName]]} {
+          return $inverter
+        }
+      }
+    }
+  }
+  error "pass-through register [$inst getName] drives no inverter into the east stage"
+}
+set driver_master [$db findMaster $pass_driver_cell]
+set repeater_master [$db findMaster $pass_repeater_cell]
+set repeater_width [$repeater_master getWidth]
+set driver_width [$driver_master getWidth]
+set repeater_x(1) [expr {round(($quad_x0(west) + $quad_width + $pass_repeater_space) * $dbu)}]
+set repeater_x(2) [expr {round(($quad_x0(east) - $pass_repeater_space) * $dbu) - $repeater_width}]
+set in_row {}
+set hop_nets {}
+set hop_cells {}
+foreach inst [$block getInsts] {
+  if {![string match $pass_prefix* [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+  if {[lindex [pass_port $inst] 0] ne "west"} continue
+  regexp {\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit
+  lassign [$inst getLocation] register_x y
+  set slot [expr {[dict exists $in_row $y] ? [dict get $in_row $y] : 0}]
+  dict set in_row $y [expr {$slot + 1}]
+  set orientation [$inst getOrient]
+
+  set inverter [hop_inverter $inst]
+  $inverter swapMaster $driver_master
+  set last_net [[repeater_output $inverter] getNet]
+  set x [expr {$register_x + 2 * [[$inst getMaster] getWidth] + $slot * $driver_width}]
+  $inverter setOrient $orientation
+  $inverter setLocation $x $y
+  $inverter setPlacementStatus FIRM
+  lappend hop_cells $inverter
+
+  set net_in [odb::dbNet_create $block pass_hop_${bit}_1]
+  [repeater_output $inverter] disconnect
+  [repeater_output $inverter] connect $net_in
+  lappend hop_nets $net_in
+  foreach stage {1 2} {
+    set repeater [odb::dbInst_create $block $repeater_master pass_repeater_${bit}_$stage]
+    [repeater_input $repeater] connect $net_in
+    if {$stage == 1} {
+      set net_in [odb::dbNet_create $block pass_hop_${bit}_2]
+      lappend hop_nets $net_in
+    } else {
+      set net_in $last_net
+      lappend hop_nets $last_net
+    }
+    [repeater_output $repeater] connect $net_in
+    set step [expr {$stage == 1 ? $slot * $repeater_width : -$slot * $repeater_width}]
+    $repeater setOrient $orientation
+    $repeater setLocation [expr {$repeater_x($stage) + $step}] $y
+    $repeater setPlacementStatus FIRM
+    lappend hop_cells $repeater
+  }
+}
+foreach inst $hop_cells {
+  $inst setDoNotTouch 1
+}
+hold_pass_hop
+puts "pass-through hop: [llength $hop_nets] nets held, repeaters at [format %.2f [expr {$repeater_x(1) / double($dbu)}]] and [format %.2f [expr {$repeater_x(2) / double($dbu)}]] um"
 
 
 save_stage 2_floorplan

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 4_scan
+foreach net [hold_pass_hop] {
+  $net setDoNotTouch 1
+}
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

@@ -57,10 +57,17 @@ set macro_y_grid 0.048
 set quad_slots {{west lower} {west upper} {east upper} {east lower}}
 set pass_prefix u_passthru.
 set pass_edge_space 0.432
-# Space beyond a grid stack that a pass-through bit keeps, half the M6 pitch and the wire's half width
-set stack_track_clearance 0.05
+# Space beyond a grid stack that a pass-through bit keeps: one global-route cell (0.57 um) and the wire's half
+# width. A cell row that a stack touches keeps only a track or two for the router, which then counts two bits
+# there as overflow, although each has a free track of its own.
+set stack_track_clearance 0.62
 # Half height of the band at mid-die that the pass-through bus leaves to the quads' read-data crossing
 set pass_crossing_half 20.0
+# Pass-through hop: driver and repeaters, and their space from the quads' macros
+set pass_driver_cell INVx13_ASAP7_75t_R
+set pass_repeater_cell BUFx12_ASAP7_75t_L
+set pass_repeater_space 2.16
+set pass_hop_layer M6
 set ingress_index_patterns {{sram_in_?(\d+)} {ingress_?(\d+)} {\[(\d+)\]}}
 # Cells of each quad's first select level, quad 0 (children 0 to 3) to the west
 set quad_select_pattern {^u_combiner\.g_quad\[(\d)\]\.u_quad_select\.}
@@ -174,7 +181,7 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # M6 keeps less in reserve than the others, because most of its wire is long straight runs (the pass-through bus,
 # the read-data crossings, the clock trunk) that need room at their ends only, and the grid's stacks are already
 # counted as obstructions.
-set route_adjustments {M2-M5 0.25 M6 0.15 M7 0.25}
+set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set route_rounds 100
 set route_setup_margin 10
 set route_hold_margin 5

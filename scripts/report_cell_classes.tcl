@@ -55,6 +55,7 @@ proc cell_kind {inst} {
   if {[string match hold* $name]} { return hold }
   if {[regexp {^(rebuffer|load_slew)} $name]} { return repair }
   if {[regexp {^(core_clk|fab_clk)_} $name]} { return clock_buffer }
+  if {[string match pass_repeater_* $name]} { return pass_repeater }
   if {[string match ICG* $master]} { return clock_gate }
   if {[regexp {^buf[0-9]} $name]} { return port_buffer }
   if {[[$inst getMaster] isSequential]} { return register }
@@ -105,6 +106,7 @@ proc source_of {net through} {
         repair { return "repair cells" }
         clock_buffer - clock_gate { return "clock cells" }
         port_buffer { return "port buffers" }
+        pass_repeater { return "pass-through repeaters" }
         default {
           if {[[$inst getMaster] isBlock]} { return [unit_of $inst] }
           return [unit_of $inst]
@@ -226,7 +228,8 @@ if {$missing} {
 # Report
 set class_names {
   repair "repair cells" hold "hold cells" register registers clock_gate "clock gates"
-  clock_buffer "clock tree buffers" port_buffer "port buffers" logic "other logic" tap "tap cells"
+  clock_buffer "clock tree buffers" port_buffer "port buffers" pass_repeater "pass-through repeaters"
+  logic "other logic" tap "tap cells"
 }
 set report [open $::env(CELL_REPORT) w]
 if {$power_file eq "none"} {
