@@ -321,7 +321,7 @@ set macro_gates {}
 foreach pair $macro_pins {
   lassign $pair iterm net
   lassign [$iterm getAvgXY] found x y
-  set buffer [drive [[$iterm getInst] getName]_clock $clock_free_cell [um $x] [um $y] [list $iterm]]
+  set buffer [drive [[$iterm getInst] getName]_clock $clock_leaf_cell [um $x] [um $y] [list $iterm]]
   [lindex $buffer 0] connect $net
   lappend macro_gates [[$net getFirstOutput] getInst]
 }
@@ -340,6 +340,7 @@ foreach clock $clock_ports {
   }
   puts "clock tree: $clock has $index buffers for free registers"
 }
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -472,7 +473,8 @@ foreach clock $clock_ports {
 
   # The leaf level drives the clock gates, the macros' gates and the free registers' buffers directly, so that
   # the trunk ends at its inputs. Gates share leaf buffers, each macro's gate is a leaf itself, and the free
-  # buffers hang below repeaters of their own.
+  # buffers hang below repeaters of their own. The macros' gates move up the trunk once it stands, ahead of
+  # the leaf balance, and their pin buffers are left out of the balance.
   set gates {}
   set leaves {}
   set free_leaves {}
@@ -484,7 +486,6 @@ foreach clock $clock_ports {
       lappend sized_leaves($clock) $inst
     } elseif {[lsearch -exact $macro_gates $inst] >= 0} {
       lappend leaves [list $iterm $x $y [[$inst getFirstOutput] getNet]]
-      lappend sized_leaves($clock) [[lindex [lindex [net_loads [[$inst getFirstOutput] getNet]] 0] 0] getInst]
     } else {
       lappend gates $sink
     }
@@ -570,6 +571,73 @@ foreach clock $clock_ports {
       }
     }
   }
+}
+
+# Macro clocks ahead of the registers
+# An SRAM needs 50 ps of hold at every input at every corner, and the registers that drive its write data,
+# address and enables have most of a cycle to spare, as has the read path that starts at the macro's clock. So
+# each macro's gate climbs the trunk one stage at a time, to the input net of the repeater that drives it, while
+# the worst hold at the macro's inputs misses macro_hold_target and for at most macro_lift_limit stages. A step
+# that would put the macro's clock more than macro_skew_budget ahead of the latest register at SS is taken
+# back, because the core clock's skew check counts the macros' clock pins too, and so is one that takes the
+# upper net's transition past the leaf balance's limit.
+proc macro_of {gate} {
+  foreach load [net_loads [[repeater_output [[lindex [net_loads [[$gate findITerm GCLK] getNet]] 0 0] getInst]] getNet]] {
+    set inst [[lindex $load 0] getInst]
+    if {[[$inst getMaster] isBlock]} { return $inst }
+  }
+}
+
+proc macro_hold {macro} {
+  set worst {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [sta::is_clock [pin_of $iterm]]} continue
+    set slack [get_property [pin_of $iterm] slack_min]
+    if {![llength $worst] || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc macro_arrival {macro} {
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [get_property [pin_of $iterm] is_register_clock]} {
+      return [get_property [pin_of $iterm] arrival_max_rise]
+    }
+  }
+}
+
+estimate_parasitics -placement
+set register_clocks {}
+foreach clock $clock_ports {
+  foreach leaf $sized_leaves($clock) {
+    lappend register_clocks {*}[registers_behind [[repeater_output $leaf] getNet]]
+  }
+}
+set latest_register [tcl::mathfunc::max {*}[lmap pin $register_clocks { get_property $pin arrival_max_rise }]]
+foreach gate $macro_gates {
+  set macro [macro_of $gate]
+  set input [$gate findITerm CLK]
+  set before [macro_hold $macro]
+  set lift 0
+  while {$lift < $macro_lift_limit && [macro_hold $macro] < $macro_hold_target} {
+    set net [$input getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set upper [[repeater_input $driver] getNet]
+    if {[llength [$upper getBTerms]]} break
+    $input disconnect
+    $input connect $upper
+    estimate_parasitics -placement
+    set slews [lmap iterm [$upper getITerms] { get_property [pin_of $iterm] slew_max }]
+    if {$latest_register - [macro_arrival $macro] > $macro_skew_budget || [tcl::mathfunc::max {*}$slews] > $balance_slew} {
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      break
+    }
+    incr lift
+  }
+  puts [format "clock tree: %s %d stages up, worst hold at its inputs %.1f to %.1f ps, clock %.1f ps ahead of the latest register" \
+    [$macro getName] $lift $before [macro_hold $macro] [expr {$latest_register - [macro_arrival $macro]}]]
 }
 
 # Leaf balance

@@ -131,6 +131,8 @@ set place_seed 42
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 20
+# Sizes, by kind, of the inverters and buffers that drive macro inputs
+set macro_driver_cells {INV INVx4 BUF BUFx4}
 
 # Clock tree
 # From the tree on, the stages also load the fast corner, so that hold is repaired there too.
@@ -146,8 +148,8 @@ foreach master $macro_masters {
 }
 set clock_ports {core_clk fab_clk}
 set trunk_layers M6-M7
-set gate_sinks 20
-set gate_span 30.0
+set gate_sinks 30
+set gate_span 40.0
 set leaf_sinks 4
 set leaf_span 40.0
 set free_leaf_count 6
@@ -175,6 +177,11 @@ set balance_tolerance 8.0
 set balance_slew 34.0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set cts_setup_margin 20
+# Macro clocks: hold aimed for at the macros' inputs on the tree's estimates, most trunk stages that a macro's gate
+# climbs, and how far ahead of the latest register a macro's clock may arrive at SS, within the skew limit of 80 ps
+set macro_hold_target 10.0
+set macro_lift_limit 4
+set macro_skew_budget 70.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
@@ -183,7 +190,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # counted as obstructions.
 set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set route_rounds 100
-set route_setup_margin 10
+# Setup repair from global routing on aims 40 ps above the clock, a few ps over the +35 ps that the release
+# asks at SS, since sign-off reads the slowest paths some 3 ps slower than the ECO round.
+set route_setup_margin 40
 set route_hold_margin 5
 
 # Fill and netlist
@@ -197,7 +206,7 @@ set netlist_removed_cells [concat $fill_cells $tap_cell]
 # Margins for the sign-off extraction, which reads some slews 10% above the flow's own
 set eco_slew_margin 12
 set eco_cap_margin 10
-set eco_setup_margin 10
+set eco_setup_margin 40
 set eco_hold_margin 5
 set eco_rounds 3
 set data_slew_limit 80.0
