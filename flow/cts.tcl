@@ -640,6 +640,27 @@ foreach gate $macro_gates {
     [$macro getName] $lift $before [macro_hold $macro] [expr {$latest_register - [macro_arrival $macro]}]]
 }
 
+# Trunk cells that a climb left without loads go, with their nets, and so in turn does a cell above them
+set orphans 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(core_clk|fab_clk)_} [$inst getName]] || ![repeater $inst]} continue
+    set net [[repeater_output $inst] getNet]
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]])} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr orphans
+    set found 1
+  }
+}
+puts "clock tree: $orphans trunk cells left without loads by the climbs removed"
+estimate_parasitics -placement
+
 # Leaf balance
 # The leaves' mean register latencies differ by their loads and their place on the trunk. Each leaf cell is
 # sized to bring its mean closest to that of the latest leaf, within the slew that the limit leaves.

@@ -339,8 +339,15 @@ set driver_master [$db findMaster $pass_driver_cell]
 set repeater_master [$db findMaster $pass_repeater_cell]
 set repeater_width [$repeater_master getWidth]
 set driver_width [$driver_master getWidth]
-set repeater_x(1) [expr {round(($quad_x0(west) + $quad_width + $pass_repeater_space) * $dbu)}]
-set repeater_x(2) [expr {round(($quad_x0(east) - $pass_repeater_space) * $dbu) - $repeater_width}]
+# In the middle of each quad channel, and just outside the output macros, where every bit's row is free of macros
+set channel_middle(west) [expr {$quad_x0(west) + $ingress_width + $quad_channel_width / 2}]
+set channel_middle(east) [expr {$quad_x0(east) + $ingress_width + $quad_channel_width / 2}]
+set repeater_places [list \
+  [expr {$channel_middle(west) - $repeater_width / 2.0 / $dbu}] \
+  [expr {$output_x(west) - $pass_repeater_space - $repeater_width / double($dbu)}] \
+  [expr {$output_x(east) + $output_width + $pass_repeater_space}] \
+  [expr {$channel_middle(east) - $repeater_width / 2.0 / $dbu}]]
+set repeater_count [llength $repeater_places]
 set in_row {}
 set hop_nets {}
 set hop_cells {}
@@ -366,20 +373,20 @@ foreach inst [$block getInsts] {
   [repeater_output $inverter] disconnect
   [repeater_output $inverter] connect $net_in
   lappend hop_nets $net_in
-  foreach stage {1 2} {
+  for {set stage 1} {$stage <= $repeater_count} {incr stage} {
     set repeater [odb::dbInst_create $block $repeater_master pass_repeater_${bit}_$stage]
     [repeater_input $repeater] connect $net_in
-    if {$stage == 1} {
-      set net_in [odb::dbNet_create $block pass_hop_${bit}_2]
-      lappend hop_nets $net_in
+    if {$stage < $repeater_count} {
+      set net_in [odb::dbNet_create $block pass_hop_${bit}_[expr {$stage + 1}]]
     } else {
       set net_in $last_net
-      lappend hop_nets $last_net
     }
+    lappend hop_nets $net_in
     [repeater_output $repeater] connect $net_in
-    set step [expr {$stage == 1 ? $slot * $repeater_width : -$slot * $repeater_width}]
+    set place_x [expr {round([lindex $repeater_places [expr {$stage - 1}]] * $dbu)}]
+    set step [expr {$stage <= $repeater_count / 2 ? $slot * $repeater_width : -$slot * $repeater_width}]
     $repeater setOrient $orientation
-    $repeater setLocation [expr {$repeater_x($stage) + $step}] $y
+    $repeater setLocation [expr {$place_x + $step}] $y
     $repeater setPlacementStatus FIRM
     lappend hop_cells $repeater
   }
@@ -388,7 +395,7 @@ foreach inst $hop_cells {
   $inst setDoNotTouch 1
 }
 hold_pass_hop
-puts "pass-through hop: [llength $hop_nets] nets held, repeaters at [format %.2f [expr {$repeater_x(1) / double($dbu)}]] and [format %.2f [expr {$repeater_x(2) / double($dbu)}]] um"
+puts "pass-through hop: [llength $hop_nets] nets held, repeaters at [lmap x $repeater_places { format %.2f $x }] um"
 
 
 save_stage 2_floorplan

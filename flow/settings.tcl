@@ -63,7 +63,7 @@ set pass_edge_space 0.432
 set stack_track_clearance 0.62
 # Half height of the band at mid-die that the pass-through bus leaves to the quads' read-data crossing
 set pass_crossing_half 20.0
-# Pass-through hop: driver and repeaters, and their space from the quads' macros
+# Pass-through hop: driver and repeaters, and the repeaters' space from the output macros
 set pass_driver_cell INVx13_ASAP7_75t_R
 set pass_repeater_cell BUFx12_ASAP7_75t_L
 set pass_repeater_space 2.16
