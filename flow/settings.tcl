@@ -65,7 +65,7 @@ set stack_track_clearance 0.62
 set pass_crossing_half 20.0
 # Pass-through hop: driver and repeaters, and the repeaters' space from the output macros
 set pass_driver_cell INVx13_ASAP7_75t_R
-set pass_repeater_cell BUFx12_ASAP7_75t_L
+set pass_repeater_cell BUFx6f_ASAP7_75t_L
 set pass_repeater_space 2.16
 set pass_hop_layer M6
 set ingress_index_patterns {{sram_in_?(\d+)} {ingress_?(\d+)} {\[(\d+)\]}}
