@@ -233,10 +233,11 @@ set class_names {
 }
 set report [open $::env(CELL_REPORT) w]
 if {$power_file eq "none"} {
-  puts $report "Placed standard cells of [file tail $::env(CHECK_LAYOUT)]; power was not read, and its column is 0"
+  puts $report "Placed standard cells of [file tail $::env(CHECK_LAYOUT)]; power was not read, and its column is 0."
 } else {
-  puts $report "Placed standard cells of [file tail $::env(CHECK_LAYOUT)], with power from [file tail $power_file]"
+  puts $report "Placed standard cells of [file tail $::env(CHECK_LAYOUT)], with power from [file tail $power_file]."
 }
+puts $report "Written by scripts/report_cell_classes.tcl."
 puts $report ""
 proc table {report title rows} {
   puts $report $title
