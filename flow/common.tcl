@@ -28,6 +28,14 @@ proc read_constraints {{mode func}} {
   }
 }
 
+# Derates of one corner for the whole session. A session with both corners carries the slow corner's derates,
+# whose aging on the late clock reads the fast corner's hold some 5 ps worse than sign-off, which times the
+# fast corner with its own, so hold is repaired and measured on the fast corner's derates, where it binds.
+proc use_derates {corner} {
+  set ::flow_corner $corner
+  source constraints/derate.tcl
+}
+
 proc open_stage {stage {mode func}} {
   read_libraries
   read_db $::flow_dir/$stage.odb

@@ -38,8 +38,11 @@ proc extract {spef} {
 }
 
 proc misses {} {
-  list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  use_derates FF
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  use_derates SS
+  list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
 # Rounds
@@ -62,9 +65,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # As in the earlier stages, the delay cells of hold repair leave some nets over the slew limit, so both
   # repairs run twice.
   unset_dont_use $hold_delay_cells
+  use_derates FF
   repair_timing -hold -hold_margin $eco_hold_margin
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -hold_margin $eco_hold_margin
+  use_derates SS
   set_dont_use $hold_delay_cells
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 

@@ -37,9 +37,11 @@ global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_dont_use $hold_delay_cells
+use_derates FF
 repair_timing -hold -hold_margin $route_hold_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -hold -hold_margin $route_hold_margin
+use_derates SS
 set_dont_use $hold_delay_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
@@ -47,7 +49,9 @@ global_route -end_incremental -congestion_report_file $flow_dir/reports/groute_r
   -congestion_iterations $route_rounds
 estimate_parasitics -global_routing
 report_worst_slack -max
+use_derates FF
 report_worst_slack -min
+use_derates SS
 report_check_types -max_slew -max_capacitance -violators
 
 global_connect

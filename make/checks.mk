@@ -35,10 +35,10 @@ RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) scripts/re
 
 .PHONY: cell-report checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
   check-floorplan-final check-scan check-reset check-reset-synth \
-  fault-clock-net fault-trunk fault-slvt fault-scan fault-reset
+  fault-clock-net fault-trunk fault-slvt fault-scan fault-reset fault-scan-enable
 
 checks: check-slew check-skew check-slvt check-trunk check-floorplan-final check-scan check-reset check-reset-synth
-checks-ci: flow-check check-slvt-placed check-reset fault-slvt fault-reset
+checks-ci: flow-check check-slvt-placed check-reset fault-slvt fault-reset fault-scan-enable
 
 # Placed cells by class and source, with power from the sign-off run's table of instances
 CELL_POWER ?= build/signoff/power/instances.tsv
@@ -98,7 +98,7 @@ check-reset-synth: $(SYNTH_NETLIST) $(CELL_MODELS) scripts/reset_unknown_tb.sv
 	$(call run_bench,$(call simulate_netlist,$(RESET_NETLIST_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_synth.log),$(CHECK_LOGS)/reset_synth.log,reset_unknown_outputs)
 
 # Each check on a damaged copy of its input, from tests/faults
-checks-faults: fault-clock-net fault-trunk fault-slvt fault-scan fault-reset
+checks-faults: fault-clock-net fault-trunk fault-slvt fault-scan fault-reset fault-scan-enable
 
 HEAVY_SPEF = $(FAULT_DIR)/heavy_clock_net.spef
 heavy_env = $(call timing_env,func-SS) CHECK_SPEF=$(HEAVY_SPEF)
@@ -124,6 +124,16 @@ fault-slvt: $(CHECKS_PLACED) tests/faults/slvt_swap.tcl
 	$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) FAULT_LAYOUT=$(SLVT_LAYOUT) $(call layout,tests/faults/slvt_swap.tcl,$(FAULT_DIR)/slvt_swap.log)
 	$(call expect_miss,$(call run_check,scripts/check_slvt_share.tcl,$(FAULT_DIR)/slvt_share.log,\
 	  $(flow_env) CHECK_LAYOUT=$(SLVT_LAYOUT)),$(FAULT_DIR)/slvt_share.log)
+
+INVERTED_LAYOUT = $(FAULT_DIR)/scan_enable_inverted.odb
+INVERTED_LOG = $(FAULT_DIR)/floorplan_inverted.log
+
+fault-scan-enable: $(CHECKS_PLACED) tests/faults/scan_enable_inverted.tcl
+	mkdir -p $(FAULT_DIR)
+	$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) FAULT_LAYOUT=$(INVERTED_LAYOUT) $(call layout,tests/faults/scan_enable_inverted.tcl,$(FAULT_DIR)/scan_enable_inverted.log)
+	if $(flow_env) CHECK_ODB=$(INVERTED_LAYOUT) $(call layout,scripts/check_floorplan.tcl,$(INVERTED_LOG)); then \
+	  echo "$(INVERTED_LOG): the fault was not found" >&2; exit 1; fi
+	grep -q '^FAIL  scan_enable  *1 scan flops' $(INVERTED_LOG)
 
 CUT_NETLIST = $(FAULT_DIR)/scan_enable_cut.v
 CUT_BENCH = $(subst $(SCAN_DIR)/are_top.v,$(CUT_NETLIST),$(SCAN_BENCH))

@@ -378,16 +378,22 @@ proc through_buffers {net} {
   }
   return $found
 }
+# The repairs buffer the enable in chains of 30 and more repeaters, inverter pairs among them, so the pin must
+# reach the port through repeaters with an even count of inverters.
 proc driven_from_port {iterm port} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$net ne "NULL" && $depth < 200} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} { return 1 }
+      if {[$bterm getName] eq $port} { return [expr {!$inverted}] }
     }
     set next NULL
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal] && [repeater [$candidate getInst]]} {
         set next [repeater_input [$candidate getInst]]
+        if {[regexp {^(CK)?INV} [[[$candidate getInst] getMaster] getName]]} {
+          set inverted [expr {!$inverted}]
+        }
       }
     }
     if {$next eq "NULL"} { return 0 }

@@ -7,6 +7,7 @@ set db [ord::get_db]
 set index 0
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set name [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t)_(R|L)$} $name -> stem]} continue
   set twin [$db findMaster ${stem}_SL]
