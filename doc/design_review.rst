@@ -298,3 +298,129 @@ was, and each is covered by a layout run (see ``runs/closure-first.rst``).
      - The budget is redone with the built figures; 305 ps remain, so no
        register stage.
      - closing run's setup at SS
+
+Release 1.1
+-----------
+
+The sections that release 1.1 changed (the pass-through tracks and hop, the
+clock gate groups and the macro clocks) were reviewed against the
+requirements, independently of the work that changed them, by timing small
+nets of the kit's views by hand. Most of the hop held up; the rows below are
+the faults that a case showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The trunk's node rule (36 fF, 90 um) adds no repeater to a BUFx16f
+       that drives eight leaves along 90 um of plain M6, which reads 62 ps
+       at the far leaf, over the 40 ps clock limit.
+     - serious
+     - The rule is stated as an estimate. Trunk nets are routed with double
+       spacing, the leaf balance keeps every leaf input within 34 ps, and
+       the own slew check holds every clock pin of the routed tree to 40 ps
+       at each corner.
+     - ``scripts/check_clock_slew.tcl`` on the closing run (worst 38.3 ps)
+   * - N2
+     - Thirty registers within 40 um allow a compact cluster with about
+       90 um of gated net, 42 to 47 ps at an SLVT gate and more at an LVT
+       one; the plan gave only the gate's table value.
+     - moderate
+     - The gates are named SLVT, and the routed worst is given. Tighter
+       groups were run and left overflow (runs ``u19``, ``u20``), so the
+       group stays, with 1.7 ps of margin, listed in the README.
+     - own slew check on the closing run, worst 38.3 ps at a gated register
+   * - N3
+     - A macro lead of 70 ps on the tree's estimates widens with the derates
+       to about 85 ps against the 80 ps skew target.
+     - moderate
+     - The own skew check takes the latest derated arrival at every register
+       and macro clock pin of the routed tree at each corner. The macros'
+       branches are stated as the one exception to equal stages.
+     - ``scripts/check_clock_skew.tcl`` on the closing run
+   * - N4
+     - 670 gates at four a leaf make about 170 gate leaves, not 220.
+     - minor
+     - The leaf count is given from the built tree (290 leaves in all).
+     - closing run's tree report
+   * - N5
+     - The hop's resistance was overstated (1.3 against 1.19 kOhm per
+       100 um) and the RVT repeaters' 69.4 ps called within 1 ps of a 72 ps
+       margin.
+     - minor
+     - Figures corrected. The closing run ``g1`` then showed that sign-off's
+       extraction reads long hop pieces much slower than the flow's, so the
+       hop was replanned with four repeaters and pieces of at most 64 um.
+     - sign-off's electrical check on runs ``u21``, ``u23`` and the closing
+       run
+   * - N6
+     - "Each bit keeps one track" conflicts with the router's jogs, and "the
+       pass-through stages are the only ungated registers" with the free
+       buffers of the synchronizers.
+     - minor
+     - Reworded.
+     - none needed
+   * - N7
+     - The 1,803 free tracks could not be recomputed from the plan.
+     - minor
+     - The derivation is given (3,121 tracks, the band, the stacks every
+       6.25 um with their reach and one cell row of clearance).
+     - floorplan log of the closing run
+
+The hop was replanned after the closing run ``g1`` failed sign-off's slew
+check, and the flow changed its hold repair. Those sections were reviewed
+again in the same way, with the findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N8
+     - The net from the west register into the hop's INVx13 (7 fF) had no
+       budget. By the register's table an SDFHx1 would read 97 to 119 ps
+       there.
+     - moderate
+     - The net is added to the table. The register is not held, so the
+       repairs size it; the routed net reads 44.9 ps at worst.
+     - sign-off's electrical check on the closing run
+   * - N9
+     - The repairs after placement use estimates by the extraction rules,
+       which read the g1 hop piece at 43 ps where sign-off read 81 ps, so
+       a long net outside the hop can pass them and fail sign-off.
+     - moderate
+     - Stated in the specification. Nets other than the hop's stay open to
+       the ECO round, which keeps 12% of the limit in hand on its own
+       extraction; sign-off's electrical check judges the routed layout.
+     - sign-off's electrical check on the closing run (13 of 13 items)
+   * - N10
+     - Hold repaired on the fast corner's derates reads SS hold without the
+       aging on the capture clock, about 13 ps optimistic at a 250 ps
+       insertion.
+     - moderate
+     - Stated in the timing budget. Sign-off's SS hold check with the
+       aging is the guard.
+     - sign-off's slack check on runs ``u24`` and the closing run (+22.2 ps
+       at SS)
+   * - N11
+     - "Every tree of repair buffers below a driver" would take the hop's
+       repeaters as well.
+     - minor
+     - Worded: only the placer's repair cells go, and held cells never.
+     - the floorplan check and hop counts of the closing run
+   * - N12
+     - The 0.62 um keep-away did not add up from the cell row and the
+       wire's half width.
+     - minor
+     - The wire's spacing is named in the sum.
+     - none needed

@@ -486,11 +486,12 @@ Scan and clock gating
 ---------------------
 
 Every register group with an enable is clocked through a clock gate whose test
-enable is ``scan_en``. The pass-through stages are the only ungated registers.
-The flow replaces every flop with a scan flop and stitches 24 chains by
-location: 23 on ``core_clk`` and one on ``fab_clk``, about 460 flops each. No
-chain mixes the domains or ends on the first stage of a synchronizer. In the
-RTL the scan ports exist with ``scan_out`` tied low.
+enable is ``scan_en``. The pass-through stages are the only ungated register
+groups, besides the synchronizers and a few valid registers. The flow
+replaces every flop with a scan flop and stitches 24 chains by location: 23
+on ``core_clk`` and one on ``fab_clk``, about 460 flops each. No chain mixes
+the domains or ends on the first stage of a synchronizer. In the RTL the scan
+ports exist with ``scan_out`` tied low.
 
 
 Implementation plan
@@ -541,14 +542,17 @@ The two output macros (16.72 x 84 um) stand at the north end of the center
 column facing the egress, which sits under the parent pins. Each ingress unit
 sits in a band along the south edge near its child's pins. Narrow columns
 along the west and east edges hold the two pass-through stages, and the bus
-between them crosses the die on M6. Each bit keeps one M6 track from pin to
-pin. The tracks near the M8 straps are left out, since the grid's stacked
-vias from M5 to M8 cut them every 5.4 um, and so is a band of 40 um at
-mid-die, where the quads' read data leaves the channels over the inner macro
-columns on M6. A bit also keeps one global-route cell (0.57 um) away from a
-stack, because the router counts capacity per cell row, and a row that a
-stack touches has a single free track left. The bits are spread evenly over
-the remaining 1,803 tracks.
+between them crosses the die on M6. Each bit is given one M6 track from pin
+to pin. The core's 199.8 um hold 3,121 M6 tracks at the 0.064 um pitch, and
+a band of 40 um at mid-die (625 tracks) is left to the quads' read data,
+which leaves the channels there over the inner macro columns on M6. The
+tracks near the M8 straps are left out too, since the grid's stacked vias
+from M5 to M8 cut them every 5.4 um. The straps of both rails stand every
+6.25 um, and a stack's six rows of cuts reach 0.23 um to each side. A bit
+keeps a further 0.62 um away, one global-route cell (0.57 um), the wire's
+half width and its spacing, because the router counts capacity per cell row,
+and a row that a stack touches has a single free track left. So 1.7 um of every 6.25 um is
+left out, and the bits are spread evenly over the remaining 1,803 tracks.
 
 Pins: child links on the south edge in child order, child 0 at the west end;
 the parent port in the middle of the north edge, AHB-Lite in its west part and
@@ -569,30 +573,71 @@ stage. Placement prices a wire at the kit's average of 32 ohm/um, so its
 repairs would buffer the hop every 30 um (release 1.0 had 6,283 repair cells on
 it, 4.98 mW at the workload). The hop is planned instead, from the M6 wire
 that it is held to: 11.9 ohm/um by the extraction rules, and up to 0.26 fF/um
-where the bit runs over a macro between two busy tracks (0.12 fF/um over open
-rows). A piece of 100 um therefore has up to 1.3 kOhm and 26 fF. The data
-transition limit is 80 ps at SS, and the repairs keep 10% of it in hand.
+where the bit runs between two busy tracks (0.12 fF/um with free neighbours),
+nearly all of it coupling. The data transition limit is 80 ps at SS.
 
-===================================  ==========  ========  ===========
-Piece of the hop                     Length      Driver    Worst at SS
-===================================  ==========  ========  ===========
-west stage to first repeater         97 um       INVx13    61.5 ps
-first repeater to second repeater    101 um      BUFx12    60.4 ps
-second repeater to east stage        98 um       BUFx12    57.4 ps
-===================================  ==========  ========  ===========
+The sign-off extraction reads a long hop piece far slower than the flow's
+own. In run g1 the hop had two repeaters, at x = 102.1 and 203.2 um, just
+outside the quads, so its pieces were 97 to 101 um long. The ECO round's
+extraction read 62.6 ps at the worst pin, and sign-off's 94.2 ps, with the
+same total wire resistance (1.35 kOhm) and capacitance (25 to 27 fF) on that
+piece. Against sign-off, a piece's slew is mostly its wire's: for a BUFx12
+driver (36.7 ps alone) the worst 98 um piece read 80.9 ps, which leaves
+about 72 ps to the wire, and that term falls with the square of the length.
+Pieces of at most 64 um keep the wire's part near 30 ps. The only rows free
+of macros for every bit are the two quad channels and the center column, so
+the hop takes four repeaters:
 
-The driver is the bit's own inverter from synthesis, moved beside its west
-register and sized up. The two repeaters stand 2.16 um outside the quads'
-inner macro columns, at x = 102.1 and 203.2 um, where every bit's row is free
-of macros. One repeater in the middle would leave pieces of 148 um, whose wire
-alone degrades the edge by about ln 9 x 1.9 kOhm x 19 fF = 80 ps, so two are
-needed. The repeaters are LVT: with RVT repeaters the second piece reached
-69.4 ps, within 1 ps of the margin. The worst transitions in the table are
-from the ECO round's extraction of run a8, and the three pieces take about
-200 ps of the 1176 ps period, so the hop's setup slack is large. The cells and
-nets of the hop are held from placement on, and the nets are routed on M6.
-Where two bits meet in one cell row the router jogs between neighbouring
-tracks, so about half of the 1,728 nets have a short piece on M5 or M4.
+=======================================  ========  ==========  ===========
+Piece of the hop                         Length    Driver      Worst at SS
+=======================================  ========  ==========  ===========
+west register to the driver              1 um      SDFHx1      44.9 ps
+west stage to the west channel           52 um     INVx13      39.2 ps
+west channel to the west output macro    63 um     BUFx6f LVT  59.1 ps
+across the egress, between the macros    64 um     BUFx6f LVT  61.3 ps
+east output macro to the east channel    63 um     BUFx6f LVT  53.3 ps
+east channel to the east stage           54 um     BUFx6f LVT  43.3 ps
+=======================================  ========  ==========  ===========
+
+The worst transitions are from sign-off's extraction of run u23 (the first
+row from the closing run g3, whose hop is the same). The driver's 7 fF input
+is the largest load on the register's output, which the repairs size as they
+need. The driver is the bit's own inverter from synthesis, moved beside its
+west register and sized up. The repeaters stand in the middle of each quad
+channel (x = 57.8 and 247.8 um) and 2.16 um outside each output macro
+(x = 120.7 and 184.9 um), side by side where two bits share a row. They are
+LVT BUFx6f, which keep every piece under 62 ps; BUFx12 read 43 ps at worst
+(run u21) but took more of the hop's power. The five pieces take about
+200 ps of the 1176 ps period, so the hop's setup slack is large, and the
+latency stays two register stages. The cells and nets of the hop are held
+from placement on, and the nets are routed on M6. Where two bits meet in one
+cell row the router jogs between neighbouring tracks, so many nets have a
+short piece on M5 or M4.
+
+Placement repair
+~~~~~~~~~~~~~~~~
+
+Global placement buffers for slew and timing while the cells are still in a
+rough spread, and on the kit's average wire. In release 1.0 its trees stayed
+in the layout, 23,754 of the 28,952 repair cells after detailed placement,
+many of them inverter pairs 16 um apart on nets with 300 ps of slack. So
+detailed placement takes out every tree of the placer's repair buffers and
+inverters below a driver, keeping one inverter at the driver where some
+sinks see it inverted, and repairs the nets again on the final places. Held
+cells, such as the pass-through hop's, are never part of such a tree. The
+estimates by the rules read long coupled nets faster than sign-off does
+(the hop's pieces by up to half), so the ECO round keeps 12% of the slew
+limit in hand and sign-off's electrical check is the judge. From there on the
+estimates take the kit's extraction rules, which price each wire on the
+layers that the router will likely give it. Global placement and the tree
+keep the average wire, since on the rules they left 2 tracks of global-route
+overflow and a macro clock buffer at 40.7 ps.
+
+A macro input takes 5 fF at the end of a wire of up to 50 um across the
+channel or over its own macro. The x1 inverter that synthesis puts behind
+each write-data and address register leaves the pin over the slew limit, and
+the repair then adds a buffer at every one of the 2,404 macro inputs. The
+inverters and buffers that drive macro inputs therefore start at x4.
 
 Clocking
 ~~~~~~~~
@@ -608,24 +653,50 @@ The ``core_clk`` trunk runs from the north pin down the center on M7 and out to
 the quads and edge columns on M6, and ends at the inputs of the leaf level.
 The leaf level drives the clock gates, the macros' gates and the free
 registers' buffers directly, and nothing below it buffers a clock but the
-gates themselves. Each clock gate (ICGx8DC) drives at most 20 registers
-within 30 um, so about 840 gates and copies serve the 216 gates of the RTL.
-A gate's clock pin takes 5.9 fF, so a leaf buffer (BUFx16f) drives four
-gates within 40 um and stays under 35 ps of transition once routed, which
-makes about 270 gate leaves. A free buffer drives up to 20 pass-through or
-other ungated registers, and stands one stage below a trunk repeater, for
-the stage that a gate adds on the other branches. Each macro's gate is a
-leaf of its own and drives a buffer at the macro's clock pin, which takes
-25 fF. In all about 300 leaves hang in groups of up to eight under group
-nodes, and two levels of four-way cuts join the groups to the root. Every
-branch has the same stages. Where a node's net would take more than 36 fF or
+gates themselves. The clock cells are SLVT. Each clock gate (ICGx8DC) drives
+at most 30 registers within 40 um: 30 clock pins of 0.45 fF and about 60 um
+of wire come to some 23 fF, where the gate's transition at SS is 33 ps from
+its table and 38.4 ps at the worst gated register once routed and extracted
+(run g3). So 681 gates and copies serve the 216 gates of the RTL (release 1.0
+took 20 registers within 30 um, and 838). A gate's clock pin takes 5.9 fF, as
+much as 13 register clock pins, so every gate copy saved also saves a quarter
+of a leaf. A leaf buffer (BUFx16f) drives four gates within 40 um. A free
+buffer drives up to 30 ungated registers (the pass-through stages, and a few
+synchronizer and valid registers), and stands one stage below a trunk
+repeater, for the stage that a gate adds on the other branches.
+Each macro's gate is a leaf of its own and drives a buffer at the macro's
+clock pin, which takes 25 fF. In all 293 leaves (run g3) hang in groups of
+up to eight under group nodes, and two levels of four-way cuts join the
+groups to the root. Every branch but the macros' has the same stages. Where a node's net would take more than 36 fF or
 reach farther than 90 um, each of its branches gets repeaters, and every node
 of that level gets as many as the one that needs most. The leaf cells are
 then sized so that the leaves' mean register latencies meet. Trunk nets are
 routed on M6 and M7, and at least 95% of the trunk wire is on them. Clock
-nets stay under 40 ps of transition at every corner. The macros sit on the
-balanced tree, and the 50 ps of hold at their inputs is met with delay cells
-in the channels.
+nets stay under 40 ps of transition at every corner. The 36 fF and 90 um of
+the node rule are estimates on the placement. A node with eight loads spread
+over 90 um can reach 60 ps on plain M6, so the trunk nets get the router's
+double spacing and the leaf balance keeps every leaf input within 34 ps; the
+own slew check holds every clock pin of the routed tree to 40 ps at each
+corner (worst 38.4 ps in run g3, at a gated register).
+
+The macros are clocked ahead of the registers. An SRAM needs 50 ps of hold at
+every input at every corner, while the registers that drive its write data,
+address and enables have most of a cycle to spare, and the read path starts
+at the macro's clock. Once the trunk stands, each macro's gate therefore
+climbs it one stage at a time, to the input net of the repeater that drives
+it, while the worst hold at the macro's inputs on the tree's estimates is
+under 10 ps, for at most four stages. A step is taken back if it would put
+the macro's clock more than 70 ps ahead of the latest register at SS on the
+tree's estimates, since the skew target counts the macros' clock pins too, or
+take the upper net past the 34 ps that the leaf balance allows. The derates
+widen that lead on the routed tree, so the own skew check measures it again
+there, on the latest derated arrival at every register and macro clock pin.
+The macro pin buffers are BUFx16f and stay out of the leaf balance. The
+macros' branches are thus the one exception to equal stages. In run g3 six
+macros climbed two stages, three one and one none (its upper net would have
+passed 34 ps), which put nine of them 9 to 69 ps ahead of the latest register
+on the estimates, and the delay cells in the channels make up the rest of the
+hold.
 
 Scan chains take each 15 um of their path one clock net at a time, and the
 copies of a gate take runs of their registers' chain order, so that most
@@ -663,6 +734,16 @@ and a layout run with the SS clock derate at 1.05 alone needed about 2,200
 fewer hold cells, a fifth of them (see the runs record of the closure). FF
 hold carries no aging.
 
+The flow's routing and ECO sessions hold both corners with one set of
+derates. With the slow corner's, the fast corner's hold read some 5 ps worse
+than sign-off reads it, and the repairs padded for that. Hold binds at FF
+(sign-off read +7.6 ps at FF and +22.2 ps at SS with the aging in run u24),
+so the flow repairs and measures hold on the fast corner's derates, and
+setup on the slow corner's. That took about 1,700 hold cells out. The flow
+then reads SS hold without the aging on the capture clock, some 13 ps
+optimistic on a path whose capture clock shares little with its launch
+clock; sign-off's hold check at SS is the guard, and it read +22.2 ps.
+
 The read cycle was planned as below, and the built figures are those of the
 slowest read path of run f3 at SS with the router's extraction, from child
 0's macro in the west quad to lane 4's operand register.
@@ -682,7 +763,9 @@ total against 1176.5                                      567      871
 The wire from the west quad's channel to the lanes crosses the inner macro
 column and takes nine repeaters, so it costs far more than planned, but the
 cycle still has 305 ps to spare. The select therefore carries no register
-stage.
+stage. The built column is release 1.0's. Since release 1.1 the macros are
+clocked ahead of the registers, so the skew row counts in the read cycle's
+favour and the figures are conservative.
 
 The longest lane stage, normalize and round, is about 18 levels or 500 ps.
 Input ports leave about 500 ps from pin to register and output ports about

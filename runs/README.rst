@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner in
 ``func`` with the aging derates, in ps; the later columns are empty where the
-run did not reach them. Runs named ``q`` are layout runs whose timing is the
-ECO round's own (the router's extraction, both corners in one session); the
-others are the sign-off command's. Each record explains its run.
+run did not reach them. Runs named ``q`` and ``u`` are layout runs whose
+timing is the ECO round's own (the router's extraction, both corners in one
+session), unless the row names a sign-off check; the others are the sign-off
+command's. Each record explains its run.
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +241,109 @@ others are the sign-off command's. Each record explains its run.
      - 0
      - 10,153 (76,208 cells)
      - ``release-1.0.rst``, ``signoff-r1-summary.txt``
+   * - u1 to u4
+     - working trees
+     - ECO round
+     - +93.5 (u1), +61.9 (u4)
+     -
+     - +7.5, +8.4
+     - 62 (u1) to 0 (u4) tracks after repair
+     - 0
+     - (72,033 and 70,095 cells)
+     - ``release-1.1.rst``
+   * - u5, u6
+     - working trees
+     - ECO round
+     - +37.6, +37.5
+     -
+     - +7.7
+     - 2 tracks
+     - 0
+     - (72,390 and 72,097 cells)
+     - ``release-1.1.rst``
+   * - u7 to u10
+     - working trees
+     - ECO round
+     - +54.7 to +88.9
+     -
+     - +6.9 to +8.0
+     - 0
+     - 0
+     - 9,343 (66,623 cells, u10)
+     - ``release-1.1.rst``
+   * - u11 to u16
+     - working trees
+     - ECO round, attempts taken back
+     - +42.8 to +88.9
+     -
+     -
+     - 0 to 1 tracks
+     - 0
+     -
+     - ``release-1.1.rst``
+   * - u17
+     - 741719d
+     - ECO round
+     - +76.3
+     -
+     - +8.9
+     - 0
+     - 0
+     - 9,445 (65,230 cells)
+     - ``release-1.1.rst``
+   * - g1
+     - 65d2325
+     - GDS, whole sign-off with ``--record``, clean clone: SIGNOFF FAIL (hop slew)
+     - +80.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 9,445 (65,230 cells)
+     - ``release-1.1.rst``
+   * - u18 to u23
+     - working trees
+     - ECO round; sign-off's electrical check on u21 and u23
+     - +54.3 to +78.5
+     -
+     - +7.0 to +9.2
+     - 1 to 3 tracks
+     - 0
+     - (64,261 to 67,911 cells)
+     - ``release-1.1.rst``
+   * - u24
+     - e2d9019
+     - ECO round, sign-off's slack, electrical and power checks
+     - +69.8
+     - 0
+     - +7.6
+     - 1 track
+     - 0
+     - 9,401 (64,936 cells)
+     - ``release-1.1.rst``
+   * - g2
+     - cd035ee
+     - GDS, sign-off stopped for run u23
+     -
+     -
+     -
+     - 3 tracks
+     - 0
+     - (67,911 cells)
+     - ``release-1.1.rst``
+   * - g3
+     - e2d9019
+     - GDS, whole sign-off with ``--record``, clean clone beside the project: SIGNOFF OPEN (release 1.1 goals)
+     - +69.8
+     - 0
+     - +7.6
+     - 1 track
+     - 0
+     - 9,401 (64,936 cells)
+     - ``release-1.1.rst``, ``signoff-g3-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
-(run f6, the closing run), and later runs are compared with it.
-``signoff-f2-summary.txt`` and ``signoff-f6-summary.txt`` hold the check lines
-of those runs' logs.
+(run g3, the closing run of release 1.1), and later runs are compared with
+it.
+``signoff-f2-summary.txt``, ``signoff-f6-summary.txt`` and
+``signoff-g3-summary.txt`` hold the check lines of those runs' logs.

@@ -1,0 +1,234 @@
+Release 1.1: area and power recovery
+=====================================
+
+Release 1.0 (commit a2a3ab9) met every limit, but 29,189 of its 76,208
+placed cells were repair buffers and inverters and 9,856 were hold cells.
+Release 1.1 takes them out at their causes, at the same RTL, outline, locked
+limits and sign-off. Its goals: cell area at most 8,800 um2, power at the
+workload at most 54.0 mW, at most 60,000 placed standard cells, setup at SS
+in ``func`` at least +35 ps, and every limit of 1.0 still met.
+
+Count
+-----
+
+``scripts/report_cell_classes.tcl`` counts the placed cells of a routed
+database by class, and the repair and hold cells by the unit that drives
+them: a repair cell counts for the first driver upstream that is not a repair
+cell, a hold cell for the first that is neither. Power comes from the
+sign-off run's table of instance power at the workload. ``make cell-report``
+runs it after sign-off and fails above 60,000 cells (it failed on the 1.0
+layout, 76,208). ``cells-1.0.rst`` is its report on the database of run f6,
+the same layout as release 1.0:
+
+=====================================  ======  ==========  ========
+Repair cells of 1.0, by source         Cells   Area um2    mW
+=====================================  ======  ==========  ========
+ingress units                          6,604   562         0.92
+pass-through registers                 6,283   630         4.98
+FP32 lanes                             2,953   189         1.14
+hold cells                             2,547   237         0.35
+quad selects                           2,078   203         0.87
+input SRAM wrappers                    1,925   181         0.20
+other sources                          6,799   549         1.28
+=====================================  ======  ==========  ========
+
+Nearly all repair cells were in place after detailed placement (28,952),
+and 23,754 of those came from global placement's own timing-driven repair,
+which buffers while the cells are still in a rough spread and on the kit's
+average wire. Hold cells by class were 4,041 at port inputs, 3,883 at macro
+inputs, 1,337 on scan links, 522 functional and 73 others.
+
+Changes
+-------
+
+Runs ``u1`` to ``u23`` are layout runs to the ECO round at 4 threads, whose
+figures are the ECO round's own (the router's extraction). The layout does
+not depend on the thread count: the closing run at 8 threads gave a DEF
+byte for byte equal to that of its layout run. Each change is listed with the
+runs that decided it; "placed" is the count of placed standard cells, taps
+aside.
+
+Pass-through hop. Its 576 bits crossed the die with a buffer every 30 um,
+because placement priced the hop at 32 ohm/um. The hop is now planned
+(specification, "Pass-through hop"): the synthesized inverter of each bit,
+moved beside its west register and sized to INVx13, and repeaters at fixed
+places, their cells and nets held from placement on and the nets held to M6
+by the router. Two repeaters outside the quads (``u1``) took the repair cells
+after detailed placement from 28,952 to 23,107. The hop forced on M6 left 68
+tracks of global-route overflow where two bits met in a cell row beside a
+grid stack, whose row has one free track; ``u2`` (M6 reserve 0.10) left 12,
+``u3`` (bits a cell row away from the stacks, spread evenly) 4, and ``u4``
+(both) none. With RVT repeaters the worst piece read 69.4 ps on the ECO
+round's extraction, so they became LVT (``u6``, 61.5 ps). The closing run
+``g1`` then failed sign-off's slew check on 12 hop pins: 94.2 ps on a 101 um
+piece, which the ECO round had read at 62.6 ps with the same total
+resistance and capacitance. Four repeaters, in the quad channels and beside
+the output macros, cut every piece to 64 um or less; with BUFx12 (``u21``)
+the worst pin read 43.3 ps on sign-off's extraction, with BUFx6f (``u23``)
+61.3 ps, and ``u23`` took 57.06 mW in all, against 57.36 mW for the two
+repeaters of ``g1``.
+
+Placement repair. Detailed placement now takes out global placement's repair
+trees and repairs the nets again on the final places, with estimates by the
+extraction rules from there on (``v1`` to ``v4`` on the 1.0 flow: placed
+76,208 to 71,464, setup +41.0 ps; with the hop plan ``u9``, 67,774). The
+inverters and buffers that drive macro inputs start at x4 (``u13``): repair
+cells fell by 3,300, hold cells at the macros rose by 1,160, placed 66,623
+to 64,698.
+
+Macro clocks. Each macro's gate climbs the trunk while its inputs miss hold
+on the tree's estimates, up to 70 ps ahead of the latest register (``t1``,
+``t2`` on the 1.0 flow: macro-input hold cells 3,883 to 1,082, setup +50.8
+ps; with the other changes ``u10``: placed 67,774 to 66,623, hold cells 8,834
+to 7,753, setup +88.9 ps). A climb can leave a trunk cell without loads,
+which stopped the own slew and skew checks in ``g1`` (a clock net without
+parasitics); the tree stage now removes such cells (``u18``).
+
+Clock gates. Each gate copy takes 30 registers within 40 um instead of 20
+within 30 um: 838 gates and copies became 674, and every gate copy saved also
+saves a quarter of a leaf buffer (``u7``: 30 within 30 um, 523 copies; ``u8``:
+30 within 40 um, 457 copies).
+
+Setup. Repair from global routing on aims at +40 ps, so that the slowest
+paths keep the release's +35 ps on sign-off's reading (``u17``: +76.3 ps
+after the ECO round, against +42.8 ps in ``u13``).
+
+Hold repair. The routing and ECO sessions time both corners with the slow
+corner's derates, so the fast corner's hold read about 5 ps worse than
+sign-off reads it, and hold binds at FF. Hold is now repaired and measured on
+the fast corner's derates (``u24``): 8,309 hold cells instead of 10,040 in
+``u23``, and sign-off read hold +7.6 ps at FF and +22.2 ps at SS with the
+aging.
+
+CI. The placed layout of ``u17`` chained the scan enable through 33
+repeaters, and the floorplan check traced it through 32 at most. The check
+now follows up to 200 and counts the inverters, so that an inverted enable
+fails; ``make fault-scan-enable`` shows it failing on a layout with one
+enable inverted. The SLVT check's damaged copy no longer swaps the held hop
+cells, which stopped it.
+
+Attempts taken back
+-------------------
+
+- Write registers of the ingress units beside their macro's pins, by regions
+  in the quad channels (``i2`` to ``i7``, on the 1.0 flow): the write wires
+  got short, but the channel filled to 91 to 100% at its ends, global routing
+  kept 1 to 30 tracks of overflow in every variant, and the short wires moved
+  the SRAMs' 50 ps of hold into delay cells (macro-input hold cells 3,736 to
+  5,011 with all eight regions). At best 95 cells fewer.
+- Registers of the pass-through inputs clocked a stage ahead (``u11``): 447
+  fewer hold cells at those ports, 421 more at port outputs, setup +50.3 ps
+  against +88.9 ps.
+- The router's crosstalk cures off (``u12``): the layout came out identical.
+- Power recovery at global routing (``u14``): 317 cells and 0.06 mW fewer,
+  1 track of overflow.
+- A lead of up to 100 ps for the macros (``u15``): most macros climbed two or
+  three stages, but macro-input hold cells fell by only 281.
+- The port budgets' reference register picked again on routed wires
+  (``u5``): 290 more hold cells than on the reference picked at reading; on
+  run u11's layout both references lie within 1.5 ps of the mean arrival.
+- Each corner as a timing scene with its own derates, so that the flow's fast
+  corner would not carry the slow corner's aging derate (``u16``): hold
+  repair left 39.5 ps of hold unmended at the write-data pins of child 1's
+  SRAM, and reading both corners' libraries without corners mixes their
+  delays, so the flow keeps its two corners in one scene.
+- Gate groups of 30 within 35 um (``u20``) and 24 within 40 um (``u19``):
+  clock transition 36.4 and 34.3 ps against 39.5 ps in ``u18``, with 922
+  placed cells more and 711 fewer, but 1 and 3 tracks of overflow. The M6
+  reserve at 0.05 (``u22``) changed nothing.
+
+Before and after
+----------------
+
+Release 1.0 is run f6 (the layout of the release run r1), release 1.1 the
+closing run ``g3`` (commit e2d9019), by ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout beside the project. Cells, area and power by class are
+from the cell report (``cells-1.0.rst``, ``cells-1.1.rst``); power is at the
+workload at the typical corner.
+
+==========================  ===========================  ===========================
+Class                       1.0: cells, um2, mW          1.1: cells, um2, mW
+==========================  ===========================  ===========================
+repair cells                29,189  2,551  9.74          16,595  1,367  4.65
+hold cells                  9,856   697    1.01          8,309   575    0.88
+pass-through repeaters      none                         2,304   336    3.92
+registers                   10,247  3,827  7.21          10,247  3,958  7.51
+clock gates                 838     587    2.69          681     477    2.25
+clock tree buffers          667     175    7.60          638     162    6.87
+port buffers                1,320   92     0.42          1,298   91     0.37
+other logic                 24,091  2,225  2.94          24,864  2,435  3.78
+all placed cells            76,208  10,153 31.61         64,936  9,401  30.24
+==========================  ===========================  ===========================
+
+"Other logic" holds the hop's 576 drivers (INVx13, 126 um2) and the x4
+drivers of the macro inputs. The hold cells by class went from 4,041 to
+3,444 at port inputs, 3,883 to 2,919 at macro inputs, 1,337 to 1,146 on scan
+links, 522 to 619 functional, 43 to 156 at port outputs and 30 to 25 others.
+
+===================================  ==================  ==================
+Figure                               1.0 (f6)            1.1 (g3)
+===================================  ==================  ==================
+power at the workload                58.26 mW            56.88 mW
+of it the SRAMs                      26.64 mW            26.64 mW
+of it the clock network              10.33 mW            9.16 mW
+setup slack, SS, func and shift      +69.4, +765.0 ps    +69.8, +768.0 ps
+hold slack, FF and SS                +7.5, +20.5 ps      +7.6, +22.2 ps
+core clock insertion, SS and FF      312.9, 208.2 ps     322.0, 214.2 ps
+core clock skew, own check, SS, FF   38.9, 25.3 ps       78.1, 55.3 ps
+the same over registers alone        (as above)          51.1, 36.9 ps
+clock transition, worst pin at SS    34.5 ps             38.4 ps
+trunk on M6 and M7, core and fabric  97.44%, 97.76%      97.90%, 97.79%
+wire length                          747,382 um          738,044 um
+global-route overflow after repair   0                   1 track
+detailed-route violations            0                   0
+static drop, VDD and VSS             1.40%, 1.47%        1.41%, 1.50%
+SLVT share                           3.55%               3.92%
+===================================  ==================  ==================
+
+The skew rose because the macros are clocked up to 70 ps ahead of the
+latest register on purpose, and the register skew because the macro gates'
+climbs load the upper trunk nets and the larger gate groups lengthen the
+gated nets.
+
+Goals
+-----
+
+===========================================  ============  ==========  ==========  ======
+Goal of release 1.1                          Bound         1.0         1.1         Met
+===========================================  ============  ==========  ==========  ======
+cell area (``cell_area_um2``)                8,800 um2     10,153      9,401       no
+power at the workload (``power_mw``)         54.0 mW       58.26       56.88       no
+placed standard cells (own cell report)      60,000        76,208      64,936      no
+setup slack at SS in ``func``                +35 ps        +69.4       +69.8       yes
+hold at FF and SS                            met           met         met         yes
+global-route overflow                        none          0           1 track     no
+trunk on M6 and M7, both clocks              95%           97.4%       97.8%       yes
+clock transition and skew as in 1.0          34.5, 38.9    as left     38.4, 78.1  no
+every locked limit                           met           met         met         yes
+===========================================  ============  ==========  ==========  ======
+
+Sign-off of ``g3``: "SIGNOFF OPEN are_top (not signed off): 27 passed; open:
+goals; not applicable: frozen, antenna, rebuilt, levels, faults, record". The
+two open goal items are the area and the power; the lock compared the
+locked limits and passed. The summary lines are in ``signoff-g3-summary.txt``.
+
+The placed cells, area and power miss their goals, and so do the global
+route and the clock transition and skew against 1.0's figures, though all
+three stay within the specification's limits. Each miss is listed in
+``tb/pending`` with its figure. Registers (3,958 um2 of scan flops) and the
+synthesized logic are two thirds of the area and did not change, and the
+SRAMs are 26.64 mW of the power by the specification's figures. Of the rest,
+clocking (the tree, the gates and the register clock pins) takes about 16 mW
+at the workload, the pass-through hop about 4 mW, most of it its wire's
+switching, which repeaters cannot take out, and the hold cells that the
+SRAMs' 50 ps and the fast corner's port budgets need stay near 8,300. Three
+kinds of attempt on these were made: the hop plan and the repair on final
+places (cells and area), the macro clocks, gate groups and hold repair on
+the fast corner's derates (hold cells and clock power), and power recovery
+and crosstalk settings (power); each is above, with the attempts taken back.
+
+A closing run ``g2`` of run u21's layout (commit cd035ee) was stopped once
+run u23 showed the same hop with less power.
+
+Not run here: the model checks of the round rules and the mutant proof,
+which stay outside the sign-off target.

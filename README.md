@@ -11,83 +11,108 @@ of the port group crosses the block through two register stages. The block is
 register file at 250 MHz, closed for the long-life grade (slow corner at
 0.63 V and 100 C with aging derates).
 
-![Routed are_top, 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
+![Routed are_top of release 1.1, 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: signed off. Release 1.0 is commit a2a3ab9.** Its release run r1,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
-gave SIGNOFF PASS from the sign-off command (29 checks passed, lock and
-record among them), and every own check of the project and both integration
-checks of the hand-off views passed. The closing run f6 (commit 040b1ff,
-with `--record`) built the same layout and gave the same figures, which the
-table below gives; `signoff/pending` is empty. The summary lines are in
-`runs/signoff-r1-summary.txt` and `runs/signoff-f6-summary.txt`, the figures
-in `runs/signoff.csv`. The commits after a2a3ab9 change only documents and
-records. RTL was frozen at commit 730bc21; one change followed for routing,
-the per-quad bank select (commit 5e11851), with its reason in
-`runs/closure-first.rst`. What stays open is listed under "Open items".
+**Status: release 1.1 candidate.** It meets every limit of the
+specification and misses three of its own goals (cell area, power, placed
+cells), which are open in `tb/pending`. The closing run g3 (commit e2d9019,
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the
+project) gave "SIGNOFF OPEN are_top (not signed off): 27 passed; open: goals",
+the lock compared and passed; the table gives its figures, the summary lines
+are in `runs/signoff-g3-summary.txt` and the figures in `runs/signoff.csv`.
+The release run follows at the commit that carries this README. Release 1.0
+(commit a2a3ab9) is the last release that the sign-off command signed off
+(SIGNOFF PASS, run r1). RTL was frozen at commit 730bc21 and changed once,
+for routing (commit 5e11851); release 1.1 has the same RTL, outline, locked
+limits and testbench as 1.0. What stays open is listed under "Open items".
 
-| Target | Limit | Measured (runs f6 and r1) |
-|---|---|---|
-| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +69.4 ps func, +765.0 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty | +7.5 ps FF, +20.5 ps SS (SS carries the aging derate as added pessimism) |
-| Core-domain skew | 80 ps | 38.9 ps SS, 25.3 ps FF (own check); 35.8 ps (sign-off) |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 34.5 ps SS, 29.4 ps FF |
-| Clock trunk on M6 and M7 | 95% | 97.44% core_clk (6,218 um), 97.76% fab_clk (276 um) |
-| SLVT share of cells | 28% | 3.55% |
-| Static IR drop per rail | 2% | 1.40% VDD, 1.47% VSS (the block's own; the top's share adds) |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 (32,739 x 8 against 64 x 4,096) |
-| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS; port registers within 23.6 ps of the mean |
-| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2), 52.0% at freeze, 59.4% routed |
-| Pass-through latency | exactly 2 cycles | 2 (bench, every run; gate-level check of two abutted copies, also across core resets) |
-| Global route before detailed routing | no overflow | 0 tracks before and after repair; detailed route 0 violations |
-| Size | about 50,000 instances, 10 macros | 36,441 cells at synthesis, 76,208 placed (9,856 hold cells, 29,844 repair buffers, 1,320 port buffers) |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| DRC, LVS | no class beyond a stock block's | PASS |
+| Target | Limit | Release 1.1 (run g3) | Release 1.0 (runs f6, r1) |
+|---|---|---|---|
+| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +69.8 ps func, +768.0 ps shift | +69.4, +765.0 ps |
+| Hold slack, FF and SS | 8 ps uncertainty | +7.6 ps FF, +22.2 ps SS (SS with the aging derate) | +7.5, +20.5 ps |
+| Core-domain skew | 80 ps | 78.1 ps SS, 55.3 ps FF (own check, with the SRAMs clocked up to 70 ps ahead on purpose); over registers alone 51.1 and 36.9 ps; 45.1 ps (sign-off) | 38.9, 25.3 ps; 35.8 ps |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 38.4 ps SS, 32.0 ps FF | 34.5, 29.4 ps |
+| Clock trunk on M6 and M7 | 95% | 97.90% core_clk, 97.79% fab_clk | 97.44%, 97.76% |
+| SLVT share of cells | 28% | 3.92% | 3.55% |
+| Static IR drop per rail | 2% | 1.41% VDD, 1.50% VSS (the block's own; the top's share adds) | 1.40%, 1.47% |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS; port registers within 21.4 ps of the mean | PASS; 23.6 ps |
+| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2), unchanged | same |
+| Pass-through latency | exactly 2 cycles | 2 (bench; gate-level check of two abutted copies, also across core resets) | 2 |
+| Global route before detailed routing | no overflow | 1 track on one cell edge after repair (listed); detailed route 0 violations | 0; 0 |
+| Size | about 50,000 instances, 10 macros | 36,441 cells at synthesis, 64,936 placed | 36,441; 76,208 |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | same |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | same |
+| DRC, LVS | no class beyond a stock block's | PASS | PASS |
+
+Goals of release 1.1, which take back the repair and hold cells of release
+1.0 at their causes (`runs/release-1.1.rst`):
+
+| Goal | Bound | Release 1.0 | Release 1.1 | Met |
+|---|---|---|---|---|
+| Cell area (`cell_area_um2`) | 8,800 um2 | 10,153 | 9,401 | no |
+| Power at the workload (`power_mw`) | 54.0 mW | 58.26 | 56.88 | no |
+| Placed standard cells (own cell report) | 60,000 | 76,208 | 64,936 | no |
+| Setup slack at SS in `func` | +35 ps | +69.4 | +69.8 | yes |
+| Repair cells (buffers and inverters) | | 29,189 | 16,595 | |
+| Hold cells | | 9,856 | 8,309 | |
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
 typical timing view only and their power is the Liberty's plus a fixed
 figure (see the specification's power grid section).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the block `are_top` at commit a2a3ab9, signed off in `func`
-and `shift` at SS and FF with the aging derates and transition limits. It
-consists of the RTL, testbench and constraints of that commit and the views
-that `make handoff` builds from it (`doc/integration.rst`):
+Release 1.1 is the block `are_top` at the commit that carries this README. It plans the
+pass-through hop's repeaters, repairs the placed design on its final places,
+clocks the SRAMs ahead of their registers, groups more registers under each
+clock gate copy and repairs hold on the fast corner's derates
+(`runs/release-1.1.rst`, specification). Its views are what `make handoff`
+builds (`doc/integration.rst`):
 
 | View | File | Size |
 |---|---|---|
-| layout | `are_top.gds` | 135 MB |
+| layout | `are_top.gds` | 132 MB |
 | abstract | `are_top.lef` | 0.43 MB |
-| routed netlist, without fill and taps | `are_top.v` | 11.0 MB |
-| parasitics at SS and FF | `are_top_SS.spef`, `are_top_FF.spef` | 89 MB each |
-| timing views, func and shift at SS and FF | `are_top_MODE_CORNER.lib` | 6.8 MB each |
+| routed netlist, without fill and taps | `are_top.v` | 10.2 MB |
+| parasitics at SS and FF | `are_top_SS.spef`, `are_top_FF.spef` | 83 MB each |
+| timing views, func and shift at SS and FF | `are_top_MODE_CORNER.lib` | 6.9 to 7.0 MB each |
 | stand-alone constraints by mode and corner | `are_top_MODE_CORNER.sdc` | 0.14 MB each |
 | derates by corner | `derate.tcl` | 1.5 kB |
 | reports | setup and hold by mode and corner, static drop by rail, trunk layers | |
 
-The two integration checks passed in r1: the pass-through latency of two
-abutted copies of the routed netlist is exactly two `core_clk` cycles in
-every one of 398 and 396 cycles, across core resets of either copy, and all
-576 pass-through pin pairs of the LEF lie on one layer at one height. What
-release 1.0 leaves open is listed below; none of it is a limit of the
-specification that the block misses.
+The two integration checks passed in run g3: the pass-through latency of two abutted
+copies of the routed netlist is exactly two `core_clk` cycles in every one
+of 398 and 396 cycles, across core resets of either copy, and all 576
+pass-through pin pairs of the LEF lie on one layer at one height.
+
+## Release 1.0
+
+Release 1.0 is commit a2a3ab9, signed off by its release run r1 (SIGNOFF
+PASS, 29 checks with lock and record, `runs/release-1.0.rst`). To rebuild
+it, check out that commit in a clean folder beside the project and run
+`make signoff SIGNOFF_FLAGS=--release`; its README gives its figures and
+views.
 
 ## Open items
 
-- Repair buffers: 29,844 of the 76,208 placed cells are the timing-driven
-  placer's and the repairs' buffers, about 6,300 of them on the pass-through
-  bus's middle hop, which the estimate before routing prices as the kit's
-  average wire. Three attempts to take them out were made and taken back
-  (`runs/closure-first.rst`); the count is what it was in run f2.
-- Hold cells: 9,856, a sixth fewer than in run f2. Port inputs (4,041) need
-  the derate spread at a 313 ps insertion, and the aging derate that the SS
-  hold check carries as added pessimism accounts for about 2,200 cells
-  (specification, timing budget). Macro inputs (3,883) meet the SRAM's 50 ps
-  hold. Scan shift paths (1,337) sit where a chain passes from one clock gate
-  to another.
+The list of open items is `tb/pending`, where each row gives its figure and
+cause:
+
+- Cell area 9,401 um2 against 8,800, power 56.88 mW against 54.0, and 64,936
+  placed cells against 60,000. Registers and the synthesized logic are two
+  thirds of the area and did not change, the SRAMs are 26.6 mW of the power,
+  clocking takes about 16 mW and the pass-through hop about 4 mW, mostly its
+  wire's switching. Three kinds of attempt are recorded in
+  `runs/release-1.1.rst`, failed ones included. With these goals open, the
+  sign-off command does not pass a release run.
+- One track of global-route overflow after repair, on a cell row of M6 that a
+  grid stack leaves with one track; detailed routing ends with 0 violations.
+- Clock transition (38.4 ps) and skew (78.1 ps with the SRAMs' planned lead)
+  are within their limits of 40 and 80 ps but above release 1.0's 34.5 and
+  38.9 ps, with 1.6 and 1.9 ps of margin. The gate groups of 30 registers
+  within 40 um set the transition; tighter groups left overflow.
 - The mutant that survives (the position-32 guard of the ingress) is proved
   equivalent by `make proofs` (SBY with abc pdr), which the sign-off command
   does not read, so the control figure stays at 95%. The seed-2 draw of the
@@ -95,6 +120,9 @@ specification that the block misses.
 - The IR figure is the block's own drop. The switch top's drop from its
   bumps to the block's M9 straps adds to it within the 2% per rail
   (`doc/integration.rst`).
+- The flow's extraction reads long coupled nets faster than sign-off's (a
+  hop piece of 101 um by half in run g1), so the flow's slew margins do not
+  cover such nets; sign-off's electrical check judges them.
 - The hand-off timing counts port delays from the clock edge at the port, so
   port paths read a few tens of picoseconds worse there than at sign-off.
   The shift-mode timing views come out nearly the same as the func views.
@@ -131,8 +159,10 @@ floorplan check and the own checks that fit the placed design. It takes
 about five minutes. `make signoff` rebuilds every result from a clean checkout
 to GDS (about five minutes at 8 threads), runs the project's own checks
 (clock transition, skew, trunk layers, SLVT share, floorplan, scan shift
-through every chain, four-state reset), the whole sign-off (about 30
-minutes) and then `make handoff`; `SIGNOFF_FLAGS=--record` writes the run's
+through every chain, four-state reset), the whole sign-off (about 25
+minutes), the cell report (`make cell-report`, placed cells by class with
+the run's power, which fails above 60,000 cells and so fails the target for
+now) and then `make handoff`; `SIGNOFF_FLAGS=--record` writes the run's
 figures to `runs/signoff.csv`. `make handoff` writes the views for the switch
 top into `build/handoff` and runs the pass-through latency and abutment
 checks (`doc/integration.rst`), `make model` runs the model checks of the
