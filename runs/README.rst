@@ -341,9 +341,20 @@ command's. Each record explains its run.
      - 0
      - 9,401 (64,936 cells)
      - ``release-1.1.rst``, ``signoff-g3-summary.txt``
+   * - r2
+     - 23cf4bb
+     - release 1.1: GDS, whole sign-off with ``--release``, hand-off: SIGNOFF FAIL (release 1.1 goals)
+     - +69.8
+     - 0
+     - +7.6
+     - 1 track
+     - 0
+     - 9,401 (64,936 cells)
+     - ``release-1.1.rst``, ``signoff-r2-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
 (run g3, the closing run of release 1.1), and later runs are compared with
 it.
-``signoff-f2-summary.txt``, ``signoff-f6-summary.txt`` and
-``signoff-g3-summary.txt`` hold the check lines of those runs' logs.
+``signoff-f2-summary.txt``, ``signoff-f6-summary.txt``,
+``signoff-g3-summary.txt`` and ``signoff-r2-summary.txt`` hold the check lines
+of those runs' logs.

@@ -41,7 +41,7 @@ inputs, 1,337 on scan links, 522 functional and 73 others.
 Changes
 -------
 
-Runs ``u1`` to ``u23`` are layout runs to the ECO round at 4 threads, whose
+Runs ``u1`` to ``u24`` are layout runs to the ECO round at 4 threads, whose
 figures are the ECO round's own (the router's extraction). The layout does
 not depend on the thread count: the closing run at 8 threads gave a DEF
 byte for byte equal to that of its layout run. Each change is listed with the
@@ -85,7 +85,7 @@ which stopped the own slew and skew checks in ``g1`` (a clock net without
 parasitics); the tree stage now removes such cells (``u18``).
 
 Clock gates. Each gate copy takes 30 registers within 40 um instead of 20
-within 30 um: 838 gates and copies became 674, and every gate copy saved also
+within 30 um: 838 gates and copies became 681, and every gate copy saved also
 saves a quarter of a leaf buffer (``u7``: 30 within 30 um, 523 copies; ``u8``:
 30 within 40 um, 457 copies).
 
@@ -186,9 +186,9 @@ SLVT share                           3.55%               3.92%
 ===================================  ==================  ==================
 
 The skew rose because the macros are clocked up to 70 ps ahead of the
-latest register on purpose, and the register skew because the macro gates'
-climbs load the upper trunk nets and the larger gate groups lengthen the
-gated nets.
+latest register on purpose. The skew over the registers rose as well; the
+likely causes, which were not measured one by one, are the macro gates'
+loads on the upper trunk nets and the longer gated nets of the larger groups.
 
 Goals
 -----
@@ -232,3 +232,28 @@ run u23 showed the same hop with less power.
 
 Not run here: the model checks of the round rules and the mutant proof,
 which stay outside the sign-off target.
+
+Release run
+-----------
+
+Run ``r2`` is the release run of release 1.1, commit 23cf4bb: ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the project. It built
+the layout of ``g3`` again, DEF and LEF byte for byte equal, and took 25
+minutes.
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  FAIL  goals        3 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL are_top (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release nothing may stay open, so the two goals that ``g3`` left open
+(cell area and power) fail there; every other check passed, the lock and the
+record among them, and every limit of the specification is met. The own
+checks gave the same lines as in ``g3``, the cell report's 64,936 placed
+cells against 60,000 the only miss, and both integration checks of the
+hand-off views passed (latency: 0 errors in 398 and 396 cycles; abutment:
+576 pairs). ``make handoff-faults`` on the views of ``g3`` showed each
+integration check failing on its damaged copy, as for release 1.0. The
+summary lines are in ``signoff-r2-summary.txt``.

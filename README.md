@@ -13,20 +13,24 @@ register file at 250 MHz, closed for the long-life grade (slow corner at
 
 ![Routed are_top of release 1.1, 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: release 1.1 candidate.** It meets every limit of the
-specification and misses three of its own goals (cell area, power, placed
-cells), which are open in `tb/pending`. The closing run g3 (commit e2d9019,
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout beside the
-project) gave "SIGNOFF OPEN are_top (not signed off): 27 passed; open: goals",
-the lock compared and passed; the table gives its figures, the summary lines
-are in `runs/signoff-g3-summary.txt` and the figures in `runs/signoff.csv`.
-The release run follows at the commit that carries this README. Release 1.0
-(commit a2a3ab9) is the last release that the sign-off command signed off
+**Status: release 1.1 is commit 23cf4bb. It meets every limit of the
+specification but is not signed off, because three of its own goals (cell
+area, power, placed cells) are missed and open in `tb/pending`.** Its
+release run r2, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+beside the project, gave "SIGNOFF FAIL are_top (not signed off): 28 passed;
+failed: goals", with the lock and the record passing: at a release nothing may
+stay open, so the open goals fail there. The closing run g3 (commit e2d9019,
+with `--record`) built the same layout and gave "SIGNOFF OPEN are_top (not
+signed off): 27 passed; open: goals". The table gives their figures, the
+summary lines are in `runs/signoff-g3-summary.txt` and
+`runs/signoff-r2-summary.txt`, and the figures in `runs/signoff.csv`. Release
+1.0 (commit a2a3ab9) is the last release that the sign-off command signed off
 (SIGNOFF PASS, run r1). RTL was frozen at commit 730bc21 and changed once,
 for routing (commit 5e11851); release 1.1 has the same RTL, outline, locked
-limits and testbench as 1.0. What stays open is listed under "Open items".
+limits and testbench as 1.0. The commits after 23cf4bb change only documents
+and records. What stays open is listed under "Open items".
 
-| Target | Limit | Release 1.1 (run g3) | Release 1.0 (runs f6, r1) |
+| Target | Limit | Release 1.1 (runs g3, r2) | Release 1.0 (runs f6, r1) |
 |---|---|---|---|
 | Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +69.8 ps func, +768.0 ps shift | +69.4, +765.0 ps |
 | Hold slack, FF and SS | 8 ps uncertainty | +7.6 ps FF, +22.2 ps SS (SS with the aging derate) | +7.5, +20.5 ps |
@@ -64,7 +68,7 @@ figure (see the specification's power grid section).
 
 ## Release 1.1
 
-Release 1.1 is the block `are_top` at the commit that carries this README. It plans the
+Release 1.1 is the block `are_top` at commit 23cf4bb. It plans the
 pass-through hop's repeaters, repairs the placed design on its final places,
 clocks the SRAMs ahead of their registers, groups more registers under each
 clock gate copy and repairs hold on the fast corner's derates
@@ -82,7 +86,7 @@ builds (`doc/integration.rst`):
 | derates by corner | `derate.tcl` | 1.5 kB |
 | reports | setup and hold by mode and corner, static drop by rail, trunk layers | |
 
-The two integration checks passed in run g3: the pass-through latency of two abutted
+The two integration checks passed in runs g3 and r2: the pass-through latency of two abutted
 copies of the routed netlist is exactly two `core_clk` cycles in every one
 of 398 and 396 cycles, across core resets of either copy, and all 576
 pass-through pin pairs of the LEF lie on one layer at one height.
@@ -90,10 +94,11 @@ pass-through pin pairs of the LEF lie on one layer at one height.
 ## Release 1.0
 
 Release 1.0 is commit a2a3ab9, signed off by its release run r1 (SIGNOFF
-PASS, 29 checks with lock and record, `runs/release-1.0.rst`). To rebuild
-it, check out that commit in a clean folder beside the project and run
-`make signoff SIGNOFF_FLAGS=--release`; its README gives its figures and
-views.
+PASS, 29 checks with lock and record, `runs/release-1.0.rst`), and its
+figures are in the right-hand column above. To rebuild it, check out a2a3ab9
+in a clean folder and run `make signoff`; its README gives its views. It has
+the RTL and testbench of release 1.1, a larger layout (76,208 placed cells,
+10,153 um2, 58.26 mW) and no open item.
 
 ## Open items
 
