@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source tools/net_layers.tcl
 source tools/extraction_rules.tcl
+source tools/repair.tcl
 
 set flow_dir $::env(FLOW_DIR)
 set design_top $::env(DESIGN_TOP)

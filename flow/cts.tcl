@@ -729,7 +729,7 @@ estimate_parasitics -placement
 
 # Repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 # Hold waits for the global routes. On the placement's estimates a port register's hold path read some 40 ps
 # tighter than routed, and hold repair here left port inputs about 50 ps beyond their need at FF, two or three
 # delay cells each (run q19).

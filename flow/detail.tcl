@@ -125,7 +125,7 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $repair_setup_margin
+repair_setup $repair_setup_margin
 
 # Setup repair leaves some new nets over the slew limit.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

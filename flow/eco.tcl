@@ -61,14 +61,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_setup $eco_setup_margin
   # As in the earlier stages, the delay cells of hold repair leave some nets over the slew limit, so both
   # repairs run twice.
   unset_dont_use $hold_delay_cells
   use_derates FF
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   use_derates SS
   set_dont_use $hold_delay_cells
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

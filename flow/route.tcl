@@ -35,12 +35,12 @@ report_worst_slack -min
 # Repair on global routes
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
 unset_dont_use $hold_delay_cells
 use_derates FF
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 use_derates SS
 set_dont_use $hold_delay_cells
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

@@ -190,10 +190,12 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 # counted as obstructions.
 set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set route_rounds 100
-# Setup repair from global routing on aims 40 ps above the clock, a few ps over the +35 ps that the release
-# asks at SS, since sign-off reads the slowest paths some 3 ps slower than the ECO round.
-set route_setup_margin 40
-set route_hold_margin 5
+# Setup repair from global routing on aims 50 ps above the clock, and hold repair 10 ps above the hold
+# requirement at FF. Both repairs change only what misses its margin, so the slowest paths end near it, and
+# sign-off read them some 9 ps slower (setup) and 4.5 ps tighter (hold at FF) than the ECO round (run w2, at
+# margins of 40 and 5 ps: +31.7 and +0.6 ps), against the +35 ps that the release asks at SS.
+set route_setup_margin 50
+set route_hold_margin 10
 
 # Fill and netlist
 set fill_cells {}
@@ -206,8 +208,8 @@ set netlist_removed_cells [concat $fill_cells $tap_cell]
 # Margins for the sign-off extraction, which reads some slews 10% above the flow's own
 set eco_slew_margin 12
 set eco_cap_margin 10
-set eco_setup_margin 40
-set eco_hold_margin 5
+set eco_setup_margin 50
+set eco_hold_margin 10
 set eco_rounds 3
 set data_slew_limit 80.0
 set clock_slew_limit 40.0

@@ -19,7 +19,7 @@ DESIGN_TOP := $(call design_key,top)
 DESIGN_FILES := $(call design_key,files)
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extraction_rules.tcl
+FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
