@@ -315,11 +315,12 @@ foreach inst [$block getInsts] {
 puts "pass-through stages: [dict get $members west] registers west, [dict get $members east] east"
 
 # Pass-through repeaters
-# The middle hop is driven by its inverter, moved beside the west register and sized up, and repeated by two
-# buffers just outside the quads, where every bit's row is free of macros, so no piece of the bit is longer than
-# about 100 um of M6. The cells, their nets and the nets' layer are held from here on, because the repairs would
-# otherwise buffer the hop every 30 um on the average wire. The nets are held from placement on, once the scan swap
-# has connected the new flops.
+# The middle hop is driven by its inverter, moved beside the west register and sized, and repeated by four
+# inverters, in the middle of each quad channel and just outside each output macro, where every bit's row is free
+# of macros, so no piece of the bit is longer than about 64 um of M6. An even count of repeaters keeps the bit's
+# polarity at the east stage, which the equivalence check of the placed netlist confirms. The cells, their nets and the nets' layer are held from here on, because the repairs
+# would otherwise buffer the hop every 30 um on the average wire. The nets are held from placement on, once the
+# scan swap has connected the new flops.
 proc hop_inverter {inst} {
   set net [[$inst findITerm QN] getNet]
   foreach iterm [$net getITerms] {

@@ -63,9 +63,11 @@ set pass_edge_space 0.432
 set stack_track_clearance 0.62
 # Half height of the band at mid-die that the pass-through bus leaves to the quads' read-data crossing
 set pass_crossing_half 20.0
-# Pass-through hop: driver and repeaters, and the repeaters' space from the output macros
-set pass_driver_cell INVx13_ASAP7_75t_R
-set pass_repeater_cell BUFx6f_ASAP7_75t_L
+# Pass-through hop: driver and repeaters, and the repeaters' space from the output macros. The repeaters are
+# inverters, four to a bit, so the east stage sees the bit as before; an INVx6 drives as a BUFx6f does, in 80% of
+# its area and with a third of its internal energy per transition.
+set pass_driver_cell INVx8_ASAP7_75t_R
+set pass_repeater_cell INVx6_ASAP7_75t_L
 set pass_repeater_space 2.16
 set pass_hop_layer M6
 set ingress_index_patterns {{sram_in_?(\d+)} {ingress_?(\d+)} {\[(\d+)\]}}
