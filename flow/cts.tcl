@@ -151,7 +151,7 @@ proc chain_places {} {
 }
 
 # Groups of registers for one clock net: runs of neighbors in the scan chains, so that a shift path mostly joins
-# two registers on one gate, each run cut further where it exceeds count or span
+# two registers on one gate, each run cut further where it exceeds count or span, and small groups then joined
 proc chain_groups {points count span} {
   set keyed {}
   foreach point $points {
@@ -164,7 +164,42 @@ proc chain_groups {points count span} {
   for {set first 0} {$first < [llength $ordered]} {incr first $count} {
     lappend groups {*}[groups_of [lrange $ordered $first [expr {$first + $count - 1}]] $count $span]
   }
-  return $groups
+  return [merge_groups $groups $count $span]
+}
+
+# Groups joined in pairs while two fit together within count and span and do not straddle a macro. The cuts by
+# chain order and by span leave many groups of a few registers (201 of the 681 gates and copies of run g3 drove
+# fewer than 5), and each group costs a gate copy, whose clock pin takes 5.9 fF of a leaf, or a free buffer.
+# Each pair joined is the one with the smallest joint half perimeter, taken from the smallest group up.
+proc merge_groups {groups count span} {
+  while {1} {
+    set order [lsort -integer -index 1 [lmap group $groups { list $group [llength $group] }]]
+    set groups [lmap entry $order { lindex $entry 0 }]
+    set joined 0
+    for {set i 0} {$i < [llength $groups] && !$joined} {incr i} {
+      set small [lindex $groups $i]
+      set best {}
+      for {set j 0} {$j < [llength $groups]} {incr j} {
+        if {$j == $i} continue
+        set both [concat $small [lindex $groups $j]]
+        if {[llength $both] > $count} continue
+        set size [half_perimeter $both]
+        if {$size > $span || [straddles_macro $both]} continue
+        if {![llength $best] || $size < [lindex $best 0]} {
+          set best [list $size $j]
+        }
+      }
+      if {[llength $best]} {
+        set j [lindex $best 1]
+        set both [concat $small [lindex $groups $j]]
+        set groups [lreplace [lreplace $groups [expr {max($i, $j)}] [expr {max($i, $j)}]] [expr {min($i, $j)}] [expr {min($i, $j)}] $both]
+        set joined 1
+      }
+    }
+    if {!$joined} {
+      return $groups
+    }
+  }
 }
 
 # Obstructions to new cells: macros with their halo, and placement blockages
