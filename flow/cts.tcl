@@ -608,6 +608,89 @@ foreach clock $clock_ports {
   }
 }
 
+# Trunk balance
+# Every branch has the same stages, but the branches differ in length and load, so the registers under one node
+# of a level can be clocked some 35 ps after those under another (run w3, routed), more than the leaf balance
+# can take back at the leaves within its slew. So, from the top level down, each node's branch (its repeaters
+# and the node's own cell) is sized to bring the mean latency of the registers below it closest to that of the
+# latest node of its level, within the same slew; the leaf balance below then evens out the leaves. Macros are
+# left out of the means, as their clocks move on their own afterwards.
+proc registers_only {pins} {
+  lmap pin $pins {
+    if {[get_property [get_property $pin instance] ref_name] in $::macro_masters} continue
+    set pin
+  }
+}
+
+proc trunk_branches {clock} {
+  set nodes {}
+  set repeaters {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^${clock}_trunk((?:_\\d+)+)\$" $name -> path]} {
+      dict set nodes $path $inst
+    } elseif {[regexp "^${clock}_repeater((?:_\\d+)+)_\\d+\$" $name -> path]} {
+      dict lappend repeaters $path $inst
+    }
+  }
+  set branches {}
+  dict for {path node} $nodes {
+    set depth [llength [regexp -all -inline {_\d+} $path]]
+    set chain [expr {[dict exists $repeaters $path] ? [dict get $repeaters $path] : {}}]
+    dict lappend branches $depth [list $node $chain]
+  }
+  return $branches
+}
+
+set trunk_resized 0
+foreach clock $clock_ports {
+  set branches [trunk_branches $clock]
+  foreach depth [lsort -integer [dict keys $branches]] {
+    set level [dict get $branches $depth]
+    set pins {}
+    foreach branch $level {
+      dict set pins [[lindex $branch 0] getName] [registers_only [registers_behind [[repeater_output [lindex $branch 0]] getNet]]]
+    }
+    set pins [dict filter $pins script {name list} { expr {[llength $list] > 0} }]
+    if {[dict size $pins] < 2} continue
+    set before [lmap {name list} $pins { mean_latency $list }]
+    set latest [tcl::mathfunc::max {*}$before]
+    foreach branch $level {
+      lassign $branch node chain
+      if {![dict exists $pins [$node getName]]} continue
+      set list [dict get $pins [$node getName]]
+      if {$latest - [mean_latency $list] < $balance_tolerance} continue
+      set original [list [[$node getMaster] getName] [lmap inst $chain { [$inst getMaster] getName }]]
+      set best {}
+      foreach node_cell $balance_cells {
+        foreach chain_cell [expr {[llength $chain] ? $balance_cells : [list {}]}] {
+          $node swapMaster [$db findMaster $node_cell]
+          foreach inst $chain { $inst swapMaster [$db findMaster $chain_cell] }
+          set slews [lmap inst [concat $node $chain] { get_property [pin_of [repeater_output $inst]] slew_max }]
+          if {[tcl::mathfunc::max {*}$slews] > $balance_slew} continue
+          set miss [expr {abs($latest - [mean_latency $list])}]
+          if {![llength $best] || $miss < [lindex $best 0]} {
+            set best [list $miss $node_cell $chain_cell]
+          }
+        }
+      }
+      if {[llength $best]} {
+        lassign $best miss node_cell chain_cell
+        set chosen [list $node_cell [lmap inst $chain { set chain_cell }]]
+      } else {
+        set chosen $original
+      }
+      $node swapMaster [$db findMaster [lindex $chosen 0]]
+      foreach inst $chain cell [lindex $chosen 1] { $inst swapMaster [$db findMaster $cell] }
+      if {$chosen ne $original} { incr trunk_resized }
+    }
+    set after [lmap {name list} $pins { mean_latency $list }]
+    puts [format "clock tree: %s trunk level %d, %d nodes, mean latencies %.1f to %.1f ps, then %.1f to %.1f ps" $clock $depth \
+      [dict size $pins] [tcl::mathfunc::min {*}$before] $latest [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
+  }
+}
+puts "clock tree: $trunk_resized trunk branches resized for balance"
+
 # Macro clocks ahead of the registers
 # An SRAM needs 50 ps of hold at every input at every corner, and the registers that drive its write data,
 # address and enables have most of a cycle to spare, as has the read path that starts at the macro's clock. So

@@ -180,10 +180,12 @@ set balance_slew 34.0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set cts_setup_margin 20
 # Macro clocks: hold aimed for at the macros' inputs on the tree's estimates, most trunk stages that a macro's gate
-# climbs, and how far ahead of the latest register a macro's clock may arrive at SS, within the skew limit of 80 ps
+# climbs, and how far ahead of the latest register a macro's clock may arrive at SS, within the skew limit of 80 ps.
+# The routed tree reads the lead some 12 ps wider than the estimates (run w3: 69.1 ps planned, 80.9 ps of skew),
+# so the budget keeps that much under the limit, and some more.
 set macro_hold_target 10.0
 set macro_lift_limit 4
-set macro_skew_budget 70.0
+set macro_skew_budget 58.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
