@@ -574,7 +574,8 @@ repairs would buffer the hop every 30 um (release 1.0 had 6,283 repair cells on
 it, 4.98 mW at the workload). The hop is planned instead, from the M6 wire
 that it is held to: 11.9 ohm/um by the extraction rules, and up to 0.26 fF/um
 where the bit runs between two busy tracks (0.12 fF/um with free neighbours),
-nearly all of it coupling. The data transition limit is 80 ps at SS.
+nearly all of it coupling. The data transition limit is 80 ps at every corner,
+and SS binds.
 
 The sign-off extraction reads a long hop piece far slower than the flow's
 own. In run g1 the hop had two repeaters, at x = 102.1 and 203.2 um, just
@@ -588,26 +589,40 @@ Pieces of at most 64 um keep the wire's part near 30 ps. The only rows free
 of macros for every bit are the two quad channels and the center column, so
 the hop takes four repeaters:
 
-=======================================  ========  ==========  ===========
-Piece of the hop                         Length    Driver      Worst at SS
-=======================================  ========  ==========  ===========
-west register to the driver              1 um      SDFHx1      44.9 ps
-west stage to the west channel           52 um     INVx13      39.2 ps
-west channel to the west output macro    63 um     BUFx6f LVT  59.1 ps
-across the egress, between the macros    64 um     BUFx6f LVT  61.3 ps
-east output macro to the east channel    63 um     BUFx6f LVT  53.3 ps
-east channel to the east stage           54 um     BUFx6f LVT  43.3 ps
-=======================================  ========  ==========  ===========
+=======================================  ========  ==============  ===========
+Piece of the hop                         Length    Driver          Worst at SS
+=======================================  ========  ==============  ===========
+west register to the driver              1 um      repair buffer   54.9 ps
+west stage to the west channel           52 um     INVx8           55.1 ps
+west channel to the west output macro    63 um     INVx6 LVT       69.3 ps
+across the egress, between the macros    64 um     INVx6 LVT       74.5 ps
+east output macro to the east channel    63 um     INVx6 LVT       67.8 ps
+east channel to the east stage           54 um     INVx6 LVT       51.8 ps
+=======================================  ========  ==============  ===========
 
-The worst transitions are from sign-off's extraction of run u23 (the first
-row from the closing run g3, whose hop is the same). The driver's 7 fF input
-is the largest load on the register's output, which the repairs size as they
-need. The driver is the bit's own inverter from synthesis, moved beside its
-west register and sized up. The repeaters stand in the middle of each quad
-channel (x = 57.8 and 247.8 um) and 2.16 um outside each output macro
-(x = 120.7 and 184.9 um), side by side where two bits share a row. They are
-LVT BUFx6f, which keep every piece under 62 ps; BUFx12 read 43 ps at worst
-(run u21) but took more of the hop's power. The five pieces take about
+The worst transitions are from sign-off's extraction of the closing run g4.
+The driver is the bit's own inverter from synthesis, moved beside its west
+register and sized to INVx8. Its input (4.3 fF at SS) is the largest load
+on the register's output, which the slew repair buffers where it must. The
+repeaters stand in the middle of each quad channel (x = 57.8 and 247.8 um)
+and 2.16 um outside each output macro (x = 120.7 and 184.9 um), side by side
+where two bits share a row. They are four LVT INVx6 to a bit, an even count,
+so the bit reaches the east stage as it left the west one. Sign-off's
+equivalence check of the routed netlist and the latency check of two abutted
+copies confirm that.
+
+We chose inverters for area and power. An INVx6 takes 80% of a BUFx6f's
+area and about a third of its internal energy per transition, and with an
+INVx8 driver in place of an INVx13 the hop's repeaters and drivers take
+353 um2 and 4.32 mW at the workload, against 462 um2 and 4.67 mW with
+BUFx6f repeaters (run g3). The price is slew. An inverter passes more of its
+input's slow edge on than a buffer does, and its 3.3 fF input adds 2 fF to
+every piece, so the middle pieces read 10 to 16 ps slower than with BUFx6f
+(53.3 to 61.3 ps in run g3). The worst piece keeps 5.5 ps to the limit, and
+3 of the hop's 2,880 inputs read over 70 ps. The hop's cells and nets are
+held, so the ECO round cannot mend a piece that drifts over, and sign-off's
+electrical check is the guard. INVx8 repeaters would take back only about
+3 ps on the worst piece (71.6 ps in run w10). The five pieces take about
 200 ps of the 1176 ps period, so the hop's setup slack is large, and the
 latency stays two register stages. The cells and nets of the hop are held
 from placement on, and the nets are routed on M6. Where two bits meet in one
@@ -639,6 +654,26 @@ each write-data and address register leaves the pin over the slew limit, and
 the repair then adds a buffer at every one of the 2,404 macro inputs. The
 inverters and buffers that drive macro inputs therefore start at x4.
 
+The repairs change only what misses. Setup repair changes the cells of the
+paths that fail and leaves the rest as synthesis and the slew repair left
+it. Hold repair pads only the endpoints that miss the hold margin and keeps
+nothing more in hand at the others. Left to its defaults, the router's
+repair sized every cell together before detailed routing, on paths that met
+as well. In run g3 that was 12,683 cells sized up at detailed placement,
+where 22 endpoints failed. The default hold repair also padded endpoints
+that met narrowly, with 8,210 delay cells for 2,474 failing endpoints in run
+w1 against 3,683 in run w2.
+
+Since the paths then end near the margins, the routing and ECO repairs aim
+50 ps above the setup requirement at SS and 10 ps above the hold
+requirement at FF. Sign-off read hold at FF 3 to 5 ps tighter than the ECO
+round did (runs w2, w4 and w6), and setup 9 ps tighter in run w2 but a few
+ps looser in runs w4 and w6. Note that the routing stage repairs hold on
+the fast corner's derates after its setup repair, and the delay cells take
+most of the setup margin back at SS (+56.4 ps before, +6.7 ps after in run
+g4). The ECO round then repairs setup before hold in each of its three
+rounds, and ends at +53.0 ps on its own extraction.
+
 Clocking
 ~~~~~~~~
 
@@ -656,28 +691,51 @@ registers' buffers directly, and nothing below it buffers a clock but the
 gates themselves. The clock cells are SLVT. Each clock gate (ICGx8DC) drives
 at most 30 registers within 40 um: 30 clock pins of 0.45 fF and about 60 um
 of wire come to some 23 fF, where the gate's transition at SS is 33 ps from
-its table and 38.4 ps at the worst gated register once routed and extracted
-(run g3). So 681 gates and copies serve the 216 gates of the RTL (release 1.0
-took 20 registers within 30 um, and 838). A gate's clock pin takes 5.9 fF, as
+its table and 35.5 ps at the worst gated register once routed and
+extracted (run g4). A gate's registers are taken in runs of their scan chain
+order and cut where a run exceeds 30 registers or 40 um or would straddle a
+macro. The cuts leave many small groups, so the groups are then joined. The
+smallest group joins the group with which it spans least, if the two fit
+within 30 registers and 40 um and straddle no macro, and this repeats until
+no group can join another. In run g4, 510 gates and copies serve the 216
+gates of the RTL. Run g3, without the joining, had 681, and 201 of them drove
+fewer than five registers. A gate's clock pin takes 5.9 fF, as
 much as 13 register clock pins, so every gate copy saved also saves a quarter
 of a leaf. A leaf buffer (BUFx16f) drives four gates within 40 um. A free
 buffer drives up to 30 ungated registers (the pass-through stages, and a few
 synchronizer and valid registers), and stands one stage below a trunk
 repeater, for the stage that a gate adds on the other branches.
 Each macro's gate is a leaf of its own and drives a buffer at the macro's
-clock pin, which takes 25 fF. In all 293 leaves (run g3) hang in groups of
+clock pin, which takes 25 fF. In all 168 leaves (run g4) hang in groups of
 up to eight under group nodes, and two levels of four-way cuts join the
 groups to the root. Every branch but the macros' has the same stages. Where a node's net would take more than 36 fF or
 reach farther than 90 um, each of its branches gets repeaters, and every node
-of that level gets as many as the one that needs most. The leaf cells are
-then sized so that the leaves' mean register latencies meet. Trunk nets are
+of that level gets as many as the one that needs most.
+
+Equal stages do not make equal latencies, because the branches differ in
+length and load. In run w3 the registers under one group node were clocked
+35 ps after those under another, more than the leaf cells can take back
+within their slew. So the trunk is balanced level by level from the top.
+At each level every node's branch, its repeaters and the node's own cell, is
+sized to bring the mean latency of the registers below it nearest to that
+of the latest node of the level. The leaf cells are then sized the same way.
+Each sizing keeps the slew at the pins that it sizes within 34 ps on the
+placement's estimates. The two upper levels end within 4 and 9 ps of each
+other in run g4, but the group nodes and the leaves reach only so far with
+the smallest cell at that slew, and the leaves' means still span 340 to
+388 ps. Only early branches are slowed, and a slowed branch can hold leaves
+later than the level's latest mean, so the latest register moves later too.
+The registers' spread at SS fell from 63.0 ps (run w3) to 48.8 ps (run g4),
+and the mean latency rose to 338.7 ps at SS (322.0 ps in run g3). Trunk nets are
 routed on M6 and M7, and at least 95% of the trunk wire is on them. Clock
 nets stay under 40 ps of transition at every corner. The 36 fF and 90 um of
 the node rule are estimates on the placement. A node with eight loads spread
 over 90 um can reach 60 ps on plain M6, so the trunk nets get the router's
 double spacing and the leaf balance keeps every leaf input within 34 ps; the
 own slew check holds every clock pin of the routed tree to 40 ps at each
-corner (worst 38.4 ps in run g3, at a gated register).
+corner. The worst in run g4 is 35.9 ps at SS, at the input of a leaf buffer
+whose group node the balance slowed, since the balance does not check the
+loads of the pins that it sizes.
 
 The macros are clocked ahead of the registers. An SRAM needs 50 ps of hold at
 every input at every corner, while the registers that drive its write data,
@@ -686,17 +744,21 @@ at the macro's clock. Once the trunk stands, each macro's gate therefore
 climbs it one stage at a time, to the input net of the repeater that drives
 it, while the worst hold at the macro's inputs on the tree's estimates is
 under 10 ps, for at most four stages. A step is taken back if it would put
-the macro's clock more than 70 ps ahead of the latest register at SS on the
+the macro's clock more than 58 ps ahead of the latest register at SS on the
 tree's estimates, since the skew target counts the macros' clock pins too, or
 take the upper net past the 34 ps that the leaf balance allows. The derates
 widen that lead on the routed tree, so the own skew check measures it again
 there, on the latest derated arrival at every register and macro clock pin.
-The macro pin buffers are BUFx16f and stay out of the leaf balance. The
-macros' branches are thus the one exception to equal stages. In run g3 six
-macros climbed two stages, three one and one none (its upper net would have
-passed 34 ps), which put nine of them 9 to 69 ps ahead of the latest register
-on the estimates, and the delay cells in the channels make up the rest of the
-hold.
+The routed tree reads the lead wider than the estimates. Run w3 planned
+69.1 ps and read 80.9 ps of skew against the 80 ps target, and runs w5 and
+g4 read 9 and 8 ps more than planned, so the budget is 58 ps. The macro pin
+buffers are BUFx16f and stay out of the leaf balance, and the macros'
+branches are thus the one exception to equal stages. In run g4 three macros
+climbed two stages and seven one, which put them 18 to 55 ps ahead of the
+latest register on the estimates. No macro reached 10 ps of hold there, and
+917 delay cells in the channels make up the rest (2,919 in run g3, whose
+hold repair also padded endpoints that met). The worst skew pair at SS is
+child 6's macro at 319.4 ps against a tracker register at 382.9 ps.
 
 Scan chains take each 15 um of their path one clock net at a time, and the
 copies of a gate take runs of their registers' chain order, so that most
@@ -742,7 +804,8 @@ so the flow repairs and measures hold on the fast corner's derates, and
 setup on the slow corner's. That took about 1,700 hold cells out. The flow
 then reads SS hold without the aging on the capture clock, some 13 ps
 optimistic on a path whose capture clock shares little with its launch
-clock; sign-off's hold check at SS is the guard, and it read +22.2 ps.
+clock. Sign-off's hold check at SS is the guard, and it reads +17.9 ps in
+run g4, with +7.0 ps at FF.
 
 The read cycle was planned as below, and the built figures are those of the
 slowest read path of run f3 at SS with the router's extraction, from child

@@ -45,7 +45,7 @@ proc open_stage {stage {mode func}} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
-# The pass-through hop's nets, between its driver, its two repeaters and the east stage, keep to their layer.
+# The pass-through hop's nets, between its driver, its four repeaters and the east stage, keep to their layer.
 proc hold_pass_hop {} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -64,8 +64,8 @@ set stack_track_clearance 0.62
 # Half height of the band at mid-die that the pass-through bus leaves to the quads' read-data crossing
 set pass_crossing_half 20.0
 # Pass-through hop: driver and repeaters, and the repeaters' space from the output macros. The repeaters are
-# inverters, four to a bit, so the east stage sees the bit as before; an INVx6 drives as a BUFx6f does, in 80% of
-# its area and with a third of its internal energy per transition.
+# inverters, four to a bit, so the east stage sees the bit as before. An INVx6 takes 80% of a BUFx6f's area and a
+# third of its internal energy, but passes more of its input's slow edge on: the worst piece reads 74.5 ps at SS.
 set pass_driver_cell INVx8_ASAP7_75t_R
 set pass_repeater_cell INVx6_ASAP7_75t_L
 set pass_repeater_space 2.16
@@ -181,8 +181,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 set cts_setup_margin 20
 # Macro clocks: hold aimed for at the macros' inputs on the tree's estimates, most trunk stages that a macro's gate
 # climbs, and how far ahead of the latest register a macro's clock may arrive at SS, within the skew limit of 80 ps.
-# The routed tree reads the lead some 12 ps wider than the estimates (run w3: 69.1 ps planned, 80.9 ps of skew),
-# so the budget keeps that much under the limit, and some more.
+# The routed tree reads the lead 8 to 12 ps wider than the estimates (runs w3, w5 and g4), so the budget keeps
+# that much under the limit, and some more.
 set macro_hold_target 10.0
 set macro_lift_limit 4
 set macro_skew_budget 58.0
@@ -195,9 +195,9 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_
 set route_adjustments {M2-M5 0.25 M6 0.10 M7 0.25}
 set route_rounds 100
 # Setup repair from global routing on aims 50 ps above the clock, and hold repair 10 ps above the hold
-# requirement at FF. Both repairs change only what misses its margin, so the slowest paths end near it, and
-# sign-off read them some 9 ps slower (setup) and 4.5 ps tighter (hold at FF) than the ECO round (run w2, at
-# margins of 40 and 5 ps: +31.7 and +0.6 ps), against the +35 ps that the release asks at SS.
+# requirement at FF. Both repairs change only what misses its margin, so paths end near it. Sign-off read hold
+# at FF 3 to 5 ps tighter than the ECO round, and setup up to 9 ps tighter, against the +35 ps that the release
+# asks at SS (runs w2, w4 and w6).
 set route_setup_margin 50
 set route_hold_margin 10
 
