@@ -424,3 +424,143 @@ again in the same way, with the findings below.
      - minor
      - The wire's spacing is named in the sum.
      - none needed
+
+Release 1.1, second round
+-------------------------
+
+The second round of release 1.1 changed the hop's cells, the repairs, the
+clock gate groups, the trunk balance and the macro lead. A reviewer who had
+no part in these changes read the changed sections of the specification and
+the flow changes with the requirements and the run figures, without running
+any tool. The sixteen findings are below, with what became of them. The
+closing run is ``g5`` (the layout of ``g4`` and ``w6``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N13
+     - "An INVx6 drives about as a BUFx6f does" does not hold on this hop.
+       An inverter passes more of a slow input edge on (64.3 ps against
+       51.0 ps at 23 fF with 80 ps in), and every piece read 10 to 16 ps
+       slower than with BUFx6f.
+     - moderate
+     - The specification gives the trade with the figures of both layouts.
+     - sign-off's electrical check on the closing run (worst hop piece
+       74.5 ps)
+   * - N14
+     - The hop's worst piece keeps 5.5 ps to the 80 ps limit on cells and
+       nets that no repair may touch, and "the closest margin of any data
+       net" was wrong (a repair buffer reads 75.0 ps).
+     - moderate
+     - The claim is gone. INVx8 repeaters gained 3 ps on the worst piece
+       and upset the clock tree (run ``w10``), so the margin is listed as
+       open in ``tb/pending``.
+     - sign-off's electrical check on the closing run; ``tb/pending``
+   * - N15
+     - No reason was given for the INVx8 driver, and the fix of N8 ("the
+       repairs size the register") lapsed once setup repair changes only
+       failing paths.
+     - minor
+     - The reason is given (4.3 fF on the register's output against
+       6.9 fF, 42 um2 less). The slew repair now buffers that net where it
+       must, and the table names the buffer.
+     - sign-off's electrical check on the closing run (54.9 ps on that
+       piece)
+   * - N16
+     - The g3 figures quoted beside the hop were off (53.3 to 61.3 ps is the
+       range), and area and power were compared on different bases.
+     - minor
+     - Corrected. Repeaters and drivers are compared on both sides, from
+       the same power reports.
+     - cell reports of g3 and g4
+   * - N17
+     - "The leaves' mean register latencies meet" is not reached. The means
+       still span 340 to 388 ps on the estimates.
+     - moderate
+     - The specification states what the balance reaches and what limits
+       it.
+     - own skew check on the closing run (registers alone 48.8 ps at SS)
+   * - N18
+     - The balance also makes the latest register later, and the hand-off
+       figures (insertion, lead, port registers' spread) were still those
+       of g3.
+     - moderate
+     - Stated. The integration notes take the closing run's insertion
+       (338.7 ps SS, 220.0 ps FF) and port registers' spread (30.4 ps).
+     - sign-off's clocks and slack checks on the closing run
+   * - N19
+     - The trunk balance bounds the slew at the pins that it sizes, not at
+       their loads, and a leaf input reads 35.9 ps against the 34 ps
+       planned.
+     - moderate
+     - The specification says so. Checking every pin of the sized nets was
+       run (``w11``, 35.6 ps at a gated register, 1 track of overflow) and
+       taken back. The transition against release 1.0 stays open in
+       ``tb/pending``.
+     - own slew check on the closing run (35.9 ps against 40 ps)
+   * - N20
+     - The 58 ps macro lead rested on one run, and no macro reaches its
+       10 ps hold target on the estimates.
+     - minor
+     - The widening is given over runs ``w3``, ``w5`` and ``g4`` (8 to
+       12 ps), with the 917 delay cells at the macro inputs and the worst
+       skew pair.
+     - own skew check on the closing run (63.6 ps at SS)
+   * - N21
+     - The routing stage's hold repair, on the fast corner's derates, takes
+       SS setup from +56.4 to +6.7 ps, and only the ECO round restores it.
+     - moderate
+     - Stated in the specification. Each ECO round repairs setup before
+       hold and the last ends at +53.0 ps. A setup repair after the
+       routing stage's hold repair was not run.
+     - sign-off's slack check on the closing run (+54.9 ps)
+   * - N22
+     - The margins were derived from one run, and with hold repair of
+       missed endpoints only, many endpoints end a few ps above zero at FF.
+     - moderate
+     - The derivation takes runs ``w2``, ``w4`` and ``w6``. The near-zero
+       FF hold is listed as open in ``tb/pending``. The count of endpoints
+       under 5 ps was not taken.
+     - sign-off's slack check on the closing run (+7.0 ps at FF)
+   * - N23
+     - The SS hold figure (+22.2 ps) was that of run u24.
+     - minor
+     - The closing run's figures are given (+17.9 ps at SS, +7.0 ps at FF).
+     - sign-off's slack check on the closing run
+   * - N24
+     - The joining of gate groups was described differently from the code,
+       and the macro rule was missing.
+     - minor
+     - Reworded as the code does it.
+     - none needed
+   * - N25
+     - The runs that decided the changes were not in ``runs/``.
+     - moderate
+     - Runs ``w1`` to ``w11``, ``g4`` and ``g5`` are recorded
+       (``runs/release-1.1.rst``).
+     - none needed
+   * - N26
+     - Stale text in the integration notes, the README, the design review
+       and a flow comment, and no review rows for the changes.
+     - minor
+     - Updated, and these rows added.
+     - none needed
+   * - N27
+     - The polarity of the hop was said to be confirmed by the check of the
+       placed netlist, but the routed netlist is what ships.
+     - minor
+     - The specification names sign-off's equivalence check of the routed
+       netlist and the latency check of two abutted copies.
+     - sign-off's equiv check and the latency check on the closing run
+   * - N28
+     - The changed text strung facts with semicolons and colons and read
+       as a run log.
+     - minor
+     - Rewritten, with the run history moved to the runs record.
+     - none needed

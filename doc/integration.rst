@@ -14,20 +14,19 @@ elsewhere. Each view is rebuilt when the database or the script that writes
 it changes. Within ``make signoff`` it runs after the sign-off command, so
 that its IR report reads that run's grid analysis. The views are only as
 final as the run they come from, and the README says which run that is and
-what is still open. The figures below are from run g3 (commit e2d9019), the
-closing sign-off run of release 1.1, whose layout the release run r2 built
-again.
+what is still open. The figures below are from run g5 (commit 633fd29), the
+closing sign-off run of release 1.1.
 
 =============================  ==================================================  ===========
-File                           Contents                                            Size (g3)
+File                           Contents                                            Size (g5)
 =============================  ==================================================  ===========
-``are_top.gds``                the merged layout, with cells and macros            132 MB
+``are_top.gds``                the merged layout, with cells and macros            131 MB
 ``are_top.lef``                abstract: outline, pins, every used layer blocked   0.43 MB
                                over the die, the M9 straps as VDD and VSS pins
-``are_top.v``                  routed netlist without fill and tap cells           10.2 MB
-``are_top_SS.spef``,           the router's extraction of the routed wires, one    83 MB each
+``are_top.v``                  routed netlist without fill and tap cells           9.7 MB
+``are_top_SS.spef``,           the router's extraction of the routed wires, one    79 MB each
 ``are_top_FF.spef``            file for each corner
-``are_top_MODE_CORNER.lib``    timing view of ``func`` or ``shift`` at SS or FF    6.9 to 7.0 MB
+``are_top_MODE_CORNER.lib``    timing view of ``func`` or ``shift`` at SS or FF    7.1 to 7.3 MB
 ``are_top_MODE_CORNER.sdc``    stand-alone constraints of the mode at the corner   0.14 MB
 ``derate.tcl``                 the block's derates by corner
 ``reports/``                   setup and hold, static drop, clock trunk layers
@@ -63,10 +62,10 @@ written from a timing session on the final layout, and every port delay in it
 counts from the clock edge at the port. It holds the budget plus the arrival
 at that register, late where the port launches (input maximum, output
 minimum) and early where it captures. The header of each file names the
-register and its arrivals. For example, at SS in run g3 the core clock reaches
-the reference register at 287.6 ps early and 351.1 ps late, so the child
-links' input budget of 640 ps reads 991.1 ps and the parent port's output
-budget of 470 ps reads 182.4 ps.
+register and its arrivals. For example, at SS in run g5 the core clock reaches
+the reference register at 303.8 ps early and 369.1 ps late, so the child
+links' input budget of 640 ps reads 1009.1 ps and the parent port's output
+budget of 470 ps reads 166.3 ps.
 
 Plain numbers cannot credit the clock path that a port's register shares with
 the reference register, so port paths read worse than at sign-off by that
@@ -86,25 +85,27 @@ Reports
 
 ``reports/timing_MODE_CORNER.rpt`` holds the worst slack, the ten worst
 endpoints of each path group and the worst path of each group in full, from
-OpenSTA on the hand-off views. In run g3 they read as follows (ps).
+OpenSTA on the hand-off views. In run g5 they read as follows (ps).
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup slack  Hold slack
 =====  ======  ===========  ==========
-func   SS      +64.8        +22.2
-func   FF      +287.8       +7.6
-shift  SS      +844.8       +43.8
-shift  FF      +930.7       +11.9
+func   SS      +30.0        +17.9
+func   FF      +271.8       +9.5
+shift  SS      +830.3       +28.6
+shift  FF      +921.2       +9.5
 =====  ======  ===========  ==========
 
-Sign-off extracts the layout itself and reads +69.8 ps of setup at SS and
-+7.6 ps of hold at FF. ``reports/ir.rpt`` gives the static drop of each rail
+Sign-off extracts the layout itself and reads +54.9 ps of setup at SS and
++7.0 ps of hold at FF. The worst setup path at SS runs from a child link's
+valid input to a clock gate's enable, so it is a port path, and it reads
+25 ps worse in the hand-off timing than at sign-off for the reason above. ``reports/ir.rpt`` gives the static drop of each rail
 with its ten worst cells, from the grid analysis of the sign-off run
 (``build/signoff/ir``), together with that run's two logs. It is copied only
-when the sign-off run read the same DEF. In run g3 the drop is 9.84 mV (1.41%)
-on VDD and 10.50 mV (1.50%) on VSS. ``reports/trunk_layers.log`` is the share
-of each clock trunk on M6 and M7 on the final database, 97.90% for
-``core_clk`` and 97.79% for ``fab_clk`` in run g3, against at least 95%.
+when the sign-off run read the same DEF. In run g5 the drop is 9.53 mV (1.36%)
+on VDD and 10.00 mV (1.43%) on VSS. ``reports/trunk_layers.log`` is the share
+of each clock trunk on M6 and M7 on the final database, 96.60% for
+``core_clk`` and 98.32% for ``fab_clk`` in run g5, against at least 95%.
 
 Placement and pins
 ------------------
@@ -142,21 +143,21 @@ Clock insertion
 
 The top balances its clock trees to the block's clock pins with the mean
 arrival at the block's registers, which the port budgets also count from.
-Figures are from run g3 with the sign-off command's extraction and the
+Figures are from run g5 with the sign-off command's extraction and the
 block's derates.
 
 ============  ========  ========
 Clock         SS        FF
 ============  ========  ========
-``core_clk``  322.0 ps  214.2 ps
-``fab_clk``   144.2 ps  93.8 ps
+``core_clk``  338.7 ps  220.0 ps
+``fab_clk``   140.2 ps  90.7 ps
 ============  ========  ========
 
-Over the core clock's registers the arrivals spread by 51.1 ps at SS and
-36.9 ps at FF. The SRAMs are clocked up to 70 ps ahead of the latest
-register on purpose (specification, clocking), so over registers and macros
-the spread is 78.1 and 55.3 ps (the project's own skew check). The
-registers on port paths lie within 21.4 ps of the mean. Neighbors that abut on the
+Over the core clock's registers the arrivals spread by 48.8 ps at SS and
+32.8 ps at FF. The SRAMs are clocked ahead of the latest register on
+purpose, by up to 58 ps on the tree's estimates (specification, clocking),
+so over registers and macros the spread is 63.6 and 44.4 ps (the project's
+own skew check). The registers on port paths lie within 30.4 ps of the mean. Neighbors that abut on the
 pass-through bus should see their ``core_clk`` pins within a few tens of
 picoseconds of each other, since the bus's 530 ps budgets at both ends count
 from each block's own mean.
@@ -165,16 +166,16 @@ Power and supply
 ----------------
 
 At the testbench's workload, one result row every 8 cycles with a full
-group, the block takes 56.9 mW at the typical corner (run g3): 26.6 mW in
-the ten SRAM macros, 9.2 mW in the clock network and 1.4 mW of leakage. The
+group, the block takes 52.3 mW at the typical corner (run g5): 26.6 mW in
+the ten SRAM macros, 6.3 mW in the clock network and 1.4 mW of leakage. The
 macros' share is an estimate, their Liberty power plus a fixed figure per
 macro as the specification derives it, and the leakage at SS is several
 times the typical figure.
 
 The static drop limit of 2% per rail (14 mV at 0.7 V) is shared between the
 levels. With the M9 straps fed at points 50 um apart, the block's own drop is
-9.8 mV on VDD and 10.5 mV on VSS, which leaves the top 3.5 mV on VSS and
-4.2 mV on VDD from its bumps to the block's straps.
+9.5 mV on VDD and 10.0 mV on VSS, which leaves the top 4.0 mV on VSS and
+4.5 mV on VDD from its bumps to the block's straps.
 
 Blockages and keep-outs
 -----------------------
@@ -247,7 +248,7 @@ layer with the same extent in y, ``pass_in[i]`` at the west edge (x = 0) and
 ``pass_out[i]`` at the east edge.
 
 =================  ==============================  ==============================================
-Check              Run g3 views                    Damaged copy
+Check              Run g5 views                    Damaged copy
 =================  ==============================  ==============================================
 latency            0 errors in 398 cycles (west)   ``u_passthru.stage_east[100]`` replaced by an
                    and 396 cycles (east), PASS     inverter, so bit 100 arrives after one cycle:

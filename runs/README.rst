@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Timing is at the slow corner in
 ``func`` with the aging derates, in ps; the later columns are empty where the
-run did not reach them. Runs named ``q`` and ``u`` are layout runs whose
+run did not reach them. Runs named ``q``, ``u`` and ``w`` are layout runs whose
 timing is the ECO round's own (the router's extraction, both corners in one
 session), unless the row names a sign-off check; the others are the sign-off
 command's. Each record explains its run.
@@ -351,10 +351,49 @@ command's. Each record explains its run.
      - 0
      - 9,401 (64,936 cells)
      - ``release-1.1.rst``, ``signoff-r2-summary.txt``
+   * - w1 to w6
+     - working trees of fcabda0
+     - ECO round; sign-off's slack, electrical and power checks on w2 to w6
+     - +31.7 to +59.4
+     - 0
+     - +0.6 to +7.0
+     - 0 to 1 track
+     - 0
+     - 8,349 to 8,995 (57,355 to 63,746 cells)
+     - ``release-1.1.rst``
+   * - w7 to w11
+     - working trees of 87ba725
+     - ECO round (w10 stopped there on two clock pins over 40 ps); sign-off's slack check on w7, w10, w11
+     - +37.3 to +49.7
+     - 0
+     - +2.8 to +6.4
+     - 0 to 2 tracks
+     - 0
+     - 8,401 to 8,552 (58,430 to 60,284 cells)
+     - ``release-1.1.rst``
+   * - g4
+     - 87ba725
+     - GDS, whole sign-off with ``--record``, clean clone beside the project: SIGNOFF FAIL (pending rows of met goals)
+     - +54.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,373.5 (58,125 cells)
+     - ``release-1.1.rst``, ``signoff-g4-summary.txt``
+   * - g5
+     - 633fd29
+     - GDS, whole sign-off with ``--record``, clean clone beside the project: SIGNOFF PASS
+     - +54.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,373.5 (58,125 cells)
+     - ``release-1.1.rst``, ``signoff-g5-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
-(run g3, the closing run of release 1.1), and later runs are compared with
-it.
-``signoff-f2-summary.txt``, ``signoff-f6-summary.txt``,
-``signoff-g3-summary.txt`` and ``signoff-r2-summary.txt`` hold the check lines
-of those runs' logs.
+(run g5, the closing run of release 1.1), and later runs are compared with
+it. The ``signoff-*-summary.txt`` files hold the check lines of those runs'
+logs, and ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``),
+g3 and g4.

@@ -3,17 +3,17 @@ are_top,bench_cycles,33221
 are_top,bench_lanes,8
 are_top,bench_result_cycles,32739
 are_top,bench_result_rows,4096
-are_top,cell_area_um2,9401.11
+are_top,cell_area_um2,8373.51
 are_top,core_area_um2,59880.1
 are_top,die_area_um2,62497.5
 are_top,excepted_endpoints,540
 are_top,exceptions,14
-are_top,hold_slack_ns,0.007604
+are_top,hold_slack_ns,0.00699
 are_top,max_delays_ns,1
 are_top,period_ns,1.1765
-are_top,power_mw,56.881
-are_top,setup_slack_ns,0.069823
+are_top,power_mw,52.27
+are_top,setup_slack_ns,0.054947
 are_top,synth_cells,36441
 are_top,throughput_excess_cycles,-232
-are_top,timed_endpoints,48962
-are_top,wire_length_um,738044
+are_top,timed_endpoints,48620
+are_top,wire_length_um,726130
