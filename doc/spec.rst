@@ -602,8 +602,9 @@ east channel to the east stage           54 um     INVx6 LVT       51.8 ps
 
 The worst transitions are from sign-off's extraction of the closing run g4.
 The driver is the bit's own inverter from synthesis, moved beside its west
-register and sized to INVx8. Its input (4.3 fF at SS) is the largest load
-on the register's output, which the slew repair buffers where it must. The
+register and sized to INVx8, down from the INVx13 of run g3 for its input
+(4.3 fF against 6.9 fF at SS) and its area. That input is still the largest
+load on the register's output, which the slew repair buffers where it must. The
 repeaters stand in the middle of each quad channel (x = 57.8 and 247.8 um)
 and 2.16 um outside each output macro (x = 120.7 and 184.9 um), side by side
 where two bits share a row. They are four LVT INVx6 to a bit, an even count,

@@ -391,6 +391,16 @@ command's. Each record explains its run.
      - 0
      - 8,373.5 (58,125 cells)
      - ``release-1.1.rst``, ``signoff-g5-summary.txt``
+   * - r3
+     - 932be3b
+     - release 1.1: GDS, whole sign-off with ``--release``, hand-off: SIGNOFF PASS
+     - +54.9
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 8,373.5 (58,125 cells)
+     - ``release-1.1.rst``, ``signoff-r3-summary.txt``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
 (run g5, the closing run of release 1.1), and later runs are compared with

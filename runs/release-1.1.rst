@@ -442,3 +442,22 @@ zero on many endpoints, since the repair pads only what misses.
 
 Not run here: the model checks of the round rules and the mutant proof,
 which stay outside the sign-off target.
+
+Release run r3
+~~~~~~~~~~~~~~
+
+Run ``r3`` is the release run of release 1.1, commit 932be3b: ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout beside the project.
+It built the layout of g5 again, DEF byte for byte, and took 22 minutes::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS are_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed, the cell report counted 58,125 placed cells against
+60,000, and ``make handoff`` wrote the views and passed both integration
+checks (latency: 0 errors in 398 and 396 cycles; abutment: 576 pairs) and
+the constraints check of each view. The check lines are in
+``signoff-r3-summary.txt``.
+

@@ -13,11 +13,13 @@ register file at 250 MHz, closed for the long-life grade (slow corner at
 
 ![Routed are_top of release 1.1 (run g5), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: release 1.1 is the commit that carries this README. Its closing
-run g5 (commit 633fd29, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout beside the project) gave "SIGNOFF PASS are_top: 28 passed; not
-applicable: frozen, antenna, rebuilt, levels, faults, record", with every
-own check passing.** The release run follows at this commit. It meets every limit of the specification and every goal of the
+**Status: release 1.1 is commit 932be3b, signed off by its release run r3:
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the
+project gave "SIGNOFF PASS are_top: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults", with the lock and the record passing and
+every own check passing.** Its closing run g5 (commit 633fd29, with
+`--record`) built the same layout and also passed. The commits after
+932be3b change only documents and records. Release 1.1 meets every limit of the specification and every goal of the
 release (cell area, power, placed cells, setup slack), and it has no
 global-route overflow. What stays open is listed under "Open items": the
 clock transition and skew are within their limits but above release 1.0's
@@ -72,7 +74,7 @@ figure (see the specification's power grid section).
 
 ## Release 1.1
 
-Release 1.1 is the block `are_top` at the commit that carries this README. It plans the
+Release 1.1 is the block `are_top` at commit 932be3b. It plans the
 pass-through hop's repeaters (four inverters a bit), repairs the placed
 design on its final places, repairs setup only on failing paths and hold
 only where it misses, clocks the SRAMs ahead of their registers, joins the
@@ -91,7 +93,7 @@ level by level (`runs/release-1.1.rst`, specification). Its views are what
 | derates by corner | `derate.tcl` | 1.5 kB |
 | reports | setup and hold by mode and corner, static drop by rail, trunk layers | |
 
-The two integration checks passed in run g5: the pass-through latency of two
+The two integration checks passed in runs g5 and r3: the pass-through latency of two
 abutted copies of the routed netlist is exactly two `core_clk` cycles in
 every one of 398 and 396 cycles, across core resets of either copy, and all
 576 pass-through pin pairs of the LEF lie on one layer at one height.
