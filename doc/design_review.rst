@@ -429,10 +429,11 @@ Release 1.1, second round
 -------------------------
 
 The second round of release 1.1 changed the hop's cells, the repairs, the
-clock gate groups, the trunk balance and the macro lead. A reviewer who had
-no part in these changes read the changed sections of the specification and
-the flow changes with the requirements and the run figures, without running
-any tool. The sixteen findings are below, with what became of them. The
+clock gate groups, the trunk balance and the macro lead. The changed
+sections of the specification and the flow changes were read with the
+requirements and the run figures, independently of the work that changed
+them and without running any tool. The sixteen findings are below, with
+what became of them. The
 closing run is ``g5`` (the layout of ``g4`` and ``w6``).
 
 .. list-table::

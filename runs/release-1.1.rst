@@ -331,7 +331,7 @@ Review
 ~~~~~~
 
 The changed sections of the specification and the flow changes were read
-with the requirements by a reviewer who had no part in them. The sixteen
+with the requirements, independently of the work that changed them. The sixteen
 findings and what became of them are rows N13 to N28 of the design review.
 
 Closing runs g4 and g5
