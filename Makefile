@@ -12,6 +12,7 @@ include make/flow.mk
 include make/checks.mk
 include make/handoff.mk
 include make/proofs.mk
+include make/eco.mk
 
 .PHONY: help ci model model-test cases signoff-ci signoff
 

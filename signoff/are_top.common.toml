@@ -1,0 +1,128 @@
+# Galveston-ARE sign-off settings that the release and its ECOs share: modes, macros, scan, ports, crossings,
+# power and the goals of release 1.1
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Macros
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# Ports that the limits leave open in functional mode
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "core_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "fab_*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first_stage"]
+modes = ["func"]
+reason = "an outside pin, asynchronous at the block, into the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset_sync.first_stage"]
+modes = ["func"]
+reason = "an outside pin, asynchronous at the block, into the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_config.request", "u_cdc_config.acknowledge", "u_cdc_status.request", "u_cdc_status.acknowledge"]
+reason = "request and acknowledge of the four-phase handshakes of both crossings"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_config.held_enable", "u_cdc_config.held_mask", "u_cdc_config.held_limit", "u_cdc_config.held_clear_children", "u_cdc_config.held_clear_status"]
+reason = "configuration word held by the fabric side while its request is up, captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_status.held_status"]
+to = ["u_cdc_status.fabric_status"]
+reason = "status snapshot held by the core side while its request is up, captured on the synchronized request"
+
+# Ports that the function leaves constant or unread
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "no register has these bits, apart from the constant ID, where they are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the slave takes every access as a word, tells a transfer by HTRANS[1] alone, and no writable register has bits 31 to 24"
+
+# Power at the workload, fed on the M9 straps every 50 um, as the switch's grid lands on them
+
+[power]
+mode = "func"
+workload = "test=workload"
+# Added to what each macro's Liberty gives at the workload (0.774 mW for an ingress macro and 0.698 mW for an
+# output macro on average, from sign-off's power report), so that each counts as 3.0 and 1.5 mW in total
+macro_mw.fakeram7_256x256 = 2.226
+macro_mw.fakeram_256x128 = 0.802
+sources.VDD = [["M9", 20.740, 25.0], ["M9", 20.740, 75.0], ["M9", 20.740, 125.0], ["M9", 20.740, 175.0], ["M9", 45.740, 25.0], ["M9", 45.740, 75.0], ["M9", 45.740, 125.0], ["M9", 45.740, 175.0], ["M9", 70.740, 25.0], ["M9", 70.740, 75.0], ["M9", 70.740, 125.0], ["M9", 70.740, 175.0], ["M9", 95.740, 25.0], ["M9", 95.740, 75.0], ["M9", 95.740, 125.0], ["M9", 95.740, 175.0], ["M9", 120.740, 25.0], ["M9", 120.740, 75.0], ["M9", 120.740, 125.0], ["M9", 120.740, 175.0], ["M9", 145.740, 25.0], ["M9", 145.740, 75.0], ["M9", 145.740, 125.0], ["M9", 145.740, 175.0], ["M9", 170.740, 25.0], ["M9", 170.740, 75.0], ["M9", 170.740, 125.0], ["M9", 170.740, 175.0], ["M9", 195.740, 25.0], ["M9", 195.740, 75.0], ["M9", 195.740, 125.0], ["M9", 195.740, 175.0], ["M9", 220.740, 25.0], ["M9", 220.740, 75.0], ["M9", 220.740, 125.0], ["M9", 220.740, 175.0], ["M9", 245.740, 25.0], ["M9", 245.740, 75.0], ["M9", 245.740, 125.0], ["M9", 245.740, 175.0], ["M9", 270.740, 25.0], ["M9", 270.740, 75.0], ["M9", 270.740, 125.0], ["M9", 270.740, 175.0], ["M9", 295.740, 25.0], ["M9", 295.740, 75.0], ["M9", 295.740, 125.0], ["M9", 295.740, 175.0]]
+sources.VSS = [["M9", 8.240, 25.0], ["M9", 8.240, 75.0], ["M9", 8.240, 125.0], ["M9", 8.240, 175.0], ["M9", 33.240, 25.0], ["M9", 33.240, 75.0], ["M9", 33.240, 125.0], ["M9", 33.240, 175.0], ["M9", 58.240, 25.0], ["M9", 58.240, 75.0], ["M9", 58.240, 125.0], ["M9", 58.240, 175.0], ["M9", 83.240, 25.0], ["M9", 83.240, 75.0], ["M9", 83.240, 125.0], ["M9", 83.240, 175.0], ["M9", 108.240, 25.0], ["M9", 108.240, 75.0], ["M9", 108.240, 125.0], ["M9", 108.240, 175.0], ["M9", 133.240, 25.0], ["M9", 133.240, 75.0], ["M9", 133.240, 125.0], ["M9", 133.240, 175.0], ["M9", 158.240, 25.0], ["M9", 158.240, 75.0], ["M9", 158.240, 125.0], ["M9", 158.240, 175.0], ["M9", 183.240, 25.0], ["M9", 183.240, 75.0], ["M9", 183.240, 125.0], ["M9", 183.240, 175.0], ["M9", 208.240, 25.0], ["M9", 208.240, 75.0], ["M9", 208.240, 125.0], ["M9", 208.240, 175.0], ["M9", 233.240, 25.0], ["M9", 233.240, 75.0], ["M9", 233.240, 125.0], ["M9", 233.240, 175.0], ["M9", 258.240, 25.0], ["M9", 258.240, 75.0], ["M9", 258.240, 125.0], ["M9", 258.240, 175.0], ["M9", 283.240, 25.0], ["M9", 283.240, 75.0], ["M9", 283.240, 125.0], ["M9", 283.240, 175.0]]
+
+# Goals of release 1.1, which take back the repair and hold cells of release 1.0 at their causes. The goal of
+# at most 60,000 placed standard cells is held by the own cell report (make cell-report).
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8800
+
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.035
