@@ -152,8 +152,8 @@ Offset   Name            Type  Fields
 0x014    ``STATUS``      RO    [0] ARMED, [1] ENABLED (armed and enabled), [2] CFG_VALID,
                                [15:8] LOST (child lost in some slot)
 0x018    ``ERRORS``      RO    [7:0] sticky protocol error of child ``c``
-0x01C    ``ABORTS``      RO    [15:0] rounds aborted, wraps at 2^16
-0x020    ``LATE``        RO    [15:0] late rows dropped, wraps at 2^16
+0x01C    ``ABORTS``      RO    [15:0] rounds aborted, stops at 0xFFFF
+0x020    ``LATE``        RO    [15:0] late rows dropped, stops at 0xFFFF
 0x024    ``LAST_ABORT``  RO    [7:0] missing mask, [10:8] slot (the highest of one cycle's
                                aborts), [16] an abort has happened
 0x028    ``SLOTS``       RO    [3s+2:3s] state of slot ``s``: 0 IDLE, 1 FILL, 2 READY,
@@ -169,6 +169,15 @@ until ``CTRL`` is first written.
 most 100 core cycles plus one fabric cycle old when read. After a fabric reset
 they read zero until the first snapshot arrives. ``CFG_VALID`` is the fabric
 side's own bit.
+
+``ABORTS`` counts the rounds that time out and ``LATE`` the late rows that
+are dropped. Up to eight of either can happen in one core cycle, and they all
+count. Both counters stop at 0xFFFF, also when the events of one cycle would
+carry them past it, and stay there until a write of ``CLEAR[8]`` or a core
+reset zeroes them. A reading of 0xFFFF therefore means 65,535 events or more.
+For example, ``ABORTS`` at 0xFFFC with five aborts in one cycle goes to
+0xFFFF. Releases 1.0 and 1.1 wrap at 2^16 instead, and there the same case
+reads 0x0001.
 
 A write of ``CTRL``, ``MASK``, ``TIMEOUT`` or ``CLEAR`` takes effect in the
 core within 100 core cycles after its data phase, once the configuration is

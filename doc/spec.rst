@@ -406,6 +406,23 @@ divided from the core clock included. The bounds of 100 core cycles hold for a
 fabric clock from a quarter of the core clock (212.5 MHz) up to 250 MHz. The
 lower end is what the testbench's crossing run shows, not a derived figure.
 
+Status counters
+~~~~~~~~~~~~~~~
+
+The tracker keeps two 16-bit counters for the status snapshot. ``ABORTS``
+counts time-outs, and ``LATE`` counts the late rows dropped in case 3 of the
+judging table. Several slots can time out in one cycle, and several children
+can have a late row dropped, so a cycle adds up to eight to a counter. The
+sum is taken one bit wider, and when its carry is set the counter loads
+0xFFFF instead. So a counter stops at 0xFFFF, also when one cycle's events
+would take it past, and it holds there until ``CLEAR[8]`` or a core reset
+zeroes it. A clear wins over the events of its own cycle.
+
+The switch firmware reads the counters seldom. A wrapping counter would read
+as a few after a burst of more than 65,535 events, while a saturated one
+shows that the count is at least 65,535. Releases 1.0 and 1.1 wrap at 2^16.
+Release 1.2 makes the change as a functional ECO (see `Functional ECO 1`_).
+
 
 Resets
 ------
@@ -835,3 +852,112 @@ The longest lane stage, normalize and round, is about 18 levels or 500 ps.
 Input ports leave about 500 ps from pin to register and output ports about
 570 ps, so every port register sits beside its pin. The pass-through's middle
 hop is about 290 um in one period.
+
+
+Functional ECO 1
+----------------
+
+Release 1.2 changes one rule, the counting of ``ABORTS`` and ``LATE`` (see
+`Status counters`_). In the RTL the tracker takes each counter's sum one bit
+wider and loads all ones when the carry is set. Nothing else changes at the
+ports or inside, so release 1.2 is made as an ECO on the routed layout of
+release 1.1 rather than by a new layout. The registers, scan chains, clock
+tree and pins stay as they are.
+
+Logic
+~~~~~
+
+In the layout of release 1.1 each counter bit's register takes its next value
+``d[i]`` from a gate that has the core's synchronous clear folded in,
+``d = keep & sum``, where ``keep`` is low during a core reset or a
+``CLEAR[8]``. The sum's carry out of bit 15 is not built, since a wrapping
+counter has no use for it. The events of a cycle add at most 8, so the
+addend's upper bits are zero and the carry out is simply
+``count[15] & c15``, where ``c15`` is the carry into bit 15. The adder
+already builds its complement, ``~c15``, as the end of an OR chain that feeds
+the bit-15 gate (an XNOR of ``count[15]`` and ``~c15`` there, with ``keep``).
+The ECO adds this logic to each counter::
+
+   carry    = ~(~c15)                      one inverter
+   armed    = count[15] & keep             NOR2 of QN[15] and the clear
+   D[i]     = d[i] | carry & armed         one AO21 for each bit i
+
+For example, at 0xFFFC with five events the carry is set, ``d`` is 0x0001 and
+every D pin sees a one, so the count reads 0xFFFF. At 0xFFFF in a cycle
+without an event of that counter (the status clock also runs for the other
+counter and for error bits), ``c15`` is clear, ``d`` is 0xFFFF and the count
+holds. During a clear ``d`` is zero and ``armed`` is low, so the clear still
+wins.
+
+The split follows the timing. ``~c15`` is the latest signal of the counter,
+about 70 ps ahead of ``d[15]``, so only one inverter stands between it and
+the AO21 gates. ``armed`` comes from register outputs and the clear early in
+the cycle and can take two stages of buffering along the column of registers.
+A first version of the plan, ``d[i] | (count[15] & ~d[15] & keep)``, put three
+gates behind ``d[15]`` and missed setup by 50 ps. The run record of
+functional ECO 1 lists every version that was tried.
+
+Cells
+~~~~~
+
+The kit's scan flops have an inverted output only, so ``armed`` is a NOR2 of
+the register's QN for bit 15 and the clear. Each counter (``aborts`` and
+``late``) gets these cells:
+
+====================================  =======  =========================================
+Name                                  Cell     Inputs, output
+====================================  =======  =========================================
+``eco1_<counter>_carry``              INVx4    ``~c15``, ``carry`` to 16 AO21 gates
+``eco1_<counter>_armed``              NOR2x1   QN of bit 15 and the clear, ``armed``
+``eco1_<counter>_armed_buffer_low``   BUFx4    ``armed``, to the AO21 gates of bits 0 to 7
+``eco1_<counter>_armed_buffer_high``  BUFx4    ``armed``, to the AO21 gates of bits 8 to 15
+``eco1_<counter>_stop_<i>``           AO21x1   ``carry``, buffered ``armed`` and ``d[i]``,
+                                               D pin of bit ``i``
+====================================  =======  =========================================
+
+That is 20 cells a counter and 40 in all, every one of regular threshold
+voltage, with no new register. Each AO21 drives the functional D pin of its
+scan flop, and the scan input stays as it was, so the chains do not change.
+
+The ECO script finds everything by query on the routed database of release
+1.1. It takes the registers by name (``u_tracker.status_aborts[i]`` and
+``u_tracker.status_late[i]``, with the suffix that synthesis appends) and the
+gates that drive their D pins. The ``keep`` net is the one source that the
+bit-15 gates of both counters share behind buffers, and the clear is the
+input of the inverter that drives it. At each bit-15 gate, ``~c15`` is the
+input that the gate also takes through an inverter and that the register
+does not drive. The script stops if any of these is not found exactly once.
+
+Note that no single ``keep`` net reaches all 32 next-value gates. In release
+1.1 the slew repair has split ``keep`` into buffered copies, and bits 0 to 2
+of ``ABORTS`` and bits 1 and 2 of ``LATE`` take the clear itself through
+NOR2 gates. The ECO uses the clear, which gains two loads.
+
+Placement, routing and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is placed in a run of filler cells that it covers exactly, the
+nearest such run to its target, so that no cell of release 1.1 moves and no
+gap is left to fill. The AO21 gates stand beside their registers, each armed
+buffer among its eight AO21 gates, the NOR2 beside the bit-15 register and
+the inverter beside the gate that drives ``~c15``. The filler cells that are
+taken out are listed in the ECO's sign-off configuration. Only the nets that
+change are routed again, 77 in all:
+
+* the 32 former D nets, which now end at the AO21 gates,
+* the 32 new D nets from the AO21 gates,
+* the two ``carry``, two ``armed`` and four buffered ``armed`` nets,
+* the nets that gain a load, which are the two ``~c15`` nets, the two QN nets
+  of bit 15 and the clear.
+
+The router keeps every other wire. Timing, slew and load are then checked on
+the extracted wires. Repair is confined to the new cells, by their sizes, and
+the stage stops on a miss that it cannot mend. Fill is unchanged, since no gap
+is left. The placement, the timing and the counts are given in the run record
+of functional ECO 1.
+
+The sign-off command proves the routed netlist equal to the synthesized
+patched RTL and to the patched RTL itself. Its configuration for the ECO
+takes release 1.1's routed layout as the start, keeps its placement, clock
+tree, pins and outline, and allows no moved cell, at most 200 added cells and
+at most 400 rerouted nets.

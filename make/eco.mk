@@ -7,9 +7,9 @@ ECO_CONFIG := signoff/are_top_eco1.toml
 ECO_JSON := eco/design.json
 # The changes of the RTL, the bench and the reference model, applied in this order to a copy of the release
 ECO_PATCHES ?= eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
-ECO_COPIED := $(shell git ls-files rtl tb model 2>/dev/null)
+ECO_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 
-.PHONY: eco-src
+.PHONY: eco-src eco-model-test
 
 eco-src: $(ECO_SRC)/copy.key
 
@@ -18,8 +18,40 @@ $(ECO_SRC)/source.key: $(ECO_COPIED) $(ECO_PATCHES) make/eco.mk flow-stamp
 
 # The copy is made again whole whenever a source or patch changes, so that no patch is applied twice.
 $(ECO_SRC)/copy.key: $(ECO_SRC)/source.key
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
 	mkdir -p $(ECO_SRC)
 	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SRC)
 	set -e; for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
 	cp $< $@
+
+# The reference model's tests on the patched copy, the new rule's among them
+eco-model-test: eco-src
+	cd $(ECO_SRC) && python3 -m unittest discover -s model -p 'test_*.py'
+
+# Synthesis of the patched RTL, the reference of the ECO's equivalence
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+eco_make = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+.PHONY: eco-synth eco-layout
+
+eco-synth: eco-src
+	$(eco_make) flow-synth
+
+# Layout: one stage on the base's final database, then the GDS
+eco_env = $(flow_env) FLOW_DIR=$(ECO_FLOW_DIR) ECO_BASE_DIR=$(FLOW_DIR)
+
+eco-layout: $(ECO_FLOW_DIR)/final.gds
+
+$(ECO_FLOW_DIR)/keys/eco1.key: $(FLOW_DIR)/11_eco.odb flow/eco1.tcl tools/route_first.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(ROUTE_THREADS))
+$(ECO_FLOW_DIR)/keys/gds.key: $(ECO_FLOW_DIR)/12_eco1.odb scripts/merge_gds.py flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(PLATFORM_DIR))
+
+$(ECO_FLOW_DIR)/12_eco1.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(ECO_FLOW_DIR)/12_eco1.odb: $(ECO_FLOW_DIR)/keys/eco1.key
+	mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_FLOW_DIR)/logs
+	$(eco_env) $(call layout,flow/eco1.tcl,$(ECO_FLOW_DIR)/logs/12_eco1.log)
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/keys/gds.key
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_FLOW_DIR)/final.def --platform $(PLATFORM_DIR) \
+	  --macros "$(call design_key,macros)" --out $@ > $(ECO_FLOW_DIR)/logs/final_gds.log 2>&1
