@@ -239,6 +239,9 @@ A write of ``MASK`` or ``TIMEOUT`` near a        The round takes either the old 
 slot's opening                                   Within the 100-cycle window the choice is free.
 A write of ``CLEAR[c]`` and a row of child       The clear wins in the cycle that it reaches the
 ``c`` in the same core cycle                     core. Seen from the bus the order is free.
+A write of ``CLEAR[8]`` and aborts or late       The clear wins in the cycle that it reaches the
+drops in the same core cycle                     core, and that cycle's events are not counted.
+                                                 Seen from the bus the order is free.
 Two children open one slot in one cycle          Both rows are accepted, and the round opens once.
 A held row and the slot returning to IDLE        The row is judged in the first cycle in which
                                                  the slot is IDLE.

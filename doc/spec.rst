@@ -904,20 +904,25 @@ The kit's scan flops have an inverted output only, so ``armed`` is a NOR2 of
 the register's QN for bit 15 and the clear. Each counter (``aborts`` and
 ``late``) gets these cells:
 
-====================================  =======  =========================================
-Name                                  Cell     Inputs, output
-====================================  =======  =========================================
-``eco1_<counter>_carry``              INVx4    ``~c15``, ``carry`` to 16 AO21 gates
-``eco1_<counter>_armed``              NOR2x1   QN of bit 15 and the clear, ``armed``
-``eco1_<counter>_armed_buffer_low``   BUFx4    ``armed``, to the AO21 gates of bits 0 to 7
-``eco1_<counter>_armed_buffer_high``  BUFx4    ``armed``, to the AO21 gates of bits 8 to 15
-``eco1_<counter>_stop_<i>``           AO21x1   ``carry``, buffered ``armed`` and ``d[i]``,
-                                               D pin of bit ``i``
-====================================  =======  =========================================
+==========================================  ==========  ===========================================
+Cell                                        Kind        Inputs, output net
+==========================================  ==========  ===========================================
+``eco1_<counter>_carry_inverter``           INVx4       ``~c15``, ``eco1_<counter>_carry``
+``eco1_<counter>_arm``                      NOR2x1 (L)  QN of bit 15 and the clear,
+                                                        ``eco1_<counter>_armed``
+``eco1_<counter>_arm_buffer_low``           BUFx4       ``armed``, ``eco1_<counter>_armed_low`` to
+                                                        the AO21 gates of bits 0 to 7
+``eco1_<counter>_arm_buffer_high``          BUFx4       ``armed``, ``eco1_<counter>_armed_high`` to
+                                                        the AO21 gates of bits 8 to 15
+``eco1_<counter>_stop_<i>``                 AO21x1      ``carry``, buffered ``armed`` and ``d[i]``,
+                                                        ``eco1_<counter>_next_<i>`` to the D pin
+==========================================  ==========  ===========================================
 
-That is 20 cells a counter and 40 in all, every one of regular threshold
-voltage, with no new register. Each AO21 drives the functional D pin of its
-scan flop, and the scan input stays as it was, so the chains do not change.
+That is 20 cells a counter and 40 in all, with no new register. All are of
+regular threshold voltage but the NOR2, which is of low threshold voltage
+because the regular one left its net a little over the repair's slew margin.
+Each AO21 drives the functional D pin of its scan flop, and the scan input
+stays as it was, so the chains do not change.
 
 The ECO script finds everything by query on the routed database of release
 1.1. It takes the registers by name (``u_tracker.status_aborts[i]`` and
@@ -940,9 +945,10 @@ Each new cell is placed in a run of filler cells that it covers exactly, the
 nearest such run to its target, so that no cell of release 1.1 moves and no
 gap is left to fill. The AO21 gates stand beside their registers, each armed
 buffer among its eight AO21 gates, the NOR2 beside the bit-15 register and
-the inverter beside the gate that drives ``~c15``. The filler cells that are
-taken out are listed in the ECO's sign-off configuration. Only the nets that
-change are routed again, 77 in all:
+the inverter beside the gate that drives ``~c15``. The stage lists the filler
+cells that it takes out, and the run record gives the count. Sign-off's frozen
+check does not count filler cells, so they need no exception there. The ECO
+touches 77 nets, which are routed again:
 
 * the 32 former D nets, which now end at the AO21 gates,
 * the 32 new D nets from the AO21 gates,
@@ -950,11 +956,16 @@ change are routed again, 77 in all:
 * the nets that gain a load, which are the two ``~c15`` nets, the two QN nets
   of bit 15 and the clear.
 
-The router keeps every other wire. Timing, slew and load are then checked on
-the extracted wires. Repair is confined to the new cells, by their sizes, and
-the stage stops on a miss that it cannot mend. Fill is unchanged, since no gap
-is left. The placement, the timing and the counts are given in the run record
-of functional ECO 1.
+The router may lay a few other nets anew as it goes, away from the new cells
+too (the run record lists them), so sign-off's count of rerouted nets is
+higher than 77. Then, on the extracted wires, every cell and net but the new
+ones and the touched nets is held and the repairs run with the margins of the
+base's ECO round, so that they can only size the new cells or buffer the
+touched nets. A cell that they add or widen takes free sites in the same way,
+and its nets are routed again. The stage stops on any setup, hold, slew or
+load miss of the whole design, or any routing violation, before it writes the
+database. Fill is unchanged, since no gap is left. The placement, the timing
+and the counts are given in the run record of functional ECO 1.
 
 The sign-off command proves the routed netlist equal to the synthesized
 patched RTL and to the patched RTL itself. Its configuration for the ECO

@@ -512,15 +512,34 @@ check_placement -verbose -report_file_name $flow_dir/reports/eco1_placement.rpt
 extract $flow_dir/eco1_after.spef
 counter_slack after
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-use_derates FF
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-use_derates SS
-puts [format "eco1: whole design, setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d load misses" $setup $hold \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -through [get_pins eco1_*_carry_inverter/Y] -group_path_count 2
 report_checks -path_delay max -through [get_pins eco1_*_stop_*/B] -group_path_count 2 -format full_clock_expanded -fields {slew cap fanout}
+use_derates FF
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 report_checks -path_delay min -to [get_pins -of_objects [get_nets eco1_*_next_*] -filter "direction == input"] -format full_clock_expanded
+use_derates SS
+puts [format "eco1: whole design, setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d load misses" $setup $hold $slews $loads]
+
+# The stage stops on a miss of the routed layout
+# A clean route leaves its report empty, so any line in it counts.
+set drc 0
+foreach report [glob -nocomplain $flow_dir/reports/eco1_drc_*.rpt] {
+  set file [open $report]
+  incr drc [regexp -all -line {\S} [read $file]]
+  close $file
+}
+set misses {}
+if {$setup < 0} { lappend misses "setup [format %.1f $setup] ps" }
+if {$hold < 0} { lappend misses "hold [format %.1f $hold] ps" }
+if {$slews} { lappend misses "$slews slew" }
+if {$loads} { lappend misses "$loads load" }
+if {$drc} { lappend misses "$drc lines of routing violations" }
+if {[llength $misses]} {
+  error "the ECO's layout misses: [join $misses {, }]"
+}
 
 save_stage 12_eco1
 write_db $flow_dir/final.odb

@@ -4,6 +4,7 @@ ECO_NAME := eco1
 ECO_DIR ?= $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/are_top_eco1.toml
+ECO_SIGNOFF := $(BUILD)/signoff_eco1
 ECO_JSON := eco/design.json
 # The changes of the RTL, the bench and the reference model, applied in this order to a copy of the release
 ECO_PATCHES ?= eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
@@ -50,8 +51,29 @@ $(ECO_FLOW_DIR)/keys/gds.key: $(ECO_FLOW_DIR)/12_eco1.odb scripts/merge_gds.py f
 
 $(ECO_FLOW_DIR)/12_eco1.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(ECO_FLOW_DIR)/12_eco1.odb: $(ECO_FLOW_DIR)/keys/eco1.key
+	rm -rf $(ECO_FLOW_DIR)/reports
 	mkdir -p $(ECO_FLOW_DIR)/reports $(ECO_FLOW_DIR)/logs
 	$(eco_env) $(call layout,flow/eco1.tcl,$(ECO_FLOW_DIR)/logs/12_eco1.log)
 $(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/keys/gds.key
 	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_FLOW_DIR)/final.def --platform $(PLATFORM_DIR) \
 	  --macros "$(call design_key,macros)" --out $@ > $(ECO_FLOW_DIR)/logs/final_gds.log 2>&1
+
+# The final database, DEF and netlist come out of the stage that writes each layout's last database
+$(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(ECO_FLOW_DIR)/12_eco1.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
+
+# Own checks and the cell report on the ECO's layout
+ECO_CHECKS_DIR := $(ECO_DIR)/ownchecks
+eco_checks = $(eco_make) CHECKS_LAYOUT=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_CHECKS_DIR)
+
+.PHONY: eco-checks eco-cell-report eco-signoff-ci
+
+eco-checks: eco-synth eco-layout
+	$(eco_checks) -k checks
+
+eco-cell-report: eco-layout
+	$(eco_checks) cell-report CELL_POWER=$(ECO_SIGNOFF)/power/instances.tsv
+
+# Landing checks of the ECO's sources
+eco-signoff-ci: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_eco1_ci

@@ -1,8 +1,10 @@
 # Views of the routed block for the switch top, and the checks of its pass-through
 
+# The views of release 1.2 come from the ECO's layout, and its IR report from the ECO's sign-off run.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff
-HANDOFF_LAYOUT = $(FLOW_DIR)/final.odb
+HANDOFF_SOURCE ?= $(ECO_FLOW_DIR)
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF)
+HANDOFF_LAYOUT = $(HANDOFF_SOURCE)/final.odb
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
@@ -12,27 +14,27 @@ HANDOFF_REPORTS = $(HANDOFF_DIR)/reports
 HANDOFF_SIM = $(HANDOFF_DIR)/sim
 HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
 HANDOFF_SESSION = scripts/handoff_session.tcl $(FLOW_SCRIPTS)
-handoff_env = $(flow_env) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_env = $(flow_env) FLOW_DIR=$(HANDOFF_SOURCE) HANDOFF_DIR=$(HANDOFF_DIR)
 
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v derate.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),are_top_$(corner).spef) \
   $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-.PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment fault-handoff-sdc fault-pass-latency \
-  fault-abutment picture
+.PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged fault-handoff-sdc \
+  fault-pass-latency fault-abutment fault-lef-unchanged picture
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency check-abutment \
-  handoff-ir
+  check-lef-unchanged handoff-ir
 
 # Copies
 # The flow's GDS rule goes by the content of its inputs, so a layout rebuilt unchanged keeps its GDS.
-$(HANDOFF_DIR)/are_top.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/are_top.gds: $(HANDOFF_SOURCE)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/are_top.v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/are_top.v: $(HANDOFF_SOURCE)/final.v
 	mkdir -p $(@D)
 	@if grep -qE '^ (TAPCELL|FILLER)' $<; then echo "$< still holds tap or fill cells" >&2; exit 1; fi
 	cp $< $@
@@ -90,10 +92,10 @@ $(HANDOFF_REPORTS)/trunk_layers.log: $(HANDOFF_LAYOUT) scripts/check_trunk_layer
 
 handoff-ir: $(HANDOFF_REPORTS)/ir.rpt
 
-$(HANDOFF_REPORTS)/ir.rpt: $(FLOW_DIR)/final.def $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_SIGNOFF)/ir/VSS.log \
+$(HANDOFF_REPORTS)/ir.rpt: $(HANDOFF_SOURCE)/final.def $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_SIGNOFF)/ir/VSS.log \
   scripts/handoff_ir_report.py
 	mkdir -p $(HANDOFF_REPORTS)
-	python3 scripts/handoff_ir_report.py $(HANDOFF_SIGNOFF) $(FLOW_DIR)/final.def $@
+	python3 scripts/handoff_ir_report.py $(HANDOFF_SIGNOFF) $(HANDOFF_SOURCE)/final.def $@
 	cp $(HANDOFF_SIGNOFF)/ir/VDD.log $(HANDOFF_REPORTS)/ir_VDD.log
 	cp $(HANDOFF_SIGNOFF)/ir/VSS.log $(HANDOFF_REPORTS)/ir_VSS.log
 
@@ -115,8 +117,27 @@ abutment_check = mkdir -p $(dir $(2)) && { python3 scripts/check_abutment.py $(1
 check-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py
 	$(call abutment_check,$<,$(HANDOFF_LOGS)/abutment.log)
 
+# The abstract against release 1.1's, written the same way from the base's layout: an ECO leaves the pins,
+# the outline and the blockages as they were, so the two files must be the same byte for byte.
+BASE_LEF_DIR = $(HANDOFF_DIR)/base
+BASE_LEF = $(BASE_LEF_DIR)/are_top.lef
+
+$(BASE_LEF): $(FLOW_DIR)/final.odb flow/handoff.tcl $(HANDOFF_SESSION)
+	mkdir -p $(BASE_LEF_DIR)/logs
+	$(flow_env) HANDOFF_DIR=$(BASE_LEF_DIR) HANDOFF_VIEW=abstract HANDOFF_CORNER=SS \
+	  $(call layout,flow/handoff.tcl,$(BASE_LEF_DIR)/logs/abstract.log)
+
+# $(call lef_compare,LEF,BASE,LOG)
+lef_compare = mkdir -p $(dir $(3)) && { sha256sum $(1) $(2); diff $(2) $(1) | head -20; \
+  lines=$$(diff $(2) $(1) | grep -c '^[<>]'); verdict=$$([ $$lines -eq 0 ] && echo PASS || echo FAIL); \
+  echo "CHECK lef_lines_changed $$lines 0 $$verdict"; [ $$verdict = PASS ]; } > $(3) 2>&1; status=$$?; \
+  grep -h '^CHECK' $(3); exit $$status
+
+check-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF)
+	$(call lef_compare,$<,$(BASE_LEF),$(HANDOFF_REPORTS)/lef_unchanged.log)
+
 # The checks on damaged copies of their inputs
-handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment
+handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged
 
 UNMATCHED_DIR = $(HANDOFF_FAULTS)/unmatched
 
@@ -146,10 +167,18 @@ fault-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py scripts/che
 	$(call expect_miss,$(call abutment_check,$(MOVED_LEF),$(MOVED_LOG)),$(MOVED_LOG))
 	grep -q '^CHECK abutment_height_mismatches 1 0 FAIL$$' $(MOVED_LOG)
 
+MOVED_LEF_LOG = $(HANDOFF_FAULTS)/lef_unchanged.log
+
+fault-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF) scripts/check_abutment_moved_pin.py
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/check_abutment_moved_pin.py $< $(MOVED_LEF)
+	if ( $(call lef_compare,$(MOVED_LEF),$(BASE_LEF),$(MOVED_LEF_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
+	grep -q '^CHECK lef_lines_changed [1-9][0-9]* 0 FAIL$$' $(MOVED_LEF_LOG)
+
 # The README's layout picture, drawn by OpenROAD's viewer from the final DEF
 PICTURE_PNG ?= doc/images/are_top.png
 PICTURE_LOG ?= $(BUILD)/picture.log
 
-picture: $(FLOW_DIR)/final.def scripts/layout_picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+picture: $(HANDOFF_SOURCE)/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(HANDOFF_SOURCE)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
