@@ -30,8 +30,11 @@ check_env = $(flow_env) CHECK_LAYOUT=$(CHECKS_LAYOUT)
 timing_env = $(check_env) CHECK_SPEF=$(CHECK_SPEF) CHECK_MODE=$(firstword $(subst -, ,$(1))) CHECK_CORNER=$(lastword $(subst -, ,$(1)))
 SLEW_RUNS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(mode)-$(corner)))
 SCAN_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SCAN_DIR)/are_top.v scripts/scan_shift_tb.sv
-RESET_BENCH = $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(DESIGN_FILES) scripts/reset_unknown_tb.sv
-RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) scripts/reset_unknown_tb.sv
+# The reset checks' RTL and netlist, which an ECO names for its own
+RESET_FILES ?= $(DESIGN_FILES)
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_BENCH = $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(RESET_FILES) scripts/reset_unknown_tb.sv
+RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLIST) scripts/reset_unknown_tb.sv
 
 .PHONY: cell-report checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
   check-floorplan-final check-scan check-reset check-reset-synth \
@@ -91,10 +94,10 @@ check-scan: $(SCAN_DIR)/chains.txt $(CELL_MODELS) scripts/scan_shift_tb.sv
 	$(call run_bench,$(call simulate_netlist,$(SCAN_BENCH),scan_shift_tb,+chains=$(SCAN_DIR)/chains.txt,$(CHECK_LOGS)/scan_shift.log),$(CHECK_LOGS)/scan_shift.log,scan_chains_failed)
 
 # Four-state reset simulation of the RTL and of the synthesized netlist
-check-reset: $(DESIGN_FILES) scripts/reset_unknown_tb.sv
+check-reset: $(RESET_FILES) scripts/reset_unknown_tb.sv
 	$(call run_bench,$(call simulate,$(RESET_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_rtl.log),$(CHECK_LOGS)/reset_rtl.log,reset_unknown_outputs)
 
-check-reset-synth: $(SYNTH_NETLIST) $(CELL_MODELS) scripts/reset_unknown_tb.sv
+check-reset-synth: $(RESET_NETLIST) $(CELL_MODELS) scripts/reset_unknown_tb.sv
 	$(call run_bench,$(call simulate_netlist,$(RESET_NETLIST_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_synth.log),$(CHECK_LOGS)/reset_synth.log,reset_unknown_outputs)
 
 # Each check on a damaged copy of its input, from tests/faults

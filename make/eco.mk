@@ -6,8 +6,10 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_CONFIG := signoff/are_top_eco1.toml
 ECO_SIGNOFF := $(BUILD)/signoff_eco1
 ECO_JSON := eco/design.json
-# The changes of the RTL, the bench and the reference model, applied in this order to a copy of the release
-ECO_PATCHES ?= eco/rtl.patch $(wildcard eco/tb.patch eco/model.patch)
+# The changes of the RTL, the bench and the reference model, applied in this order to a copy of the release.
+# ECO_RTL_PATCH= leaves the release's RTL in the copy, for the sign-off fault that runs the new bench on it.
+ECO_RTL_PATCH ?= eco/rtl.patch
+ECO_PATCHES ?= $(ECO_RTL_PATCH) eco/tb.patch eco/model.patch
 ECO_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 
 .PHONY: eco-src eco-model-test
@@ -63,8 +65,12 @@ $(ECO_FLOW_DIR)/final.odb $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v: $(E
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
 
 # Own checks and the cell report on the ECO's layout
+# They run with the base's design description and synthesis folder, whose keys lead back through the base's
+# stages, and name the ECO's RTL and netlist for the reset checks alone.
 ECO_CHECKS_DIR := $(ECO_DIR)/ownchecks
-eco_checks = $(eco_make) CHECKS_LAYOUT=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_CHECKS_DIR)
+ECO_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_JSON))
+eco_checks = $(MAKE) --no-print-directory CHECKS_LAYOUT=$(ECO_FLOW_DIR)/final.odb CHECKS_DIR=$(ECO_CHECKS_DIR) \
+  RESET_FILES="$(ECO_FILES)" RESET_NETLIST=$(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
 .PHONY: eco-checks eco-cell-report eco-signoff-ci
 

@@ -29,3 +29,11 @@ max = 200
 [[goal]]
 figure = "nets_rerouted"
 max = 400
+
+# Faults of the ECO
+
+# The ECO's bench on the release's RTL, whose counters wrap
+[[fault]]
+name = "counters_wrap"
+build = "make eco-src ECO_RTL_PATCH="
+fails = "bench:run/test=saturate"
