@@ -1,36 +1,6 @@
---- a/model/tracker.py
-+++ b/model/tracker.py
-@@ -15,6 +15,9 @@
- ROWS = 32
- BUFFER_FLITS = 4
- 
-+# ABORTS and LATE stop here until CLEAR[8]
-+COUNT_LIMIT = 0xFFFF
-+
- # SLOTS register encoding
- IDLE, FILL, READY, COMBINE, DRAIN, ABORT = range(6)
- STATE_NAMES = ("IDLE", "FILL", "READY", "COMBINE", "DRAIN", "ABORT")
-@@ -202,7 +205,7 @@
-         # 3: late row
-         if child.late and r >= child.position:
-             if r == child.position:
--                self.late_count = (self.late_count + 1) & 0xFFFF
-+                self.late_count = min(self.late_count + 1, COUNT_LIMIT)
-             else:
-                 self.error(c, f"late row {r} skips owed row {child.position}")
-             child.position = r + 1
-@@ -298,7 +301,7 @@
-                 child.late = True
-                 child.bad = False
-         slot.state = ABORT
--        self.aborts = (self.aborts + 1) & 0xFFFF
-+        self.aborts = min(self.aborts + 1, COUNT_LIMIT)
-         self.last_abort = (number, missing)
-         self.output.append(Transfer(number, 0, True, [missing] + [0] * 7, missing))
-         self.lost_seen |= self.lost_mask()
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -351,6 +351,90 @@
+@@ -351,6 +351,97 @@
              self.assertEqual(result, fp32.sum_rows(rows))
  
  
@@ -117,7 +87,44 @@
 +        engine.wait(10)
 +        self.assertEqual((engine.aborts, engine.late_count), (1, 1))
 +
++    def test_core_reset_restarts_from_zero(self):
++        engine = started(mask=0x03, limit=10)
++        engine.aborts = 0xFFFF
++        engine.late_count = 0xFFFF
++        engine.core_reset()
++        self.assertEqual((engine.aborts, engine.late_count), (0, 0))
++
 +
  class JudgingTable(unittest.TestCase):
      def late_child(self, delivered, limit=10):
          engine = started(mask=0x03, limit=limit)
+--- a/model/tracker.py
++++ b/model/tracker.py
+@@ -15,6 +15,9 @@
+ ROWS = 32
+ BUFFER_FLITS = 4
+ 
++# ABORTS and LATE stop here until CLEAR[8]
++COUNT_LIMIT = 0xFFFF
++
+ # SLOTS register encoding
+ IDLE, FILL, READY, COMBINE, DRAIN, ABORT = range(6)
+ STATE_NAMES = ("IDLE", "FILL", "READY", "COMBINE", "DRAIN", "ABORT")
+@@ -202,7 +205,7 @@
+         # 3: late row
+         if child.late and r >= child.position:
+             if r == child.position:
+-                self.late_count = (self.late_count + 1) & 0xFFFF
++                self.late_count = min(self.late_count + 1, COUNT_LIMIT)
+             else:
+                 self.error(c, f"late row {r} skips owed row {child.position}")
+             child.position = r + 1
+@@ -298,7 +301,7 @@
+                 child.late = True
+                 child.bad = False
+         slot.state = ABORT
+-        self.aborts = (self.aborts + 1) & 0xFFFF
++        self.aborts = min(self.aborts + 1, COUNT_LIMIT)
+         self.last_abort = (number, missing)
+         self.output.append(Transfer(number, 0, True, [missing] + [0] * 7, missing))
+         self.lost_seen |= self.lost_mask()

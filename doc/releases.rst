@@ -1,0 +1,289 @@
+Release history
+===============
+
+Two releases of ``are_top`` have been signed off. Each is a commit whose
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+beside the project, gave SIGNOFF PASS with the lock and the record passing,
+and whose own checks and integration checks passed in the same run.
+
+=======  =======  ===========  ============  ==========================================
+Release  Commit   Release run  Closing run   Content
+=======  =======  ===========  ============  ==========================================
+1.1      932be3b  r3           g5 (633fd29)  area and power recovery on the same RTL
+1.0      a2a3ab9  r1           f6 (040b1ff)  first release
+=======  =======  ===========  ============  ==========================================
+
+Both releases have the same RTL, outline, locked limits and testbench. The
+RTL was frozen at commit 730bc21 and changed once, for routing, in commit
+5e11851 (the per-quad bank select). The README at the commit that recorded
+each release run (55b4931 for release 1.0, 429968f for release 1.1) gives the
+release as it stood then, and each run is a row of
+`Runs <../runs/README.rst>`__.
+
+Rebuilding a release
+--------------------
+
+Check out the release commit in a clean folder beside the project, so that
+the sign-off command finds the locked limits for its lock check, and run::
+
+  make signoff SIGNOFF_FLAGS=--release
+
+The target builds the layout from the committed files, runs the own checks,
+the sign-off command with its release bars and then ``make handoff``, which
+writes the views for the switch top to ``build/handoff`` and runs the two
+integration checks. At release 1.1 it also runs the cell report
+(``make cell-report``) after the sign-off command. Run r1 took 32 minutes
+and gave every figure of its closing run f6, and run r3 took 22 minutes and
+built the layout of its closing run g5 again, DEF byte for byte.
+
+Targets
+-------
+
+Release 1.0's figures are those of run f6, whose layout files the release
+commit did not change. Release 1.1's are those of run g5, whose layout is
+that of runs g4 and r3 byte for byte. The check lines of these runs are in
+``runs/signoff-f6-summary.txt``, ``runs/signoff-r1-summary.txt``,
+``runs/signoff-g5-summary.txt`` and ``runs/signoff-r3-summary.txt``, and
+the figures of run g5 are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - Release 1.1
+   * - Core clock at SS, setup slack
+     - 1176.5 ps period, 35 ps uncertainty, aging derates
+     - +69.4 ps func, +765.0 ps shift
+     - +54.9 ps func, +773.1 ps shift
+   * - Hold slack, FF and SS
+     - 8 ps uncertainty
+     - +7.5 ps FF, +20.5 ps SS
+     - +7.0 ps FF, +17.9 ps SS (SS with the aging derate)
+   * - Core-domain skew
+     - 80 ps
+     - 38.9 ps SS, 25.3 ps FF (own check), 35.8 ps (sign-off)
+     - 63.6 ps SS, 44.4 ps FF (own check, with the SRAMs clocked up to
+       58 ps ahead on purpose), 48.8 and 32.8 ps over the registers alone,
+       44.7 ps (sign-off)
+   * - Clock transition at every tree pin, every corner and mode
+     - 40 ps
+     - 34.5 ps SS, 29.4 ps FF
+     - 35.9 ps SS, 27.6 ps FF
+   * - Clock trunk on M6 and M7
+     - 95%
+     - 97.44% ``core_clk``, 97.76% ``fab_clk``
+     - 96.60% ``core_clk``, 98.32% ``fab_clk``
+   * - SLVT share of cells
+     - 28%
+     - 3.55%
+     - 5.78%
+   * - Static IR drop per rail
+     - 2%
+     - 1.40% VDD, 1.47% VSS
+     - 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds)
+   * - Throughput, result_cycles x lanes - 64 x result_rows
+     - 0 or less
+     - -232
+     - -232
+   * - Port budgets, uncertainty, derates
+     - as the specification
+     - sdc, constrained and clocks checks PASS, port registers within
+       23.6 ps of the mean
+     - sdc, constrained and clocks checks PASS, port registers within
+       30.4 ps of the mean
+   * - Outline
+     - 1.5:1 at 52% starting utilization
+     - die 306.18 x 204.12 um (62,497 um2)
+     - unchanged
+   * - Pass-through latency
+     - exactly 2 cycles
+     - 2 (bench, and the gate-level check of two abutted copies, also
+       across core resets)
+     - 2 (the same checks)
+   * - Global route before detailed routing
+     - no overflow
+     - 0, and 0 violations after detailed routing
+     - 0, and 0 violations after detailed routing
+   * - Data transition
+     - 80 ps
+     - met
+     - worst 75.0 ps at SS (a repair buffer), the hop's worst piece 74.5 ps
+   * - Size
+     - about 50,000 instances, 10 macros
+     - 36,441 cells at synthesis, 76,208 placed
+     - 36,441 cells at synthesis, 58,125 placed
+   * - Mutants caught
+     - 85% overall, 70% control
+     - 30 of 30, 19 of 20 (the survivor is proved equivalent by
+       ``make proofs``)
+     - the same
+   * - Coverage
+     - 90% lines and branches
+     - 100% lines, 99.5% branches
+     - the same
+   * - DRC, LVS
+     - no class beyond a stock block's
+     - PASS
+     - PASS
+
+Release 1.1
+-----------
+
+Release 1.1 takes back the repair and hold cells of release 1.0 at their
+causes. It plans the pass-through hop's repeaters (four inverters a bit),
+repairs the placed design on its final places, repairs setup only on failing
+paths and hold only where it misses, clocks the SRAMs ahead of their
+registers, joins the small register groups under each clock gate and
+balances the clock trunk level by level. The specification describes the hop
+and the clock tree ("Pass-through hop", "Placement repair", "Clocking"), and
+the run record
+`Release 1.1: area and power recovery <../runs/release-1.1.rst>`__ gives the
+runs that decided each change and the attempts that were taken back.
+
+Goals
+~~~~~
+
+The release met every limit of the specification and every goal below
+except release 1.0's clock transition and skew, which stay open. Cell area,
+power and setup slack are goals of the sign-off configuration, and the
+placed cells are counted by the cell report (``make cell-report``), which
+fails above 60,000. The rows without a bound count the cells that release
+1.1 set out to take back.
+
+==========================================  ========  ===========  ===========  ===
+Goal                                        Bound     Release 1.0  Release 1.1  Met
+==========================================  ========  ===========  ===========  ===
+Cell area (``cell_area_um2``), um2          8,800     10,153       8,373.5      yes
+Power at the workload (``power_mw``), mW    54.0      58.26        52.27        yes
+Placed standard cells (own cell report)     60,000    76,208       58,125       yes
+Setup slack at SS in ``func``, ps           +35       +69.4        +54.9        yes
+Global-route overflow                       none      0            0            yes
+Clock transition as in release 1.0, ps      34.5      34.5         35.9         no
+Clock skew as in release 1.0, ps            38.9      38.9         63.6         no
+Repair cells (buffers and inverters)                  29,189       14,979
+Hold cells                                            9,856        3,613
+==========================================  ========  ===========  ===========  ===
+
+Runs
+~~~~
+
+The first candidate (commit 23cf4bb) met every limit but not the area, power
+and cell goals, and its release run r2 failed on those goals alone. The run
+record keeps the figures of that first closing and the changes made after it.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+g3    e2d9019  closing, ``--record``  SIGNOFF OPEN, area and power goals open
+r2    23cf4bb  release                SIGNOFF FAIL on the area and power goals
+g4    87ba725  closing, ``--record``  SIGNOFF FAIL on pending rows of goals it met
+g5    633fd29  closing, ``--record``  SIGNOFF PASS, 28 passed
+r3    932be3b  release                SIGNOFF PASS, 29 passed
+====  =======  =====================  ====================================================
+
+Run r3 ended with "SIGNOFF PASS are_top: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults", with the lock and the record passing and
+every own check passing. The commits that followed it up to the sources of
+ECO 1 changed only documents and records.
+
+Open items
+~~~~~~~~~~
+
+The release left these items open. The first three come from the rows of
+``tb/pending``, which give their causes in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure at release 1.1
+     - Cause
+   * - Clock transition and skew above release 1.0's
+     - 35.9 ps and 63.6 ps at SS (limits 40 and 80 ps, release 1.0 34.5 and
+       38.9 ps), 48.8 ps of skew over the registers alone
+     - The SRAMs are clocked ahead on purpose, for their 50 ps hold. The
+       worst clock pin is a leaf input behind a group node that the trunk
+       balance slowed, because the balance bounds the slew only at the pins
+       that it sizes. Tighter gate groups met the transition but not the
+       cell goal (run w7).
+   * - Slew margin of the pass-through hop
+     - worst piece 74.5 ps at SS against the 80 ps data limit
+     - The hop's cells and nets are held, so no repair mends a piece that
+       drifts over, and sign-off's electrical check is the only guard.
+   * - Hold margin at FF
+     - +7.0 ps, with many endpoints a few ps above zero
+     - Hold repair pads only what misses its 10 ps margin on the flow's
+       extraction.
+   * - Mutant survivor
+     - control figure 95%
+     - The survivor (the position-32 guard of the ingress) is proved
+       equivalent by ``make proofs`` (SBY with abc pdr), which the sign-off
+       command does not read. The seed-2 draw of the first mutant record had
+       three unexplained survivors and was not repeated.
+   * - Static drop of the top
+     - 1.36% VDD, 1.43% VSS of the block alone
+     - The switch top's drop from its bumps to the block's M9 straps adds to
+       it within the 2% per rail (:doc:`integration`, "Power and supply").
+   * - Extraction of long coupled nets
+     - a hop piece of 101 um read faster by half in run g1
+     - The flow's extraction reads such nets faster than sign-off's, so the
+       flow's slew margins do not cover them and sign-off's electrical
+       check judges them.
+   * - Hand-off timing of port paths
+     - a few tens of ps worse than at sign-off
+     - The hand-off timing counts port delays from the clock edge at the
+       port. The shift-mode timing views come out nearly the same as the
+       func views.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first signed-off layout of the block, with the same RTL
+and testbench as release 1.1 but a larger layout (76,208 placed cells,
+10,153 um2, 58.26 mW). Its release run r1 ended with "SIGNOFF PASS are_top:
+29 passed; not applicable: frozen, antenna, rebuilt, levels, faults", with
+the lock and the record passing, and took 32 minutes. The run record
+`Release 1.0 <../runs/release-1.0.rst>`__ gives its check lines and the plain
+timing of its hand-off views.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+f6    040b1ff  closing, ``--record``  SIGNOFF PASS, every own check passing
+r1    a2a3ab9  release                SIGNOFF PASS, 29 passed
+====  =======  =====================  ====================================================
+
+The release missed no limit, and its pending list was empty. Its README
+still listed as open the repair buffers and hold cells of the layout, which
+release 1.1 took back (see the goals of release 1.1), and the mutant
+survivor, the static drop of the top and the hand-off timing of port paths,
+which stayed open in release 1.1.
+
+Views
+-----
+
+The views are what ``make handoff`` builds (:doc:`integration`). The sizes
+of release 1.0 are from run r1, those of release 1.1 from run g5. The reports
+hold setup and hold by mode and corner, the static drop by rail and the
+trunk layers.
+
+==========================================  ===========================  ============  ==============
+View                                        File                         Release 1.0   Release 1.1
+==========================================  ===========================  ============  ==============
+layout                                      ``are_top.gds``              135 MB        131 MB
+abstract                                    ``are_top.lef``              0.43 MB       0.43 MB
+routed netlist, without fill and taps       ``are_top.v``                11.0 MB       9.7 MB
+parasitics at SS and FF                     ``are_top_SS.spef``,         89 MB each    79 MB each
+                                            ``are_top_FF.spef``
+timing views, func and shift at SS and FF   ``are_top_MODE_CORNER.lib``  6.8 MB each   7.1 to 7.3 MB
+stand-alone constraints by mode and corner  ``are_top_MODE_CORNER.sdc``  0.14 MB each  0.14 MB each
+derates by corner                           ``derate.tcl``               1.5 kB        1.5 kB
+==========================================  ===========================  ============  ==============
+
+Both integration checks passed in runs r1, g5 and r3. The pass-through
+latency of two abutted copies of the routed netlist is exactly two
+``core_clk`` cycles in every one of 398 and 396 cycles, across core resets
+of either copy, and all 576 pass-through pin pairs of the LEF lie on one
+layer at one height.

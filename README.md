@@ -13,157 +13,94 @@ register file at 250 MHz, closed for the long-life grade (slow corner at
 
 ![Routed are_top of release 1.1 (run g5), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-**Status: release 1.1 is commit 932be3b, signed off by its release run r3:
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the
-project gave "SIGNOFF PASS are_top: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults", with the lock and the record passing and
-every own check passing.** Its closing run g5 (commit 633fd29, with
-`--record`) built the same layout and also passed. The commits after
-932be3b change only documents and records. Release 1.1 meets every limit of the specification and every goal of the
-release (cell area, power, placed cells, setup slack), and it has no
-global-route overflow. What stays open is listed under "Open items": the
-clock transition and skew are within their limits but above release 1.0's
-figures, and the review of the release left two thin margins. RTL was
-frozen at commit 730bc21 and changed once, for routing (commit 5e11851);
-release 1.1 has the same RTL, outline, locked limits and testbench as
-release 1.0. The table gives the figures of run g5, whose layout is that of
-run g4 byte for byte; the check lines are in `runs/signoff-g5-summary.txt`
-and the figures in `runs/signoff.csv`.
+## Release 1.2
 
-| Target | Limit | Release 1.1 (run g5) | Release 1.0 (runs f6, r1) |
-|---|---|---|---|
-| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates | +54.9 ps func, +773.1 ps shift | +69.4, +765.0 ps |
-| Hold slack, FF and SS | 8 ps uncertainty | +7.0 ps FF, +17.9 ps SS (SS with the aging derate) | +7.5, +20.5 ps |
-| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF (own check, with the SRAMs clocked up to 58 ps ahead on purpose); over registers alone 48.8 and 32.8 ps; 44.7 ps (sign-off) | 38.9, 25.3 ps; 35.8 ps |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 34.5, 29.4 ps |
-| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.44%, 97.76% |
-| SLVT share of cells | 28% | 5.78% | 3.55% |
-| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own; the top's share adds) | 1.40%, 1.47% |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 |
-| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS; port registers within 30.4 ps of the mean | PASS; 23.6 ps |
-| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2), unchanged | same |
-| Pass-through latency | exactly 2 cycles | 2 (bench; gate-level check of two abutted copies, also across core resets) | 2 |
-| Global route before detailed routing | no overflow | 0; detailed route 0 violations | 0; 0 |
-| Data transition | 80 ps | worst 75.0 ps SS (a repair buffer); the hop's worst piece 74.5 ps | met |
-| Size | about 50,000 instances, 10 macros | 36,441 cells at synthesis, 58,125 placed | 36,441; 76,208 |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | same |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | same |
-| DRC, LVS | no class beyond a stock block's | PASS | PASS |
+Release 1.2 is release 1.1 (commit 932be3b) with functional ECO 1, which
+makes two status counters saturate instead of wrapping.
+It is being built and has no release commit or sign-off run yet. Until its
+release run, the figures below are those of release 1.1's release run r3,
+which signed off with the lock and the record passing and every own check
+passing. The release run of 1.2 replaces them and the column's heading. The
+check lines of r3 are in `runs/signoff-r3-summary.txt`, and the figures of
+its closing run g5, the same layout, in `runs/signoff.csv`.
 
-Goals of release 1.1, which take back the repair and hold cells of release
-1.0 at their causes (`runs/release-1.1.rst`). The first three and the
-setup slack are goals of the sign-off configuration, and the placed cells
-are counted by `make cell-report`:
-
-| Goal | Bound | Release 1.0 | Release 1.1 | Met |
-|---|---|---|---|---|
-| Cell area (`cell_area_um2`) | 8,800 um2 | 10,153 | 8,373.5 | yes |
-| Power at the workload (`power_mw`) | 54.0 mW | 58.26 | 52.27 | yes |
-| Placed standard cells (own cell report) | 60,000 | 76,208 | 58,125 | yes |
-| Setup slack at SS in `func` | +35 ps | +69.4 | +54.9 | yes |
-| Global-route overflow | none | 0 | 0 | yes |
-| Clock transition as in 1.0 | 34.5 ps | 34.5 | 35.9 | no |
-| Clock skew as in 1.0 | 38.9 ps | 38.9 | 63.6 | no |
-| Repair cells (buffers and inverters) | | 29,189 | 14,979 | |
-| Hold cells | | 9,856 | 3,613 | |
+| Target | Limit | Release 1.1 (commit 932be3b, run r3) |
+|---|---|---|
+| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates, goal +35 ps in func | +54.9 ps func, +773.1 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty | +7.0 ps FF, +17.9 ps SS (SS with the aging derate) |
+| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check, with the SRAMs clocked up to 58 ps ahead (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF |
+| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk |
+| SLVT share of cells | 28% | 5.78% |
+| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS, port registers within 30.4 ps of the mean |
+| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2) |
+| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies, also across core resets) |
+| Global route before detailed routing | no overflow | 0, and 0 violations after detailed routing |
+| Data transition | 80 ps | worst 75.0 ps at SS (a repair buffer), the hop's worst piece 74.5 ps |
+| Size | about 50,000 instances, 10 macros, goal of 60,000 placed cells at most | 36,441 cells at synthesis, 58,125 placed |
+| Cell area (`cell_area_um2`) | goal of 8,800 um2 at most | 8,373.5 um2 |
+| Power at the workload (`power_mw`) | goal of 54.0 mW at most | 52.27 mW |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches |
+| DRC, LVS | no class beyond a stock block's | PASS |
+| Cells moved by the ECO (`cells_moved`) | 0 | not in release 1.1 |
+| Cells added by the ECO (`cells_added`) | 200 at most | not in release 1.1 |
+| Nets routed again by the ECO (`nets_rerouted`) | 400 at most | not in release 1.1 |
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
 typical timing view only and their power is the Liberty's plus a fixed
-figure (see the specification's power grid section).
+figure (see the specification's power grid section). Releases 1.0 and 1.1,
+their figures, runs and open items, and how to rebuild each from its commit
+are in the [Release history](doc/releases.rst).
 
-## Release 1.1
+## ECO 1
 
-Release 1.1 is the block `are_top` at commit 932be3b. It plans the
-pass-through hop's repeaters (four inverters a bit), repairs the placed
-design on its final places, repairs setup only on failing paths and hold
-only where it misses, clocks the SRAMs ahead of their registers, joins the
-small register groups under each clock gate and balances the clock trunk
-level by level (`runs/release-1.1.rst`, specification). Its views are what
-`make handoff` builds (`doc/integration.rst`):
+ECO 1 stops the `ABORTS` and `LATE` counters at all ones, also where several
+events of one cycle would pass it, until the status is cleared (`CLEAR[8]`).
+It is made on the routed database of release 1.1, whose placement, clock
+tree, pins, pin order, outline and ports it keeps.
 
-| View | File | Size |
-|---|---|---|
-| layout | `are_top.gds` | 131 MB |
-| abstract | `are_top.lef` | 0.43 MB |
-| routed netlist, without fill and taps | `are_top.v` | 9.7 MB |
-| parasitics at SS and FF | `are_top_SS.spef`, `are_top_FF.spef` | 79 MB each |
-| timing views, func and shift at SS and FF | `are_top_MODE_CORNER.lib` | 7.1 to 7.3 MB each |
-| stand-alone constraints by mode and corner | `are_top_MODE_CORNER.sdc` | 0.14 MB each |
-| derates by corner | `derate.tcl` | 1.5 kB |
-| reports | setup and hold by mode and corner, static drop by rail, trunk layers | |
-
-The two integration checks passed in runs g5 and r3: the pass-through latency of two
-abutted copies of the routed netlist is exactly two `core_clk` cycles in
-every one of 398 and 396 cycles, across core resets of either copy, and all
-576 pass-through pin pairs of the LEF lie on one layer at one height.
-
-A first candidate of release 1.1 (commit 23cf4bb, release run r2) met every
-limit but not the area, power and cell goals, and was not signed off
-(SIGNOFF FAIL on the open goals); `runs/release-1.1.rst` keeps its record.
-
-## Release 1.0
-
-Release 1.0 is commit a2a3ab9, signed off by its release run r1 (SIGNOFF
-PASS, 29 checks with lock and record, `runs/release-1.0.rst`), and its
-figures are in the right-hand column above. To rebuild it, check out a2a3ab9
-in a clean folder and run `make signoff`; its README gives its views. It has
-the RTL and testbench of release 1.1, a larger layout (76,208 placed cells,
-10,153 um2, 58.26 mW) and no open item.
+- `eco/` holds the patches of the RTL, the bench and the reference model,
+  and the ECO's design description (`eco/design.json`), which names the
+  patched files. The committed `rtl/`, `tb/` and `model/` stay release 1.1's.
+- `make eco-src` copies `rtl/`, `tb/` and `model/` to `build/eco1/src` and
+  applies the patches there, RTL first. A change to a source or a patch
+  makes the whole copy again, so that no patch is applied twice.
+- `signoff/are_top_eco1.toml` is the ECO's sign-off configuration. It shares
+  the limits and settings of release 1.1, goals included, checks what the
+  ECO kept against the base's `build/flow/final.def` and adds the ECO's own
+  goals, the last three rows of the table above.
+- The ECO's layout stage runs after the base's final stage and starts from
+  the base's routed database. It writes to `build/eco1/flow`.
 
 ## Open items
 
-The list of open items is `tb/pending`, where each row gives its figure and
-cause:
+These are release 1.1's items, which release 1.2 starts from, since the ECO
+keeps the base's placement and clock tree. The first three are rows of
+`tb/pending`, which gives their causes.
 
-- Clock transition (35.9 ps) and skew (63.6 ps with the SRAMs' planned
-  lead) are within their limits of 40 and 80 ps but above release 1.0's
-  34.5 and 38.9 ps. The SRAMs are clocked ahead on purpose, for their 50 ps
-  hold, and over the registers alone the skew is 48.8 ps. The worst clock
-  pin is a leaf input behind a group node that the trunk balance slowed,
-  since the balance bounds the slew at the pins that it sizes only. Tighter
-  gate groups met the transition but not the cell goal (run w7).
-- The pass-through hop's worst piece reads 74.5 ps at SS against the 80 ps
-  data limit. Its cells and nets are held, so no repair mends a piece that
-  drifts over, and sign-off's electrical check is the only guard.
+- Clock transition (35.9 ps) and skew (63.6 ps) are within 40 and 80 ps but
+  above release 1.0's 34.5 and 38.9 ps. The SRAMs are clocked ahead on
+  purpose, for their 50 ps hold.
+- The pass-through hop's worst piece reads 74.5 ps at SS against 80 ps. Its
+  cells and nets are held, so sign-off's electrical check is the only guard.
 - Hold at FF ends at +7.0 ps, with many endpoints a few ps above zero,
-  since the hold repair pads only what misses its 10 ps margin on the
-  flow's extraction.
-- The mutant that survives (the position-32 guard of the ingress) is proved
-  equivalent by `make proofs` (SBY with abc pdr), which the sign-off command
-  does not read, so the control figure stays at 95%. The seed-2 draw of the
-  first mutant record had three unexplained survivors and was not repeated.
-- The IR figure is the block's own drop. The switch top's drop from its
-  bumps to the block's M9 straps adds to it within the 2% per rail
-  (`doc/integration.rst`).
-- The flow's extraction reads long coupled nets faster than sign-off's (a
-  hop piece of 101 um by half in run g1), so the flow's slew margins do not
-  cover such nets; sign-off's electrical check judges them.
+  because the hold repair pads only what misses its 10 ps margin.
+- The surviving mutant is proved equivalent by `make proofs`, which the
+  sign-off command does not read, so the control figure stays at 95%.
+- The IR figure is the block's own, and the switch top's drop to the
+  block's M9 straps adds to it.
+- The flow's extraction reads long coupled nets faster than sign-off's, so
+  only sign-off's electrical check judges their slew.
 - The hand-off timing counts port delays from the clock edge at the port, so
   port paths read a few tens of picoseconds worse there than at sign-off.
-  The shift-mode timing views come out nearly the same as the func views.
-
-## Documents
-
-- `doc/spec.rst`: the specification, with the floorplan, clocking and budgets
-- `doc/interface.rst`: ports, registers and every outcome visible at them
-- `doc/design_review.rst`: the review findings and the runs that cover them
-- `doc/integration.rst`: what the switch top needs to know
-- `runs/README.rst`: the table of runs and a record of each run that decided something
-- `tools/README.rst`: which tool runs each step, and their versions
-
-## Tools needed
-
-The sign-off is the machine's `signoff` command (version 1.6d); only its
-SIGNOFF PASS counts as signed off. The flow needs the synthesis, place and
-route, simulation and equivalence tools named in `tools/README.rst`, OpenROAD
-and KLayout for the picture and the GDS merge, Verilator, Python 3 with
-numpy, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
-The model check needs Debian's `rumur`.
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is
+The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
@@ -172,18 +109,44 @@ the design description, the testbench, its coverage and its mutants, the
 flow through detailed placement with the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed design, the
 floorplan check and the own checks that fit the placed design. It takes
-about five minutes. `make signoff` rebuilds every result from a clean checkout
-to GDS (about five minutes at 8 threads), runs the project's own checks
-(clock transition, skew, trunk layers, SLVT share, floorplan, scan shift
-through every chain, four-state reset), the whole sign-off (about 25
-minutes), the cell report (`make cell-report`, placed cells by class with
-the run's power, which fails above 60,000 cells) and then `make handoff`; `SIGNOFF_FLAGS=--record` writes the run's
-figures to `runs/signoff.csv`. `make handoff` writes the views for the switch
-top into `build/handoff` and runs the pass-through latency and abutment
-checks (`doc/integration.rst`), `make model` runs the model checks of the
-round rules and of the judging pipeline (outside CI), `make proofs` runs the
-mutant proof (outside CI), and `make cases` regenerates the reference
+about five minutes.
+
+`make signoff` rebuilds the base from a clean checkout to GDS (about five
+minutes at 8 threads) and runs its own checks (clock transition, skew, trunk
+layers, SLVT share, floorplan, scan shift through every chain, four-state
+reset), its whole sign-off (about 25 minutes), the cell report
+(`make cell-report`, which fails above 60,000 placed cells) and
+`make handoff`. It then applies the ECO, builds the ECO's layout and runs the
+ECO's sign-off and own checks. Every step runs even when one misses, and a
+miss fails the target. `SIGNOFF_FLAGS=--record` writes the run's figures to
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+
+`make handoff` writes the views for the switch top into `build/handoff` and
+runs the pass-through latency and abutment checks (see the
+[Integration notes](doc/integration.rst)). Outside CI, `make model` runs the
+model checks of the round rules and of the judging pipeline and
+`make proofs` the mutant proof. `make cases` regenerates the reference
 model's test cases.
 
-`build/` is a working folder and is never committed. Point it at a cache
-folder if you like (`ln -s /var/cache/galveston/build build`).
+`build/` is a working folder and is never committed. It can be a symbolic
+link to a cache folder.
+
+## Tools needed
+
+The sign-off is the machine's `signoff` command (version 1.6d), and only its
+SIGNOFF PASS counts as signed off. The synthesis, place and route, simulation
+and equivalence tools, their versions and the steps that each runs are given
+in [Tools](tools/README.rst). The flow also needs OpenROAD and KLayout for
+the picture and the GDS merge, Verilator, Python 3 with numpy, `patch` for
+the ECO's sources and the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`. The model check needs Debian's `rumur`.
+
+## Documents
+
+- [Galveston-ARE specification](doc/spec.rst): the floorplan, clocking and budgets
+- [Galveston-ARE interface](doc/interface.rst): ports, registers and every outcome visible at them
+- [Design review](doc/design_review.rst): the review findings and the runs that cover them
+- [Integration notes](doc/integration.rst): what the switch top needs to know
+- [Release history](doc/releases.rst): releases 1.0 and 1.1
+- [Runs](runs/README.rst): the table of runs and a record of each run that decided something
+- [Tools](tools/README.rst): which tool runs each step, and their versions
