@@ -565,3 +565,116 @@ closing run is ``g5`` (the layout of ``g4`` and ``w6``).
      - minor
      - Rewritten, with the run history moved to the runs record.
      - none needed
+
+
+Release 1.2, functional ECO 1
+-----------------------------
+
+Release 1.2 makes ``ABORTS`` and ``LATE`` stop at 0xFFFF (see the
+specification's sections "Status counters" and "Functional ECO 1"). The
+requirements, the changed sections of the interface and the specification,
+the RTL and model patches, the ECO's layout script and its sign-off
+configuration were read by a reviewer who had no part in the change, with
+the log and reports of ECO layout run ``e7`` and the partial sign-off of
+run ``s1``. The reviewer also extracted the logic that drives the 32
+counter registers' D pins from the ECO's netlist and evaluated it for every
+count and event pattern in each of the four clear and reset states, with
+no mismatch against the saturating rule, where release 1.1's netlist
+differs in the 1,024 wrapping cases of each counter. The nine findings are
+below, with what became of them. The runs are listed in the run record of
+functional ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's design description listed the run ``test=saturate``, which
+       the bench did not have, so no simulation took a counter across
+       0xFFFF, and the new branch was neither covered nor mutated.
+     - major
+     - ``eco/tb.patch`` adds the run, written from the interface: both
+       counters to 0xFFFB by traffic, eight events of each in one cycle
+       across the boundary, more events at 0xFFFF, then ``CLEAR[8]`` and
+       exact counts from zero. The fault ``counters_wrap`` runs it on
+       release 1.1's RTL.
+     - sign-off's bench, coverage, mutants and gatesim on run ``s2``, and
+       its faults check
+   * - E2
+     - ``make signoff`` did not build the ECO, run its sign-off or its own
+       checks, or write the hand-off views from it.
+     - major
+     - ``make signoff`` now runs the ECO's synthesis, layout, own checks,
+       sign-off and cell report after the base's, and ``make handoff``
+       writes the views of the ECO's layout. ``make ci`` runs the ECO
+       configuration's lock, design, bench, coverage and mutants.
+     - the closing run and the release run of release 1.2
+   * - E3
+     - The router laid 16 nets anew that the ECO did not touch, 13 of them
+       pieces of the pass-through hop, whose worst piece has 5.5 ps of slew
+       margin. The specification said every other wire was kept.
+     - moderate
+     - Not changed. The router chose these nets, which are far from the
+       new cells, while it routed the touched ones. Their slew at SS moved
+       by -4.7 to +4.9 ps on the flow's extraction, and the hop's worst
+       piece did not move. The specification now says so.
+     - sign-off's electrical check (worst data slew 75.0 ps, as in
+       release 1.1) and the table in the run record
+   * - E4
+     - The script takes the carry net as the bit-15 gate's input that
+       comes both straight and inverted and that the register does not
+       drive, without checking its polarity. A netlist with the true carry
+       there would pass every query and saturate whenever bit 15 is set.
+     - moderate
+     - The stage stops unless the registers, the keep net, the clear and
+       the carry are each found exactly once. The polarity is left to
+       sign-off's equivalence checks, since a check in the stage would
+       repeat them.
+     - sign-off's equiv and rtl checks, and gatesim with the saturate run
+       (any count from 0x8000 up would show a wrong polarity)
+   * - E5
+     - The stage wrote its database whatever the timing, slew, load or
+       routing result.
+     - moderate
+     - The stage stops on a setup, hold, slew or load miss of the whole
+       design or on any line in the router's violation report.
+     - seen to stop once with the core period cut to 1,100 ps (setup
+       -23.6 ps)
+   * - E6
+     - The interface's table of meetings had no row for ``CLEAR[8]`` and
+       events in the same cycle.
+     - minor
+     - The row is added: the clear wins, and that cycle's events are not
+       counted. The bench clears only in a quiet cycle, so no bench case
+       checks the meeting itself.
+     - sign-off's rtl and equiv checks (the clear term of each D pin); no
+       bench case
+   * - E7
+     - The specification's cell table gave net names, called every new
+       cell regular threshold voltage, said the removed fillers were
+       listed in the sign-off configuration and gave 77 rerouted nets
+       where sign-off counts 93.
+     - minor
+     - Corrected. The NOR2 is of low threshold voltage, the stage lists the
+       removed fillers (sign-off's frozen check does not count fill), and
+       the 93 are the 77 touched nets and the 16 of E3.
+     - the run record of functional ECO 1
+   * - E8
+     - The stage timed only the functional mode, printed its hold path
+       under the slow corner's derates and kept reports of earlier runs.
+     - minor
+     - The hold path is printed under the fast corner's derates, and the
+       stage's reports are cleared before it runs. Shift mode is timed by
+       sign-off.
+     - sign-off's slack and electrical checks in both modes at both
+       corners
+   * - E9
+     - The model's tests had no core reset at 0xFFFF.
+     - minor
+     - Added.
+     - ``make eco-model-test``
