@@ -4,21 +4,54 @@ Integration notes
 These notes are for the switch top that places eight copies of ``are_top``,
 one per port group. The ports and registers are in :doc:`interface`.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with functional ECO 1, which makes ``ABORTS`` and
+``LATE`` stop at 0xFFFF (see :doc:`interface`). It is made on release 1.1's
+routed layout, so the block's outline, pins, clock tree, scan chains and
+timing at its ports stay as they were. For the switch top:
+
+================  ============================================================
+View              Change from release 1.1
+================  ============================================================
+LEF               none. ``make handoff`` writes the abstract from both layouts
+                  and compares them line by line (``check-lef-unchanged``,
+                  ``reports/lef_unchanged.log``), and the two files have the
+                  same SHA-256
+netlist           40 cells and 40 nets added inside, 32 register D pins moved
+                  to the new nets. Ports and scan chains are unchanged
+GDS               the 40 cells in place of 124 filler cells, and the wires of
+                  93 nets (77 that the ECO touches and 16 that the router laid
+                  anew)
+SPEF              the parasitics of those nets and of their neighbors
+Liberty           values differ in the last digit (the block's mean clock
+                  arrival moved by less than 0.01 ps). No arc is added or
+                  removed
+SDC               the reference register of the port budgets and its arrivals
+                  moved by 0.1 ps
+``derate.tcl``    none
+================  ============================================================
+
+The hand-off timing reads the same setup at SS (+30.0 ps), and hold at FF
+moves from +9.5 to +10.1 ps in ``func``.
+
 Views
 -----
 
 ``make handoff`` builds the views of the block from the final routed database
-of the flow. By default it reads ``build/flow`` and writes ``build/handoff``,
-and ``FLOW_DIR=...`` and ``HANDOFF_DIR=...`` on make's command line point it
-elsewhere. Each view is rebuilt when the database or the script that writes
-it changes. Within ``make signoff`` it runs after the sign-off command, so
-that its IR report reads that run's grid analysis. The views are only as
-final as the run they come from, and the README says which run that is and
-what is still open. The figures below are from run g5 (commit 633fd29), the
-closing sign-off run of release 1.1.
+of functional ECO 1. By default it reads ``build/eco1/flow`` and writes
+``build/handoff``, and ``HANDOFF_SOURCE=...`` and ``HANDOFF_DIR=...`` on
+make's command line point it elsewhere (``HANDOFF_SOURCE=build/flow`` writes
+release 1.1's views). Each view is rebuilt when the database or the script
+that writes it changes. Within ``make signoff`` it runs after the ECO's
+sign-off run, so that its IR report reads that run's grid analysis. The views
+are only as final as the run they come from, and the README says which run
+that is and what is still open. The figures below are from run h1, the
+closing sign-off run of release 1.2.
 
 =============================  ==================================================  ===========
-File                           Contents                                            Size (g5)
+File                           Contents                                            Size (h1)
 =============================  ==================================================  ===========
 ``are_top.gds``                the merged layout, with cells and macros            131 MB
 ``are_top.lef``                abstract: outline, pins, every used layer blocked   0.43 MB
@@ -62,10 +95,10 @@ written from a timing session on the final layout, and every port delay in it
 counts from the clock edge at the port. It holds the budget plus the arrival
 at that register, late where the port launches (input maximum, output
 minimum) and early where it captures. The header of each file names the
-register and its arrivals. For example, at SS in run g5 the core clock reaches
-the reference register at 303.8 ps early and 369.1 ps late, so the child
-links' input budget of 640 ps reads 1009.1 ps and the parent port's output
-budget of 470 ps reads 166.3 ps.
+register and its arrivals. For example, at SS in run h1 the core clock reaches
+the reference register at 303.8 ps early and 369.0 ps late, so the child
+links' input budget of 640 ps reads 1009.0 ps and the parent port's output
+budget of 470 ps reads 166.2 ps.
 
 Plain numbers cannot credit the clock path that a port's register shares with
 the reference register, so port paths read worse than at sign-off by that
@@ -85,27 +118,27 @@ Reports
 
 ``reports/timing_MODE_CORNER.rpt`` holds the worst slack, the ten worst
 endpoints of each path group and the worst path of each group in full, from
-OpenSTA on the hand-off views. In run g5 they read as follows (ps).
+OpenSTA on the hand-off views. In run h1 they read as follows (ps).
 
 =====  ======  ===========  ==========
 Mode   Corner  Setup slack  Hold slack
 =====  ======  ===========  ==========
 func   SS      +30.0        +17.9
-func   FF      +271.8       +9.5
-shift  SS      +830.3       +28.6
-shift  FF      +921.2       +9.5
+func   FF      +273.3       +10.1
+shift  SS      +830.3       +28.7
+shift  FF      +921.2       +10.9
 =====  ======  ===========  ==========
 
 Sign-off extracts the layout itself and reads +54.9 ps of setup at SS and
-+7.0 ps of hold at FF. The worst setup path at SS runs from a child link's
++7.5 ps of hold at FF. The worst setup path at SS runs from a child link's
 valid input to a clock gate's enable, so it is a port path, and it reads
 25 ps worse in the hand-off timing than at sign-off for the reason above. ``reports/ir.rpt`` gives the static drop of each rail
 with its ten worst cells, from the grid analysis of the sign-off run
-(``build/signoff/ir``), together with that run's two logs. It is copied only
-when the sign-off run read the same DEF. In run g5 the drop is 9.53 mV (1.36%)
+(``build/signoff_eco1/ir``), together with that run's two logs. It is copied
+only when the sign-off run read the same DEF. In run h1 the drop is 9.53 mV (1.36%)
 on VDD and 10.00 mV (1.43%) on VSS. ``reports/trunk_layers.log`` is the share
 of each clock trunk on M6 and M7 on the final database, 96.60% for
-``core_clk`` and 98.32% for ``fab_clk`` in run g5, against at least 95%.
+``core_clk`` and 98.32% for ``fab_clk`` in run h1, against at least 95%.
 
 Placement and pins
 ------------------
@@ -143,7 +176,7 @@ Clock insertion
 
 The top balances its clock trees to the block's clock pins with the mean
 arrival at the block's registers, which the port budgets also count from.
-Figures are from run g5 with the sign-off command's extraction and the
+Figures are from run h1 with the sign-off command's extraction and the
 block's derates.
 
 ============  ========  ========
@@ -166,7 +199,7 @@ Power and supply
 ----------------
 
 At the testbench's workload, one result row every 8 cycles with a full
-group, the block takes 52.3 mW at the typical corner (run g5): 26.6 mW in
+group, the block takes 52.3 mW at the typical corner (run h1): 26.6 mW in
 the ten SRAM macros, 6.3 mW in the clock network and 1.4 mW of leakage. The
 macros' share is an estimate, their Liberty power plus a fixed figure per
 macro as the specification derives it, and the leakage at SS is several
@@ -248,13 +281,15 @@ layer with the same extent in y, ``pass_in[i]`` at the west edge (x = 0) and
 ``pass_out[i]`` at the east edge.
 
 =================  ==============================  ==============================================
-Check              Run g5 views                    Damaged copy
+Check              Run h1 views                    Damaged copy
 =================  ==============================  ==============================================
 latency            0 errors in 398 cycles (west)   ``u_passthru.stage_east[100]`` replaced by an
                    and 396 cycles (east), PASS     inverter, so bit 100 arrives after one cycle:
                                                    189 errors (west), 188 (east), FAIL
 abutment           576 pairs, no layer, height     ``pass_out[300]`` moved up by 0.576 um:
                    or edge mismatch, PASS          1 height mismatch, FAIL
+unchanged LEF      0 lines differ from release     ``pass_out[300]`` moved up by 0.576 um:
+                   1.1's abstract, PASS            2 lines differ, FAIL
 constraints        no unmatched object in any of   a false path from ``pass_in[576]``:
                    the four files, PASS            2 warnings, FAIL
 =================  ==============================  ==============================================

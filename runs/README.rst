@@ -401,6 +401,36 @@ command's. Each record explains its run.
      - 0
      - 8,373.5 (58,125 cells)
      - ``release-1.1.rst``, ``signoff-r3-summary.txt``
+   * - e1 to e10
+     - 455a162
+     - functional ECO 1 on release 1.1's routed database, the stage's own timing at the counter registers
+     - -49.8 to +83.3 (e10: +82.2)
+     -
+     - +49.4 (e10, counters)
+     - 0
+     - 0
+     - 8,377.1 (e10, 58,165 cells)
+     - ``eco-1.rst``
+   * - k1
+     - 579430f
+     - whole sign-off of release 1.1 (PASS) and of the ECO (FAIL: no saturate run yet, no record row)
+     - +54.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells)
+     - ``eco-1.rst``
+   * - k2
+     - 9a39a6c
+     - the ECO's bench, coverage, mutants, gatesim and faults with the saturate run: all PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``eco-1.rst``
 
 ``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
 (run g5, the closing run of release 1.1), and later runs are compared with
