@@ -22,7 +22,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
 .PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged fault-handoff-sdc \
-  fault-pass-latency fault-abutment fault-lef-unchanged picture
+  fault-pass-latency fault-abutment fault-lef-unchanged picture picture-eco
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency check-abutment \
@@ -182,3 +182,12 @@ PICTURE_LOG ?= $(BUILD)/picture.log
 picture: $(HANDOFF_SOURCE)/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(HANDOFF_SOURCE)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+
+# The ECO's cells, marked, among the status registers that they feed
+ECO_PICTURE_PNG ?= doc/images/eco1_cells.png
+ECO_PICTURE_AREA ?= 122 52 148 94
+
+picture-eco: $(ECO_FLOW_DIR)/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE_PNG) \
+	  PICTURE_MARK='eco1_*' PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1

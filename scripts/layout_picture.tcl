@@ -20,7 +20,23 @@ foreach control $hidden {
 }
 lappend options -display_option [list "Misc/Detailed view" true]
 
-# About 1000 pixels across the die
-set die [[ord::get_db_block] getDieArea]
-set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Cells to mark, by a name pattern. Marks need the viewer's window, so such a picture is drawn with -gui.
+if {[info exists ::env(PICTURE_MARK)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
+      gui::highlight_inst [$inst getName] 0
+    }
+  }
+}
+
+# About 1000 pixels across the die, or across the given area (x0 y0 x1 y1 in um)
+if {[info exists ::env(PICTURE_AREA)]} {
+  set area $::env(PICTURE_AREA)
+  set width [expr {[lindex $area 2] - [lindex $area 0]}]
+  lappend options -area $area
+} else {
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
 save_image -resolution [expr {$width / 1000.0}] {*}$options $::env(PICTURE_PNG)
+exit
