@@ -11,23 +11,26 @@ of the port group crosses the block through two register stages. The block is
 register file at 250 MHz, closed for the long-life grade (slow corner at
 0.63 V and 100 C with aging derates).
 
-![Routed are_top of release 1.1 (run g5), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
+![Routed are_top of release 1.2 (run h1), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
 ## Release 1.2
 
 Release 1.2 is release 1.1 (commit 932be3b) with functional ECO 1, which
-makes two status counters saturate instead of wrapping.
-It is being built and has no release commit or sign-off run yet. Until its
-release run, the figures below are those of release 1.1's release run r3,
-which signed off with the lock and the record passing and every own check
-passing. The release run of 1.2 replaces them and the column's heading. The
-check lines of r3 are in `runs/signoff-r3-summary.txt`, and the figures of
-its closing run g5, the same layout, in `runs/signoff.csv`.
+makes the `ABORTS` and `LATE` counters stop at 0xFFFF until `CLEAR[8]`
+instead of wrapping. The ECO is made on release 1.1's routed database: 40
+cells are added in free sites, no cell is moved, and the outline, pins,
+clock tree and scan chains are release 1.1's.
 
-| Target | Limit | Release 1.1 (commit 932be3b, run r3) |
+The figures are from the closing run h1 (commit f48168b), which signed off
+both configurations with `--record`: release 1.1's `signoff/are_top.toml`,
+whose layout is the start of the ECO, and the ECO's
+`signoff/are_top_eco1.toml`. The check lines are in
+`runs/signoff-h1-summary.txt` and the record in `runs/eco-1.rst`.
+
+| Target | Limit | Release 1.2 (run h1) |
 |---|---|---|
 | Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates, goal +35 ps in func | +54.9 ps func, +773.1 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty | +7.0 ps FF, +17.9 ps SS (SS with the aging derate) |
+| Hold slack, FF and SS | 8 ps uncertainty | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) |
 | Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check, with the SRAMs clocked up to 58 ps ahead (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off |
 | Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF |
 | Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk |
@@ -37,17 +40,18 @@ its closing run g5, the same layout, in `runs/signoff.csv`.
 | Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS, port registers within 30.4 ps of the mean |
 | Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2) |
 | Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies, also across core resets) |
-| Global route before detailed routing | no overflow | 0, and 0 violations after detailed routing |
-| Data transition | 80 ps | worst 75.0 ps at SS (a repair buffer), the hop's worst piece 74.5 ps |
-| Size | about 50,000 instances, 10 macros, goal of 60,000 placed cells at most | 36,441 cells at synthesis, 58,125 placed |
-| Cell area (`cell_area_um2`) | goal of 8,800 um2 at most | 8,373.5 um2 |
+| Data transition | 80 ps | worst 75.0 ps at SS (a repair buffer), the hop's worst piece 74.5 ps (release 1.1) |
+| Size | about 50,000 instances, 10 macros, goal of 60,000 placed cells at most | 36,826 cells at synthesis, 58,165 placed |
+| Cell area (`cell_area_um2`) | goal of 8,800 um2 at most | 8,377.1 um2 |
 | Power at the workload (`power_mw`) | goal of 54.0 mW at most | 52.27 mW |
+| Cells moved by the ECO (`cells_moved`) | 0 | 0 |
+| Cells added by the ECO (`cells_added`) | 200 at most | 40 |
+| Nets routed again by the ECO (`nets_rerouted`) | 400 at most | 93 (77 touched by the ECO, 16 laid anew by the router) |
+| Counters at 0xFFFF | stop until `CLEAR[8]`, also across several events in one cycle | bench run `test=saturate` at RTL and on both netlists, and sign-off's equivalence of the routed netlist with the patched RTL |
 | Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches |
 | DRC, LVS | no class beyond a stock block's | PASS |
-| Cells moved by the ECO (`cells_moved`) | 0 | not in release 1.1 |
-| Cells added by the ECO (`cells_added`) | 200 at most | not in release 1.1 |
-| Nets routed again by the ECO (`nets_rerouted`) | 400 at most | not in release 1.1 |
+| Abstract for the switch top | unchanged by the ECO | the same LEF as release 1.1 (`check-lef-unchanged`) |
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
@@ -56,39 +60,52 @@ figure (see the specification's power grid section). Releases 1.0 and 1.1,
 their figures, runs and open items, and how to rebuild each from its commit
 are in the [Release history](doc/releases.rst).
 
+![The 40 cells of functional ECO 1 (green) among the status registers that they feed, x 122 to 148 um, y 52 to 94 um (run h1)](doc/images/eco1_cells.png)
+
 ## ECO 1
 
 ECO 1 stops the `ABORTS` and `LATE` counters at all ones, also where several
 events of one cycle would pass it, until the status is cleared (`CLEAR[8]`).
 It is made on the routed database of release 1.1, whose placement, clock
-tree, pins, pin order, outline and ports it keeps.
+tree, pins, pin order, outline and ports it keeps. The specification's
+section "Functional ECO 1" gives the logic and the plan.
 
 - `eco/` holds the patches of the RTL, the bench and the reference model,
   and the ECO's design description (`eco/design.json`), which names the
   patched files. The committed `rtl/`, `tb/` and `model/` stay release 1.1's.
-- `make eco-src` copies `rtl/`, `tb/` and `model/` to `build/eco1/src` and
-  applies the patches there, RTL first. A change to a source or a patch
-  makes the whole copy again, so that no patch is applied twice.
+- `make eco-src` copies `rtl/`, `tb/`, `model/` and `tests/cases` to
+  `build/eco1/src` and applies the patches there, RTL first. A change to a
+  source or a patch makes the whole copy again, so that no patch is applied
+  twice.
 - `signoff/are_top_eco1.toml` is the ECO's sign-off configuration. It shares
-  the limits and settings of release 1.1, goals included, checks what the
-  ECO kept against the base's `build/flow/final.def` and adds the ECO's own
-  goals, the last three rows of the table above.
-- The ECO's layout stage runs after the base's final stage and starts from
-  the base's routed database. It writes to `build/eco1/flow`.
+  the limits and settings of release 1.1 (`signoff/are_top.common.toml`),
+  goals included, checks what the ECO kept against the base's
+  `build/flow/final.def` and adds the ECO's own goals.
+- The ECO's layout stage, `flow/eco1.tcl`, runs after the base's final stage
+  and starts from the base's routed database. It writes to `build/eco1/flow`.
 
 ## Open items
 
-These are release 1.1's items, which release 1.2 starts from, since the ECO
-keeps the base's placement and clock tree. The first three are rows of
-`tb/pending`, which gives their causes.
+Release 1.2 keeps release 1.1's placement and clock tree, so it starts from
+release 1.1's open items. The first three are rows of `tb/pending`, which
+gives their causes.
 
 - Clock transition (35.9 ps) and skew (63.6 ps) are within 40 and 80 ps but
   above release 1.0's 34.5 and 38.9 ps. The SRAMs are clocked ahead on
   purpose, for their 50 ps hold.
-- The pass-through hop's worst piece reads 74.5 ps at SS against 80 ps. Its
-  cells and nets are held, so sign-off's electrical check is the only guard.
-- Hold at FF ends at +7.0 ps, with many endpoints a few ps above zero,
-  because the hold repair pads only what misses its 10 ps margin.
+- The pass-through hop's worst piece reads 74.5 ps at SS against 80 ps
+  (release 1.1). Its cells and nets are held, so sign-off's electrical check
+  is the only guard. The ECO's route laid 13 hop pieces anew, which moved
+  their slew by -4.7 to +4.9 ps on the flow's extraction and left each
+  stage's worst piece where it was.
+- Hold at FF ends at +7.5 ps, with 358 endpoints under 10 ps (none under
+  5 ps), because the hold repair pads only what misses its 10 ps margin.
+- The ECO's stage finds the carry into bit 15 by the shape of release 1.1's
+  netlist and does not check its polarity itself. Sign-off's equivalence
+  checks and the bench's gate-level runs do.
+- No bench run meets a `CLEAR[8]` with events in the same cycle. The
+  outcome (the clear wins) rests on sign-off's equivalence of the netlist
+  with the RTL.
 - The surviving mutant is proved equivalent by `make proofs`, which the
   sign-off command does not read, so the control figure stays at 95%.
 - The IR figure is the block's own, and the switch top's drop to the
@@ -108,23 +125,28 @@ It runs the reference model's self-test, the sign-off command's checks of
 the design description, the testbench, its coverage and its mutants, the
 flow through detailed placement with the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed design, the
-floorplan check and the own checks that fit the placed design. It takes
-about five minutes.
+floorplan check and the own checks that fit the placed design, then the
+patched model's tests and the ECO configuration's lock, design, bench,
+coverage and mutants on the patched copy. It takes about five minutes.
 
-`make signoff` rebuilds the base from a clean checkout to GDS (about five
+`make signoff` rebuilds release 1.1 from a clean checkout to GDS (about two
 minutes at 8 threads) and runs its own checks (clock transition, skew, trunk
 layers, SLVT share, floorplan, scan shift through every chain, four-state
-reset), its whole sign-off (about 25 minutes), the cell report
-(`make cell-report`, which fails above 60,000 placed cells) and
-`make handoff`. It then applies the ECO, builds the ECO's layout and runs the
-ECO's sign-off and own checks. Every step runs even when one misses, and a
-miss fails the target. `SIGNOFF_FLAGS=--record` writes the run's figures to
-`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+reset), its whole sign-off (about 20 minutes) and the cell report
+(`make cell-report`, which fails above 60,000 placed cells). It then builds
+ECO 1 (the patched copy, its synthesis as the reference of the equivalence
+check, and its layout stage), runs the same own checks on the ECO's layout,
+the ECO's whole sign-off and its cell report, and last `make handoff`. Every
+step runs even when one misses, and a miss fails the target.
+`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars.
 
-`make handoff` writes the views for the switch top into `build/handoff` and
-runs the pass-through latency and abutment checks (see the
-[Integration notes](doc/integration.rst)). Outside CI, `make model` runs the
-model checks of the round rules and of the judging pipeline and
+`make handoff` writes the views of the ECO's layout for the switch top into
+`build/handoff` and runs the pass-through latency and abutment checks and
+the comparison of the abstract with release 1.1's (see the
+[Integration notes](doc/integration.rst)). `make picture` and
+`make picture-eco` draw the two pictures above. Outside CI, `make model`
+runs the model checks of the round rules and of the judging pipeline and
 `make proofs` the mutant proof. `make cases` regenerates the reference
 model's test cases.
 
