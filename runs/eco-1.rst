@@ -55,6 +55,10 @@ Each AO21 stands within 1.5 um of its register, in the column of status
 registers east of the center. The stage's ``reports/eco1_cells.txt`` gives
 every place.
 
+.. image:: ../doc/images/eco1_cells.png
+   :alt: The 40 cells of functional ECO 1, marked green, among the status registers, x 122 to 148 um and y 52 to
+         94 um (make picture-eco)
+
 Attempts
 --------
 

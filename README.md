@@ -60,15 +60,14 @@ figure (see the specification's power grid section). Releases 1.0 and 1.1,
 their figures, runs and open items, and how to rebuild each from its commit
 are in the [Release history](doc/releases.rst).
 
-![The 40 cells of functional ECO 1 (green) among the status registers that they feed, x 122 to 148 um, y 52 to 94 um (run h1)](doc/images/eco1_cells.png)
-
 ## ECO 1
 
 ECO 1 stops the `ABORTS` and `LATE` counters at all ones, also where several
 events of one cycle would pass it, until the status is cleared (`CLEAR[8]`).
 It is made on the routed database of release 1.1, whose placement, clock
 tree, pins, pin order, outline and ports it keeps. The specification's
-section "Functional ECO 1" gives the logic and the plan.
+section "Functional ECO 1" gives the logic and the plan, and the run record
+(`runs/eco-1.rst`) shows the new cells in a picture.
 
 - `eco/` holds the patches of the RTL, the bench and the reference model,
   and the ECO's design description (`eco/design.json`), which names the
