@@ -575,8 +575,8 @@ specification's sections "Status counters" and "Functional ECO 1"). The
 requirements, the changed sections of the interface and the specification,
 the RTL and model patches, the ECO's layout script and its sign-off
 configuration were read by a reviewer who had no part in the change, with
-the log and reports of ECO layout run ``e7`` and the partial sign-off of
-run ``s1``. The reviewer also extracted the logic that drives the 32
+the log and reports of ECO layout run ``e10`` and a partial sign-off of its
+layout (the frozen, equivalence, structure, placement and routing checks). The reviewer also extracted the logic that drives the 32
 counter registers' D pins from the ECO's netlist and evaluated it for every
 count and event pattern in each of the four clear and reset states, with
 no mismatch against the saturating rule, where release 1.1's netlist
