@@ -431,9 +431,20 @@ command's. Each record explains its run.
      -
      -
      - ``eco-1.rst``
+   * - h1
+     - 55346c2
+     - GDS of release 1.1 and of ECO 1, both whole sign-offs with ``--record``, hand-off, clean clone beside the project: SIGNOFF PASS for both
+     - +54.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells)
+     - ``eco-1.rst``, ``signoff-h1-summary.txt``, ``cells-h1.rst``
 
-``signoff.csv`` is written by ``signoff run signoff/are_top.toml --record``
-(run g5, the closing run of release 1.1), and later runs are compared with
-it. The ``signoff-*-summary.txt`` files hold the check lines of those runs'
-logs, and ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``),
-g3 and g4.
+``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
+h1, the closing run of release 1.2), with rows for ``are_top`` and for
+``are_top-eco1``, and later runs are compared with it. The
+``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
+``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4
+and h1 (the ECO's layout).

@@ -153,6 +153,26 @@ control, the one survivor the release's known equivalent) and gatesim (24 of
 and the fault ``counters_wrap`` was caught (on release 1.1's RTL the run
 reads "ABORTS reads 0003, expected ffff").
 
+The closing run ``h1`` (commit 55346c2), ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone beside the project, built release
+1.1 again (its DEF byte for byte that of the ECO's start in the runs above),
+signed it off, built and checked the ECO and signed it off, and wrote
+``signoff.csv``. Its check lines are in ``signoff-h1-summary.txt``, and
+``cells-h1.rst`` is its cell report of the ECO's layout::
+
+   SIGNOFF PASS are_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS are_top-eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Every own check passed on the ECO's layout (clock transition 35.9 ps at SS
+and 27.6 ps at FF, skew 63.6 and 44.4 ps, trunk 96.60% and 98.32%, SLVT
+5.78%, floorplan, 24 scan chains, four-state reset of the patched RTL and of
+its netlist), as did the hand-off checks (latency, abutment, constraints).
+The abstract written from the ECO's layout is release 1.1's, line for line::
+
+   1c24afeb17003d30b907f269106e0cb320c40649c68d94bd71c69322a642de64  build/handoff/are_top.lef
+   1c24afeb17003d30b907f269106e0cb320c40649c68d94bd71c69322a642de64  build/handoff/base/are_top.lef
+   CHECK lef_lines_changed 0 0 PASS
+
 Frozen figures of the ECO's configuration (start: release 1.1's
 ``build/flow/final.def``, keeping placement, clock tree, pins, pin order,
 outline and ports):
@@ -171,7 +191,7 @@ Before and after
 ----------------
 
 Sign-off figures of release 1.1's configuration and of the ECO's, from the
-same whole run (``k1``). Hold at FF under 5 ps was counted with the project's
+closing run ``h1`` (the same as in run ``k1``). Hold at FF under 5 ps was counted with the project's
 timing session on sign-off's FF parasitics, whose worst hold reads 1.9 ps
 under sign-off's.
 

@@ -17,3 +17,21 @@ are_top,synth_cells,36441
 are_top,throughput_excess_cycles,-232
 are_top,timed_endpoints,48620
 are_top,wire_length_um,726130
+are_top-eco1,bench_cycles,33221
+are_top-eco1,bench_lanes,8
+are_top-eco1,bench_result_cycles,32739
+are_top-eco1,bench_result_rows,4096
+are_top-eco1,cell_area_um2,8377.07
+are_top-eco1,core_area_um2,59880.1
+are_top-eco1,die_area_um2,62497.5
+are_top-eco1,excepted_endpoints,540
+are_top-eco1,exceptions,14
+are_top-eco1,hold_slack_ns,0.007503
+are_top-eco1,max_delays_ns,1
+are_top-eco1,period_ns,1.1765
+are_top-eco1,power_mw,52.269
+are_top-eco1,setup_slack_ns,0.054902
+are_top-eco1,synth_cells,36826
+are_top-eco1,throughput_excess_cycles,-232
+are_top-eco1,timed_endpoints,48620
+are_top-eco1,wire_length_um,726442

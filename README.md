@@ -21,7 +21,7 @@ instead of wrapping. The ECO is made on release 1.1's routed database: 40
 cells are added in free sites, no cell is moved, and the outline, pins,
 clock tree and scan chains are release 1.1's.
 
-The figures are from the closing run h1 (commit f48168b), which signed off
+The figures are from the closing run h1 (commit 55346c2), which signed off
 both configurations with `--record`: release 1.1's `signoff/are_top.toml`,
 whose layout is the start of the ECO, and the ECO's
 `signoff/are_top_eco1.toml`. The check lines are in
