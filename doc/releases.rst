@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Two releases of ``are_top`` have been signed off. Each is a commit whose
+Three releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run.
@@ -9,11 +9,13 @@ and whose own checks and integration checks passed in the same run.
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.2      78f18ed  r4           h1 (55346c2)  functional ECO 1 on release 1.1's layout
+                                               (the README and ``runs/eco-1.rst``)
 1.1      932be3b  r3           g5 (633fd29)  area and power recovery on the same RTL
 1.0      a2a3ab9  r1           f6 (040b1ff)  first release
 =======  =======  ===========  ============  ==========================================
 
-Both releases have the same RTL, outline, locked limits and testbench. The
+Releases 1.0 and 1.1 have the same RTL, outline, locked limits and testbench. The
 RTL was frozen at commit 730bc21 and changed once, for routing, in commit
 5e11851 (the per-quad bank select). The README at the commit that recorded
 each release run (55b4931 for release 1.0, 429968f for release 1.1) gives the

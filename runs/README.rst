@@ -441,6 +441,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells)
      - ``eco-1.rst``, ``signoff-h1-summary.txt``, ``cells-h1.rst``
+   * - r4
+     - 78f18ed
+     - release 1.2: GDS of release 1.1 and of ECO 1, both whole sign-offs with ``--release``, hand-off: SIGNOFF PASS for both
+     - +54.9
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells)
+     - ``eco-1.rst``, ``signoff-r4-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h1, the closing run of release 1.2), with rows for ``are_top`` and for

@@ -173,6 +173,14 @@ The abstract written from the ECO's layout is release 1.1's, line for line::
    1c24afeb17003d30b907f269106e0cb320c40649c68d94bd71c69322a642de64  build/handoff/base/are_top.lef
    CHECK lef_lines_changed 0 0 PASS
 
+The release run ``r4``, ``make signoff SIGNOFF_FLAGS=--release`` in a clean
+clone beside the project at the release commit 78f18ed, built both layouts
+again, byte for byte those of run ``h1``, in 42 minutes. Its check lines are
+in ``signoff-r4-summary.txt``, with every own and hand-off check passing::
+
+   SIGNOFF PASS are_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS are_top-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
 Frozen figures of the ECO's configuration (start: release 1.1's
 ``build/flow/final.def``, keeping placement, clock tree, pins, pin order,
 outline and ports):

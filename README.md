@@ -21,11 +21,16 @@ instead of wrapping. The ECO is made on release 1.1's routed database: 40
 cells are added in free sites, no cell is moved, and the outline, pins,
 clock tree and scan chains are release 1.1's.
 
-The figures are from the closing run h1 (commit 55346c2), which signed off
-both configurations with `--record`: release 1.1's `signoff/are_top.toml`,
-whose layout is the start of the ECO, and the ECO's
-`signoff/are_top_eco1.toml`. The check lines are in
-`runs/signoff-h1-summary.txt` and the record in `runs/eco-1.rst`.
+Release 1.2 is commit 78f18ed. Its release run r4, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout beside the project, gave
+"SIGNOFF PASS are_top: 29 passed" for release 1.1's `signoff/are_top.toml`,
+whose layout is the start of the ECO, and "SIGNOFF PASS are_top-eco1: 31
+passed" for the ECO's `signoff/are_top_eco1.toml`, with the lock, the record,
+the fault of the ECO, every own check and every hand-off check passing. The
+figures below are from the closing run h1 (commit 55346c2), which built the
+same layouts byte for byte and wrote `runs/signoff.csv`. The check lines are
+in `runs/signoff-h1-summary.txt` and `runs/signoff-r4-summary.txt`, and the
+record in `runs/eco-1.rst`.
 
 | Target | Limit | Release 1.2 (run h1) |
 |---|---|---|
