@@ -68,7 +68,7 @@ at SS and +39.2 ps hold at FF before the change.
 
 =====  ==================================================  ==========  =============================
 Run    Logic                                               Setup at    Result
-                                                           the counter
+                                                           counters
 =====  ==================================================  ==========  =============================
 e1     NOR2 of QN[15] and ``d[15]``, AND2x4 with keep,     -49.8       taken back: three gates
        16 OR2 (the first plan)                                         behind ``d[15]``, the AND2x4
