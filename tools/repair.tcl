@@ -4,8 +4,16 @@
 # every cell of the design together before detailed routing, for slack and area, on paths that met as well:
 # in run g3 its detailed placement sized 12,683 cells up where 22 endpoints failed, and the clock tree
 # stage added 2,430 buffers for 22 endpoints.
-proc repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin -few_cells
+#
+# With the scope "all" the tool sizes and buffers every cell together instead. A speed grade takes it for the
+# first repair of its placement, where tens of failing endpoints sit behind chains of fanout buffers that no change
+# of a few cells mends.
+proc repair_setup {margin {scope failing}} {
+  if {$scope eq "all"} {
+    repair_timing -setup -setup_margin $margin
+  } else {
+    repair_timing -setup -setup_margin $margin -few_cells
+  }
 }
 
 # Hold repair pads only the endpoints that miss the margin (-hold_missed_only). By default the tool also pads the
