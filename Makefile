@@ -11,23 +11,32 @@ include tools/tools.mk
 include make/flow.mk
 include make/checks.mk
 include make/eco.mk
+include make/grade.mk
 include make/handoff.mk
 include make/proofs.mk
 
-.PHONY: help ci model model-test cases signoff-ci signoff
+.PHONY: help ci model model-test cases signoff-ci signoff signoff-release
 
 # Landing checks
 
-ci: model-test signoff-ci flow-ci checks-ci eco-model-test eco-signoff-ci
+ci: model-test signoff-ci flow-ci checks-ci eco-model-test eco-signoff-ci grade-ci
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
 
 # Sign-off: every result from the committed files to GDS, the own checks, the whole sign-off run, then the
 # cell count by class with that run's power; then functional ECO 1 on that layout with its own checks, sign-off
-# run and cell count, and the hand-off views of the ECO's layout, whose IR report comes from its sign-off run.
+# run and cell count, and the hand-off views of the ECO's layout, whose IR report comes from its sign-off run;
+# then the 1 GHz grade's sign-off, cell count and views. The grade's layout and own checks run beside release
+# 1.2's chain, and its sign-off run after that chain, so that two sign-off runs never share the machine.
 # Every step runs even when one misses, and a miss fails the target as sign-off's FAIL does.
-signoff: flow-layout
+signoff: flow-layout eco-src
+	status=0; \
+	$(MAKE) -j2 --output-sync=recurse signoff-release grade-prepare || status=1; \
+	$(MAKE) grade-signoff-run || status=1; \
+	exit $$status
+
+signoff-release:
 	status=0; \
 	$(MAKE) -k checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff || status=1; \
@@ -35,13 +44,14 @@ signoff: flow-layout
 	$(MAKE) -k eco-checks || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
 	$(MAKE) eco-cell-report || status=1; \
-	$(MAKE) -k handoff || status=1; \
+	$(MAKE) -k handoff-release || status=1; \
 	exit $$status
 
 help:
 	@echo "make ci         checks that run on every landing"
-	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then ECO 1 and its sign-off"
-	@echo "make handoff    the views for the switch top, from the ECO's routed block"
+	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, then ECO 1 and the 1 GHz grade"
+	@echo "make handoff    the views for the switch top, from the ECO's routed block and from the 1 GHz grade"
+	@echo "make grade-layout  the 1 GHz grade's layout under build/grade1ghz"
 	@echo "make eco-src    the patched RTL, bench and model of ECO 1 under build/eco1/src"
 	@echo "make model      model check of the round rules (outside CI, needs rumur)"
 	@echo "make cases      regenerate tests/cases from the reference model"

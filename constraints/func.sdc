@@ -1,6 +1,11 @@
 # are_top functional mode (times in ps, loads in fF)
 
-set core_period 1176.5
+# Core period of the speed grade, 850 MHz unless the grade's run sets it
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 1176.5
+}
 set fabric_period 4000.0
 
 # Core clock

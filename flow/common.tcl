@@ -60,6 +60,26 @@ proc hold_pass_hop {} {
   return $nets
 }
 
+# Hold at the register pins that input ports reach, kept to the margin by one delay cell at each pin whose setup
+# has room. The hold repair would put its cells on the port's net ahead of the split, where they slow every load
+# of the port, clock gate enables too, so the stages run this first, with the fast corner's derates.
+proc pad_port_hold {margin} {
+  set short {}
+  foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path endpoint]
+    if {[sta::Pin_is_top_level_port $pin] || [[[sta::sta_to_db_pin $pin] getInst] isDoNotTouch]} continue
+    lappend short $pin
+  }
+  use_derates SS
+  set room [lmap pin $short { expr {[sta::time_sta_ui [get_property $pin slack_max]] > $::port_hold_setup_room ? $pin : [continue]} }]
+  use_derates FF
+  foreach pin $room {
+    insert_buffer -buffer_cell $::port_hold_cell -load_pins [list $pin] -buffer_name port_hold -net_name port_hold_net
+  }
+  list [llength $short] [llength $room]
+}
+
 proc save_stage {stage} {
   write_db $::flow_dir/$stage.odb
   write_def $::flow_dir/$stage.def

@@ -352,12 +352,19 @@ puts "clock tree: $gate_count gates, $copy_count copies"
 # Macro clock pins
 # A macro clock pin takes 25 fF, more than a gate drives within the clock slew limit at SS, so each macro's gate
 # drives a buffer at the pin.
+# Where placement left a gate farther from its pin than macro_clock_reach, a repeater halfway drives the buffer.
 set macro_gates {}
 foreach pair $macro_pins {
   lassign $pair iterm net
   lassign [$iterm getAvgXY] found x y
-  set buffer [drive [[$iterm getInst] getName]_clock $clock_leaf_cell [um $x] [um $y] [list $iterm]]
-  [lindex $buffer 0] connect $net
+  set name [[$iterm getInst] getName]_clock
+  set input [lindex [drive $name $clock_leaf_cell [um $x] [um $y] [list $iterm]] 0]
+  lassign [[[$net getFirstOutput] getInst] getLocation] gate_x gate_y
+  if {$macro_clock_reach > 0 && [um [expr {abs($gate_x - $x) + abs($gate_y - $y)}]] > $macro_clock_reach} {
+    set input [lindex [drive ${name}_repeater $clock_leaf_cell [um [expr {($x + $gate_x) / 2}]] \
+      [um [expr {($y + $gate_y) / 2}]] [list $input]] 0]
+  }
+  $input connect $net
   lappend macro_gates [[$net getFirstOutput] getInst]
 }
 
@@ -700,10 +707,15 @@ puts "clock tree: $trunk_resized trunk branches resized for balance"
 # back, because the core clock's skew check counts the macros' clock pins too, and so is one that takes the
 # upper net's transition past the leaf balance's limit.
 proc macro_of {gate} {
-  foreach load [net_loads [[repeater_output [[lindex [net_loads [[$gate findITerm GCLK] getNet]] 0 0] getInst]] getNet]] {
-    set inst [[lindex $load 0] getInst]
-    if {[[$inst getMaster] isBlock]} { return $inst }
+  set net [[$gate findITerm GCLK] getNet]
+  foreach step {1 2 3} {
+    set net [[repeater_output [[lindex [net_loads $net] 0 0] getInst]] getNet]
+    foreach load [net_loads $net] {
+      set inst [[lindex $load 0] getInst]
+      if {[[$inst getMaster] isBlock]} { return $inst }
+    }
   }
+  error "clock tree: no macro behind [$gate getName]"
 }
 
 proc macro_hold {macro} {

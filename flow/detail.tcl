@@ -125,7 +125,14 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 detailed_placement
 
 estimate_parasitics -placement
-repair_setup $repair_setup_margin
+if {[llength $repair_setup_kept_cells]} {
+  set_dont_use $repair_setup_kept_cells
+}
+repair_setup $repair_setup_margin $repair_setup_scope
+if {[llength $repair_setup_kept_cells]} {
+  unset_dont_use $repair_setup_kept_cells
+  set_dont_use $dont_use_cells
+}
 
 # Setup repair leaves some new nets over the slew limit.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

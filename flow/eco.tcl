@@ -66,6 +66,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # repairs run twice.
   unset_dont_use $hold_delay_cells
   use_derates FF
+  if {$port_hold_margin > 0} {
+    lassign [pad_port_hold $port_hold_margin] short padded
+    puts "eco: round $round, $short input port paths under $port_hold_margin ps of hold, $padded padded"
+  }
   repair_hold $eco_hold_margin
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_hold $eco_hold_margin

@@ -38,6 +38,10 @@ repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_setup $route_setup_margin
 unset_dont_use $hold_delay_cells
 use_derates FF
+if {$port_hold_margin > 0} {
+  lassign [pad_port_hold $port_hold_margin] short padded
+  puts "route: $short input port paths under $port_hold_margin ps of hold, $padded padded"
+}
 repair_hold $route_hold_margin
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_hold $route_hold_margin

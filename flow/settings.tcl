@@ -133,6 +133,10 @@ set place_seed 42
 set repair_slew_margin 10
 set repair_cap_margin 10
 set repair_setup_margin 20
+# Cells that the setup repair of the placement may change: those of failing paths, or all
+set repair_setup_scope failing
+# Cells that this repair may not choose, beside the ones that no step uses
+set repair_setup_kept_cells {}
 # Sizes, by kind, of the inverters and buffers that drive macro inputs
 set macro_driver_cells {INV INVx4 BUF BUFx4}
 
@@ -184,6 +188,8 @@ set cts_setup_margin 20
 # The routed tree reads the lead 8 to 12 ps wider than the estimates (runs w3, w5 and g4), so the budget keeps
 # that much under the limit, and some more.
 set macro_hold_target 10.0
+# Longest way in um from a macro's gate to the buffer at its clock pin; 0 keeps every buffer at its pin
+set macro_clock_reach 0
 set macro_lift_limit 4
 set macro_skew_budget 58.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -200,6 +206,11 @@ set route_rounds 100
 # asks at SS (runs w2, w4 and w6).
 set route_setup_margin 50
 set route_hold_margin 10
+# Hold kept at the register pins that input ports reach, ahead of the hold repair of routing and of the ECO
+# round, by one delay cell at each pin whose setup has room; 0 leaves it to the hold repair
+set port_hold_margin 0
+set port_hold_setup_room 60.0
+set port_hold_cell HB1xp67_ASAP7_75t_R
 
 # Fill and netlist
 set fill_cells {}
@@ -219,3 +230,9 @@ set data_slew_limit 80.0
 set clock_slew_limit 40.0
 set trunk_layer_names {M6 M7}
 set trunk_share_min 95.0
+
+# Speed grade
+# A grade's file changes only what its period needs, after every setting above.
+if {[info exists ::env(FLOW_GRADE)]} {
+  source [file join [file dirname [info script]] grade_$::env(FLOW_GRADE).tcl]
+}

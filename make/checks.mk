@@ -36,11 +36,12 @@ RESET_NETLIST ?= $(SYNTH_NETLIST)
 RESET_BENCH = $(CLOCK_GATE_MODEL) $(MACRO_MODELS) $(RESET_FILES) scripts/reset_unknown_tb.sv
 RESET_NETLIST_BENCH = $(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLIST) scripts/reset_unknown_tb.sv
 
-.PHONY: cell-report checks checks-ci checks-faults check-slew check-skew check-slvt check-slvt-placed check-trunk \
+.PHONY: cell-report checks checks-ci checks-faults check-slew check-skew check-hold-margin check-slvt check-slvt-placed check-trunk \
   check-floorplan-final check-scan check-reset check-reset-synth \
   fault-clock-net fault-trunk fault-slvt fault-scan fault-reset fault-scan-enable
 
-checks: check-slew check-skew check-slvt check-trunk check-floorplan-final check-scan check-reset check-reset-synth
+checks: check-slew check-skew check-hold-margin check-slvt check-trunk check-floorplan-final check-scan check-reset \
+  check-reset-synth
 checks-ci: flow-check check-slvt-placed check-reset fault-slvt fault-reset fault-scan-enable
 
 # Placed cells by class and source, with power from the sign-off run's table of instances
@@ -65,6 +66,13 @@ check-slew-%: $(CHECK_SPEF)
 check-skew: $(addprefix check-skew-,$(CHECK_CORNERS))
 check-skew-%: $(CHECK_SPEF)
 	$(call run_check,scripts/check_clock_skew.tcl,$(CHECK_LOGS)/clock_skew_$*.log,$(call timing_env,func-$*))
+
+# Hold endpoints within 5 and 10 ps of the limit by corner, reported, with the worst hold slack held to 0
+check-hold-margin: $(addprefix check-hold-margin-,$(CHECK_CORNERS))
+check-hold-margin-%: $(CHECK_SPEF)
+	$(call run_check,scripts/report_hold_margin.tcl,$(CHECK_LOGS)/hold_margin_$*.log,$(call timing_env,func-$*))
+	grep -h '^REPORT' $(CHECK_LOGS)/hold_margin_$*.log
+	[ $$(grep -c '^REPORT hold_endpoints_under_' $(CHECK_LOGS)/hold_margin_$*.log) -eq 2 ]
 
 # Cell and wire shares
 check-slvt: $(CHECKS_LAYOUT)
@@ -111,6 +119,7 @@ fault-clock-net: $(CHECK_SPEF) tests/faults/heavy_clock_net.py
 	python3 tests/faults/heavy_clock_net.py $(CHECK_SPEF) $(HEAVY_SPEF)
 	$(call expect_miss,$(call run_check,scripts/check_clock_slew.tcl,$(FAULT_DIR)/clock_slew.log,$(heavy_env)),$(FAULT_DIR)/clock_slew.log)
 	$(call expect_miss,$(call run_check,scripts/check_clock_skew.tcl,$(FAULT_DIR)/clock_skew.log,$(heavy_env)),$(FAULT_DIR)/clock_skew.log)
+	$(call expect_miss,$(call run_check,scripts/report_hold_margin.tcl,$(FAULT_DIR)/hold_margin.log,$(heavy_env)),$(FAULT_DIR)/hold_margin.log)
 
 LOW_TRUNK_DEF = $(FAULT_DIR)/low_clock_trunk.def
 

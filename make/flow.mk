@@ -13,23 +13,29 @@ $(error FLOW_HOME is not set; it must name the OpenROAD flow scripts' flow folde
 endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/are_top.toml
+# A speed grade's core period in ps and its settings file (flow/grade_NAME.tcl); both empty for 850 MHz
+CORE_PERIOD ?=
+FLOW_GRADE ?=
 
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call design_key,top)
 DESIGN_FILES := $(call design_key,files)
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
-FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl
+FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl \
+  $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
-  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR)
+  FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(grade_env)
+grade_env = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE))
 
 # A stage that fails leaves no database behind, so that the next run starts it again.
 .DELETE_ON_ERROR:
 
-# $(call content_key,FILES,WORDS): the key file changes only when the files' content or the words change
-content_key = mkdir -p $(@D) && { cat $(1); echo '$(2)'; } | sha256sum > $@.new && \
-  if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+# $(call content_key,FILES,WORDS): the key file changes only when the files' content or the words change. Its
+# temporary copy is named by the shell's process, since two makes may check one key at once.
+content_key = mkdir -p $(@D) && { cat $(1); echo '$(2)$(if $(grade_env), $(grade_env))'; } | sha256sum > $@.$$$$ && \
+  if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: flow flow-ci flow-synth flow-floorplan flow-pdn flow-scan flow-place flow-detail flow-timing \
   flow-check flow-equiv flow-early flow-clean flow-stamp flow-cts flow-route flow-final flow-gds flow-eco flow-layout
@@ -53,7 +59,8 @@ flow-layout: flow-gds
 flow-stamp:
 
 # Synthesis
-$(SYNTH_DIR)/synth.key: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl $(CONSTRAINTS) flow-stamp
+$(SYNTH_DIR)/synth.key: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl) \
+  $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^),$(DESIGN_TOP) $(DESIGN_FILES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key

@@ -21,12 +21,17 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
   $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-.PHONY: handoff handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged fault-handoff-sdc \
-  fault-pass-latency fault-abutment fault-lef-unchanged picture picture-eco
+.PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged \
+  check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
+  picture-eco
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
-handoff: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency check-abutment \
-  check-lef-unchanged handoff-ir
+handoff: handoff-release grade-handoff
+
+handoff-release: handoff-views check-lef-unchanged
+
+handoff-views: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency \
+  check-abutment handoff-ir
 
 # Copies
 # The flow's GDS rule goes by the content of its inputs, so a layout rebuilt unchanged keeps its GDS.
@@ -136,6 +141,22 @@ lef_compare = mkdir -p $(dir $(3)) && { sha256sum $(1) $(2); diff $(2) $(1) | he
 check-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF)
 	$(call lef_compare,$<,$(BASE_LEF),$(HANDOFF_REPORTS)/lef_unchanged.log)
 
+# A speed grade's abstract against release 1.2's: the header, outline and every pin, the M9 straps of VDD and
+# VSS among them, must be the same byte for byte, and only the obstructions may differ.
+RELEASE_LEF ?= $(BUILD)/handoff/are_top.lef
+
+# $(call lef_outline_compare,LEF,RELEASE,LOG)
+lef_outline_compare = mkdir -p $(dir $(3)) && { sha256sum $(1) $(2); \
+  diff <(sed '/^  OBS/,/^  END$$/d' $(2)) <(sed '/^  OBS/,/^  END$$/d' $(1)) | head -20; \
+  lines=$$(diff <(sed '/^  OBS/,/^  END$$/d' $(2)) <(sed '/^  OBS/,/^  END$$/d' $(1)) | grep -c '^[<>]'); \
+  pins=$$(grep -c '^  PIN ' $(1)); obs=$$(diff $(2) $(1) | grep -c '^[<>]'); \
+  echo "pins $$pins, lines changed in all $$obs"; verdict=$$([ $$lines -eq 0 ] && [ $$pins -gt 0 ] && echo PASS || echo FAIL); \
+  echo "CHECK lef_lines_changed_outside_obstructions $$lines 0 $$verdict"; [ $$verdict = PASS ]; } > $(3) 2>&1; status=$$?; \
+  grep -h '^CHECK\|^pins' $(3); exit $$status
+
+check-lef-outline: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF)
+	$(call lef_outline_compare,$<,$(RELEASE_LEF),$(HANDOFF_REPORTS)/lef_outline.log)
+
 # The checks on damaged copies of their inputs
 handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged
 
@@ -174,6 +195,14 @@ fault-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF) scripts/check_abutme
 	python3 scripts/check_abutment_moved_pin.py $< $(MOVED_LEF)
 	if ( $(call lef_compare,$(MOVED_LEF),$(BASE_LEF),$(MOVED_LEF_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
 	grep -q '^CHECK lef_lines_changed [1-9][0-9]* 0 FAIL$$' $(MOVED_LEF_LOG)
+
+MOVED_OUTLINE_LOG = $(HANDOFF_FAULTS)/lef_outline.log
+
+fault-lef-outline: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF) scripts/check_abutment_moved_pin.py
+	mkdir -p $(HANDOFF_FAULTS)
+	python3 scripts/check_abutment_moved_pin.py $< $(MOVED_LEF)
+	if ( $(call lef_outline_compare,$(MOVED_LEF),$(RELEASE_LEF),$(MOVED_OUTLINE_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
+	grep -q '^CHECK lef_lines_changed_outside_obstructions [1-9][0-9]* 0 FAIL$$' $(MOVED_OUTLINE_LOG)
 
 # The README's layout picture, drawn by OpenROAD's viewer from the final DEF
 PICTURE_PNG ?= doc/images/are_top.png

@@ -1,15 +1,5 @@
-# Galveston-ARE sign-off settings that the release and its ECOs share: modes, macros, scan, ports, crossings,
-# power and the goals of release 1.1
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Galveston-ARE sign-off settings that every configuration of are_top shares: macros, scan, ports, crossings and
+# the power run
 
 # Macros
 
@@ -104,25 +94,5 @@ reason = "the slave takes every access as a word, tells a transfer by HTRANS[1] 
 
 [power]
 mode = "func"
-workload = "test=workload"
-# Added to what each macro's Liberty gives at the workload (0.774 mW for an ingress macro and 0.698 mW for an
-# output macro on average, from sign-off's power report), so that each counts as 3.0 and 1.5 mW in total
-macro_mw.fakeram7_256x256 = 2.226
-macro_mw.fakeram_256x128 = 0.802
 sources.VDD = [["M9", 20.740, 25.0], ["M9", 20.740, 75.0], ["M9", 20.740, 125.0], ["M9", 20.740, 175.0], ["M9", 45.740, 25.0], ["M9", 45.740, 75.0], ["M9", 45.740, 125.0], ["M9", 45.740, 175.0], ["M9", 70.740, 25.0], ["M9", 70.740, 75.0], ["M9", 70.740, 125.0], ["M9", 70.740, 175.0], ["M9", 95.740, 25.0], ["M9", 95.740, 75.0], ["M9", 95.740, 125.0], ["M9", 95.740, 175.0], ["M9", 120.740, 25.0], ["M9", 120.740, 75.0], ["M9", 120.740, 125.0], ["M9", 120.740, 175.0], ["M9", 145.740, 25.0], ["M9", 145.740, 75.0], ["M9", 145.740, 125.0], ["M9", 145.740, 175.0], ["M9", 170.740, 25.0], ["M9", 170.740, 75.0], ["M9", 170.740, 125.0], ["M9", 170.740, 175.0], ["M9", 195.740, 25.0], ["M9", 195.740, 75.0], ["M9", 195.740, 125.0], ["M9", 195.740, 175.0], ["M9", 220.740, 25.0], ["M9", 220.740, 75.0], ["M9", 220.740, 125.0], ["M9", 220.740, 175.0], ["M9", 245.740, 25.0], ["M9", 245.740, 75.0], ["M9", 245.740, 125.0], ["M9", 245.740, 175.0], ["M9", 270.740, 25.0], ["M9", 270.740, 75.0], ["M9", 270.740, 125.0], ["M9", 270.740, 175.0], ["M9", 295.740, 25.0], ["M9", 295.740, 75.0], ["M9", 295.740, 125.0], ["M9", 295.740, 175.0]]
 sources.VSS = [["M9", 8.240, 25.0], ["M9", 8.240, 75.0], ["M9", 8.240, 125.0], ["M9", 8.240, 175.0], ["M9", 33.240, 25.0], ["M9", 33.240, 75.0], ["M9", 33.240, 125.0], ["M9", 33.240, 175.0], ["M9", 58.240, 25.0], ["M9", 58.240, 75.0], ["M9", 58.240, 125.0], ["M9", 58.240, 175.0], ["M9", 83.240, 25.0], ["M9", 83.240, 75.0], ["M9", 83.240, 125.0], ["M9", 83.240, 175.0], ["M9", 108.240, 25.0], ["M9", 108.240, 75.0], ["M9", 108.240, 125.0], ["M9", 108.240, 175.0], ["M9", 133.240, 25.0], ["M9", 133.240, 75.0], ["M9", 133.240, 125.0], ["M9", 133.240, 175.0], ["M9", 158.240, 25.0], ["M9", 158.240, 75.0], ["M9", 158.240, 125.0], ["M9", 158.240, 175.0], ["M9", 183.240, 25.0], ["M9", 183.240, 75.0], ["M9", 183.240, 125.0], ["M9", 183.240, 175.0], ["M9", 208.240, 25.0], ["M9", 208.240, 75.0], ["M9", 208.240, 125.0], ["M9", 208.240, 175.0], ["M9", 233.240, 25.0], ["M9", 233.240, 75.0], ["M9", 233.240, 125.0], ["M9", 233.240, 175.0], ["M9", 258.240, 25.0], ["M9", 258.240, 75.0], ["M9", 258.240, 125.0], ["M9", 258.240, 175.0], ["M9", 283.240, 25.0], ["M9", 283.240, 75.0], ["M9", 283.240, 125.0], ["M9", 283.240, 175.0]]
-
-# Goals of release 1.1, which take back the repair and hold cells of release 1.0 at their causes. The goal of
-# at most 60,000 placed standard cells is held by the own cell report (make cell-report).
-
-[[goal]]
-figure = "cell_area_um2"
-max = 8800
-
-[[goal]]
-figure = "power_mw"
-max = 54.0
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.035
