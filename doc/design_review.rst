@@ -678,3 +678,128 @@ functional ECO 1.
      - minor
      - Added.
      - ``make eco-model-test``
+
+
+Release 1.3, the 1 GHz grade
+----------------------------
+
+Release 1.3 adds a 1 GHz grade of release 1.2 (see the specification's
+section "Speed grade at 1 GHz"). The requirements and the first version of
+that section were read by a reviewer who had no part in the plan, with the
+class table of release 1.2's paths at SS, its worst read path and sign-off's
+timing reports of trial layouts ``t1`` and ``t2``. The reviewer recomputed
+the budget of every class at 1.0 ns and worked the read cycle, the port
+paths, the crossings' bounds, power and IR through it. Twelve findings came
+back, below with what became of them. The read cycle (867.3 ps against
+1,000), the port budgets at register pins, the pass-through, the power
+estimate (61.3 mW against the goal of 63.5 mW), the IR estimate (1.6% and
+1.7%), the SLVT share and the reset lengths were found right. The runs are
+in the run record of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The class table left out six classes that fail at 1.0 ns, among them
+       the ingress's clock gate enables (8,003 ends, -50.9 ps), lane sum to
+       operand select (-80.8 ps) and the macros' gate enables (-95.7 ps), so
+       15 classes fail, by 8 to 120 ps, and the three reasons given did not
+       cover four of them.
+     - moderate
+     - The table now has every class, and a fourth reason: every clock
+       gate's enable is due about 75 ps before its registers' edge and asks
+       68 ps of setup.
+     - sign-off's slack check on the grade's layout (run k1 and the closing
+       run)
+   * - G2
+     - The bank select's registers reach the operand registers with +2.0 ps
+       at 1.0 ns, and the credits and the reset synchronizer's fanout end
+       under the repairs' aim of 50 ps, where the plan said the read cycle
+       needs no change.
+     - moderate
+     - Listed in the table, with the note that they are repaired too.
+     - sign-off's slack check (run k1)
+   * - G3
+     - The row "Crossings, +602.0 ps" was the configuration registers'
+       paths into the tracker, a core-clock class that goes to +425.5 ps.
+       The crossings read +773.1 ps.
+     - moderate
+     - Row relabelled, and a crossings row added.
+     - the table
+   * - G4
+     - The text said the scan outputs lose 88 ps more than the other ports,
+       where they lose 88 ps in all.
+     - moderate
+     - Corrected.
+     - the table
+   * - G5
+     - The setup budgets of 325 and 435 ps hold at register pins, not at a
+       clock gate's enable, where ``child_flit_valid`` has about 180 ps and
+       ``parent_ready`` about 280 ps from the pin.
+     - moderate
+     - The specification gives both budgets.
+     - sign-off's slack check: the child links' valid inputs into their
+       input gates are the grade's worst setup paths (run k1)
+   * - G6
+     - In run ``t2`` a hold cell on ``parent_ready`` ahead of its split took
+       63 ps from the egress's gate enables (setup -28.5 ps). The pad at the
+       register pin ran after the hold repair of routing and of the ECO
+       round, which could still pad the port's net.
+     - high
+     - The routing stage and the ECO round pad the input ports' register
+       pins first (``pad_port_hold``), so their hold repair finds nothing
+       left on the ports' nets.
+     - run ``t6`` and later: no hold cell on an input port's net ahead of
+       its split in the worst port paths, setup met
+   * - G7
+     - The port hold budget is not zero from the mean arrival: with the
+       reference timed early and the capture late, a child link's path must
+       take about 65 ps at SS and 47 ps at FF, which run ``t1`` missed by
+       0.7 and 0.5 ps.
+     - moderate
+     - Stated in the specification. The pad at the pin keeps 20 ps at FF on
+       the flow's extraction, 10 ps more than the hold repair.
+     - sign-off's hold checks at SS and FF (run k1)
+   * - G8
+     - Reason 1's figures were wrong: the worst lane path has a hold cell
+       and five fanout buffers (268 ps) and its 22 lane cells are mostly LVT
+       and SLVT already, not of regular threshold voltage.
+     - moderate
+     - Restated. The grade relies on the whole repair's sizing and
+       rebuffering, not on threshold swaps.
+     - the specification
+   * - G9
+     - The worst macro input path runs from the tracker to child 2's macro
+       in the west quad, not from the ingress band to the east quad.
+     - moderate
+     - Restated: the write enables run from the tracker to both quads.
+     - sign-off's slack check (run k1)
+   * - G10
+     - The bounds of 100 core cycles were stated only at exactly 250 MHz,
+       so a fabric clock a few ppm slow was outside them. From the RTL they
+       are 12 + 8F and 8 + 12F core cycles with F fabric-to-core ratio.
+     - minor
+     - The specification derives the bounds (down to about 130 MHz at
+       1 GHz), and the grade's bench adds a crossing run at a ratio of 7.
+     - bench run ``test=crossing +fabric_ratio=7 +period_ns=1.0``
+   * - G11
+     - The trunk balance at 30 ps leaves about 0.5 ps against 40 ps if the
+       routed excess of run ``t1`` repeats, and the plan did not name the
+       repeater before a far macro clock buffer.
+     - minor
+     - Both are in the specification, and the own check measures every
+       clock pin of the routed tree.
+     - own clock transition check (run k1)
+   * - G12
+     - The plan did not say which figures stay in cycles: ``TIMEOUT`` reaches
+       16.78 ms at most, and the interface document gave only 850 MHz.
+     - minor
+     - The specification says that every count of the core is in core
+       cycles, and the interface document gives both clocks.
+     - the documents

@@ -15,7 +15,7 @@ synchronous to ``fab_clk``, and the resets.
 ====================  =====  =========  ========  ==========================================
 Port                  Dir    Width      Clock     Meaning
 ====================  =====  =========  ========  ==========================================
-``core_clk``          in     1                    core clock, 850 MHz
+``core_clk``          in     1                    core clock, 850 MHz (1 GHz for the 1 GHz grade)
 ``core_rst_n``        in     1          async     core reset, active low
 ``fab_clk``           in     1                    fabric clock, 250 MHz
 ``fab_rst_n``         in     1          async     fabric reset, active low
@@ -181,7 +181,10 @@ reads 0x0001.
 
 A write of ``CTRL``, ``MASK``, ``TIMEOUT`` or ``CLEAR`` takes effect in the
 core within 100 core cycles after its data phase, once the configuration is
-valid. Writes of ``CLEAR`` are commands. Bits written before the next
+valid. Both bounds of 100 core cycles hold for a fabric clock from a quarter
+of the core clock up to 250 MHz at 850 MHz, and from about 130 MHz up to
+250 MHz with the 1 GHz grade. ``TIMEOUT`` and every other count of the core
+are in core cycles, so their time follows the grade's clock. Writes of ``CLEAR`` are commands. Bits written before the next
 configuration word leaves are merged, so two writes of the same bit closer
 together than that act once.
 

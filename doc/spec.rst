@@ -972,3 +972,179 @@ patched RTL and to the patched RTL itself. Its configuration for the ECO
 takes release 1.1's routed layout as the start, keeps its placement, clock
 tree, pins and outline, and allows no moved cell, at most 200 added cells and
 at most 400 rerouted nets.
+
+
+
+Speed grade at 1 GHz
+--------------------
+
+Release 1.3 adds a second speed grade: the function of release 1.2, ECO 1
+included, with ``core_clk`` at 1.0 ns, at the same long-life corner and
+derates and under every other limit of the specification. It is dropped into
+the slot of the 850 MHz block, so it keeps the outline, the pins in their
+places and the M9 straps where the switch's grid lands on them. The fabric
+clock stays at 250 MHz and scan shift at 100 MHz. The RTL is release 1.2's,
+the copy that ``make eco-src`` patches, and the layout is made anew from it
+by the same flow at the shorter period, with the settings of
+``flow/grade_1ghz.tcl``. Release 1.2 at 850 MHz stays as it is.
+
+Everything that the RTL counts is in cycles of its own clock, so it keeps its
+count and shrinks in time: the throughput of one result row every 8 cycles,
+the reset lengths, the 100-cycle bounds of the crossings and the time-out.
+The 24-bit ``TIMEOUT`` reaches 16.78 ms at most (19.74 ms at 850 MHz), and
+software that sets it from a time must use the grade's period.
+
+Timing budget at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period loses 176.5 ps and the derates and the 35 ps of uncertainty stay.
+Port budgets are fixed times from the mean clock arrival, so every port path
+loses the whole 176.5 ps too. The scan outputs, which are held to half a
+period in ``func``, lose 88 ps, half as much. The crossings keep their bound
+of 1.0 ns, the AHB-Lite side keeps its 4 ns clock and shift keeps its 10 ns.
+
+We took the budget from the paths of release 1.2, timed at SS in ``func``
+with sign-off's parasitics of run h1 and the constraints at 850 MHz. The
+table gives the worst slack of each class of path, and what it becomes when
+the same layout is timed at 1.0 ns. For the read cycle the slack is that of
+the worst path that starts at a macro's clock, since the operand registers'
+worst paths start at the bank select's registers, which have a row of their
+own.
+
+==============================================  ======  =======  ========
+Class of path at SS, worst slack in ps          Ends    850 MHz  1.0 ns
+==============================================  ======  =======  ========
+Read cycle, macro to operand register           256     +309.2   +132.7
+Bank select registers to operand register       260     +178.5   +2.0
+Lane, load flags to operand select              486     +56.9    -119.6
+Lane, sum to operand select                     70      +95.7    -80.8
+Lane, operand select to align                   530     +434.0   +257.5
+Lane, align to add                              363     +63.6    -112.9
+Lane, add to normalize and round                263     +61.2    -115.3
+Macro inputs (write data, address, enable)      2,404   +59.8    -116.7
+Macro clock gate enables                        8       +80.8    -95.7
+Ingress to ingress (mostly clock gate enables)  8,003   +125.6   -50.9
+Ingress to tracker                              103     +69.5    -107.0
+Tracker to tracker                              1,565   +81.1    -95.4
+Tracker to ingress                              81      +168.4   -8.1
+Egress to egress                                1,667   +164.7   -11.8
+Core reset synchronizer to ingress gates        64      +212.1   +35.6
+Configuration registers to tracker              16      +602.0   +425.5
+Child links in                                  1,168   +64.4    -112.1
+Credits out                                     8       +225.7   +49.2
+Parent port out                                 266     +316.5   +140.0
+Parent ready in                                 36      +88.5    -88.0
+Pass-through, in to west stage                  576     +345.1   +168.6
+Pass-through, hop                               576     +713.6   +537.1
+Pass-through, east stage to out                 576     +382.2   +205.7
+Scan outputs in ``func``                        48      +63.8    -24.5
+Crossings (bound of 1.0 ns)                     216     +773.1   +773.1
+==============================================  ======  =======  ========
+
+The read cycle, the pass-through stages and the outputs of the parent port
+keep their margins, so the macros, the select's channel and the edge columns
+stay where they are. The read cycle of the first table in `Timing budget`_
+becomes 867 ps against 1,000, of which the wire from the west quad to the
+lanes and the second level of the select take 430 ps. The bank select's
+control registers, which steer the operand multiplexers of all eight lanes,
+end at +2 ps, and the credits and the reset synchronizer's fanout under the
+repairs' aim of 50 ps, so these are repaired too.
+
+Every class that fails at 1.0 ns fails by 8 to 120 ps, and in release 1.2
+it fails for one of four reasons:
+
+* Release 1.1's repairs change only the cells of failing paths, and at
+  850 MHz they left the long paths as placement made them. In the worst lane
+  path the combiner's ``load`` flag passes a hold cell and five fanout
+  buffers (268 ps) before 22 lane cells (672 ps, already 11 of them LVT and 6
+  SLVT).
+* The macros' write enables are the tracker's judgement of a row, and they
+  run from the tracker in the center column to the pins on the macros in
+  both quads, through chains of weak repeaters (up to 300 ps of wire).
+* Every clock gate's enable, inside the design as well, is due about 75 ps
+  before the registers' edge, because the gate's clock pin is one stage ahead
+  of its registers, and the gate asks 68 ps of setup. Enables are due at
+  1,319 to 1,384 ps at 850 MHz, against 1,420 to 1,480 ps at register pins.
+* Input ports into a clock gate's enable (``child_flit_valid``,
+  ``parent_ready``) have their budget from the mean clock arrival, so they
+  pay the gate's lead and setup out of the port budget. From the pin to the
+  enable that leaves about 180 ps for a child link and 280 ps for
+  ``parent_ready``, where a register pin has 325 and 435 ps.
+
+The grade therefore keeps the RTL and the floorplan and changes the
+repairs. Synthesis runs at 1.0 ns, and after placement every cell is sized
+and buffered together for the new period rather than only the cells of
+failing paths, which rebuilds the fanout chains, sizes the lanes' gates and
+the enables' logic, and brings the tracker's outputs to the macros on
+stronger repeaters. Scan flops stay at x1 and x2 in that repair, because the
+x4 flop's clock pin takes 0.58 fF against 0.45 fF and would overload the
+clock gates' groups. The placement's timing is the gate for routing. The
+read cycle, the pass-through and the crossings need no change.
+
+Port paths are squeezed from both sides at 1.0 ns. The launch reference is
+timed early and the capturing register late, so a child link's path from
+pin to register must take at least about 65 ps at SS (where the hold check
+carries the aging derate on its capture clock) and 47 ps at FF, while it may
+take at most about 240 ps for setup. A hold cell that the repair puts on a
+port's net ahead of its split slows every load of the port, the clock gate
+enables among them (run t2 missed setup by 28.5 ps so). The routing stage
+and the ECO round therefore pad every register pin that an input port reaches
+with under 20 ps of hold at FF by one delay cell at the pin, before their
+hold repair, which then finds nothing to pad on the port's net. A pin is
+padded only where its setup at SS keeps 60 ps.
+
+The child links' valid inputs into their input registers' clock gates stay
+the tightest paths of the grade. The only lever left after sizing is the
+RTL: a flit register ahead of the gate's enable, which would move the link's
+capture one cycle later and the credit loop with it. The built figures are in
+the run record of the grade.
+
+Clock tree and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree keeps its structure, trunk layers and cells, with two changes. Its
+balance keeps the nets that it sizes within 30 ps on the placement's
+estimates rather than 34 ps, because the routed trunk read up to 9.5 ps above
+the estimate at the loads of a node that the balance had slowed (run t1).
+That leaves about 0.5 ps against the limit of 40 ps if the excess is the
+same, and the own check measures every clock pin of the routed tree. Where
+placement leaves a macro's clock gate more than 60 um from the macro's clock
+pin, a repeater halfway drives the buffer at the pin (child 5's gate stood
+98.7 um away in run t3, and its buffer's input read 40.3 ps). The macros are
+still clocked ahead of the registers for their hold, within the skew target.
+The read cycle gains from it, and the macros' input paths lose up to 58 ps,
+which the repairs see. The SLVT share stays far under the limit of 28%. The
+repair after placement takes cells to LVT first and leaves SLVT to the clock
+cells and a few paths.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Every switching figure of the core domain scales with the clock. Each
+ingress macro counts as 3.53 mW and each output macro as 1.76 mW (3.0 and
+1.5 mW at 850 MHz, times 1,000/850). The macros' Liberty gives 0.911 and
+0.821 mW at the workload at 1 GHz (release 1.2's figures scaled the same
+way), so the configuration adds 2.619 and 0.944 mW. Release 1.2 takes
+52.27 mW, of which 1.39 mW is leakage, so the same cells take about 61.3 mW
+at 1 GHz (slightly less, since the fabric domain does not scale). The goal is
+63.5 mW (54.0 mW scaled with the clock), which leaves about 2 mW for the
+grade's larger cells and their leakage. The static drop scales with the
+current, so release 1.2's 1.36% and 1.43% become about 1.6% and 1.7% against
+2% per rail, on the same grid and the same feed points.
+
+Crossings at 1 GHz
+~~~~~~~~~~~~~~~~~~
+
+Let F be the fabric period in core cycles (4 at 1 GHz, 3.4 at 850 MHz). A
+two-stage synchronizer and its capture cost three edges of the receiving
+clock. In ``are_cdc_config`` one round of the handshake is a core capture
+(3), the fabric side's view of the acknowledge (3F), the core's drop of the
+acknowledge (3) and the fabric side's view of that (3F), so 6 + 6F cycles. A
+write that just misses a load waits one round and a capture, 9 + 6F. The
+status snapshot is at most 6 + 9F old. With one more edge at each
+synchronizer for a sample that resolves late, these are 12 + 8F and 8 + 12F,
+44 and 56 core cycles at F = 4. The snapshot binds, and 8 + 12F stays within
+100 core cycles up to F = 7.67, so the bounds of 100 core cycles hold at
+1 GHz for a fabric clock from about 130 MHz up to 250 MHz. The grade's
+testbench runs the crossing test at fabric ratios of 4 and 7 (250 and
+143 MHz). In time the bound becomes 100 ns, against 118 ns at 850 MHz.
