@@ -786,7 +786,8 @@ in the run record of the grade.
        are 12 + 8F and 8 + 12F core cycles with F fabric-to-core ratio.
      - minor
      - The specification derives the bounds (down to about 130 MHz at
-       1 GHz), and the grade's bench adds a crossing run at a ratio of 7.
+       1 GHz), and the grade's bench runs the crossing test at a ratio of 7
+       in place of 4 (the sign-off command takes at most 12 runs).
      - bench run ``test=crossing +fabric_ratio=7 +period_ns=1.0``
    * - G11
      - The trunk balance at 30 ps leaves about 0.5 ps against 40 ps if the

@@ -1146,5 +1146,9 @@ synchronizer for a sample that resolves late, these are 12 + 8F and 8 + 12F,
 44 and 56 core cycles at F = 4. The snapshot binds, and 8 + 12F stays within
 100 core cycles up to F = 7.67, so the bounds of 100 core cycles hold at
 1 GHz for a fabric clock from about 130 MHz up to 250 MHz. The grade's
-testbench runs the crossing test at fabric ratios of 4 and 7 (250 and
-143 MHz). In time the bound becomes 100 ns, against 118 ns at 850 MHz.
+testbench runs the crossing test at a fabric ratio of 7 (143 MHz), and its
+other runs take the fabric clock at 250 MHz, a quarter of the core clock.
+The sign-off command takes at most 12 runs, so the grade's crossing run
+replaces the one at a ratio of 4, which release 1.2's configuration runs on
+the same RTL and bench. In time the bound becomes 100 ns, against 118 ns at
+850 MHz.

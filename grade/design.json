@@ -73,7 +73,6 @@
       "+test=resets_random +verilator+rand+reset+2 +verilator+seed+1 +period_ns=1.0",
       "+test=registers +period_ns=1.0",
       "+test=sharing +period_ns=1.0",
-      "+test=crossing +fabric_ratio=4 +period_ns=1.0",
       "+test=crossing +fabric_ratio=7 +period_ns=1.0",
       "+test=saturate +period_ns=1.0"
     ]
