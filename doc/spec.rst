@@ -1121,10 +1121,12 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Every switching figure of the core domain scales with the clock. Each
-ingress macro counts as 3.53 mW and each output macro as 1.76 mW (3.0 and
-1.5 mW at 850 MHz, times 1,000/850). The macros' Liberty gives 0.911 and
-0.821 mW at the workload at 1 GHz (release 1.2's figures scaled the same
-way), so the configuration adds 2.619 and 0.944 mW. Release 1.2 takes
+ingress macro counts as 3.53 mW and each output macro as 1.765 mW (3.0 and
+1.5 mW at 850 MHz, times 1,000/850). The macros' Liberty gives 0.831 to
+0.845 mW for an ingress macro and 0.799 mW for an output macro at the
+workload at 1 GHz (run t6), less than the 850 MHz figures scaled, since
+their leakage does not scale. The configuration therefore adds 2.693 and
+0.966 mW. Release 1.2 takes
 52.27 mW, of which 1.39 mW is leakage, so the same cells take about 61.3 mW
 at 1 GHz (slightly less, since the fabric domain does not scale). The goal is
 63.5 mW (54.0 mW scaled with the clock), which leaves about 2 mW for the

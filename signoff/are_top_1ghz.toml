@@ -23,14 +23,14 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Power of the macros at 1 GHz
-# Each macro counts as 3.53 and 1.76 mW in total, release 1.1's 3.0 and 1.5 mW scaled with the clock. The
-# additions are release 1.1's scaled the same way, since what the macros' Liberty gives at the workload scales
-# with the clock too.
+# Each macro counts as 3.53 and 1.765 mW in total, release 1.1's 3.0 and 1.5 mW scaled with the clock. Their
+# Liberty gives 0.831 to 0.845 mW for an ingress macro and 0.799 mW for an output macro at the workload at
+# 1 GHz (run t6), so the additions are 2.693 and 0.966 mW.
 
 [power]
 workload = "test=workload,period_ns=1.0"
-macro_mw.fakeram7_256x256 = 2.619
-macro_mw.fakeram_256x128 = 0.944
+macro_mw.fakeram7_256x256 = 2.693
+macro_mw.fakeram_256x128 = 0.966
 
 # Targets of the grade. The cap of 66,000 placed standard cells is held by the own cell report.
 
