@@ -130,6 +130,59 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - PASS
      - PASS
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with functional ECO 1, which makes the ``ABORTS``
+and ``LATE`` counters stop at 0xFFFF until ``CLEAR[8]`` instead of wrapping
+(:doc:`interface`). The ECO is made on release 1.1's routed database: 40
+cells are added in free sites, no cell is moved, and the outline, pins,
+clock tree and scan chains are release 1.1's. The specification's section
+"Functional ECO 1" gives the logic and the plan, and the run record
+`Functional ECO 1 <../runs/eco-1.rst>`__ the stage, its attempts and its runs.
+
+Release 1.2 is commit 78f18ed. Its release run r4 gave "SIGNOFF PASS
+are_top: 29 passed" for release 1.1's configuration, whose layout is the
+start of the ECO, and "SIGNOFF PASS are_top-eco1: 31 passed" for the ECO's,
+with the lock, the record, the ECO's fault, every own check and every
+hand-off check passing, in 42 minutes. Its figures are those of the closing
+run h1 (commit 55346c2), whose layouts it built again byte for byte. The
+check lines are in ``runs/signoff-h1-summary.txt`` and
+``runs/signoff-r4-summary.txt``.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+h1    55346c2  closing, ``--record``  SIGNOFF PASS, 28 and 30 passed
+r4    78f18ed  release                SIGNOFF PASS, 29 and 31 passed
+====  =======  =====================  ====================================================
+
+The ECO's own targets, beside every limit of the specification and release
+1.1's goals, were met as follows (run h1). Release 1.2's layout kept every
+other figure of release 1.1 within a few tenths: placed cells 58,165, cell
+area 8,377.1 um2, power 52.27 mW, setup +54.9 ps at SS, hold +7.5 ps at FF
+and +18.4 ps at SS.
+
+==========================================  =========  =================================
+Target                                      Bound      Release 1.2
+==========================================  =========  =================================
+Cells moved by the ECO (``cells_moved``)    0          0
+Cells added by the ECO (``cells_added``)    200        40
+Nets routed again (``nets_rerouted``)       400        93 (77 touched, 16 laid anew by
+                                                       the router)
+Counters at 0xFFFF                          stop       bench run ``test=saturate`` at
+                                                       RTL and on both netlists, and the
+                                                       equivalence of the routed netlist
+Abstract for the switch top                 unchanged  the same LEF as release 1.1
+==========================================  =========  =================================
+
+Release 1.2 kept release 1.1's open items and added two, which stay open in
+release 1.3: the ECO's stage finds the carry into bit 15 by the shape of
+release 1.1's netlist and does not check its polarity itself (sign-off's
+equivalence checks and the bench's gate-level runs do), and no bench run
+meets a ``CLEAR[8]`` with events in the same cycle (the outcome rests on
+sign-off's equivalence of the netlist with the RTL).
+
 Release 1.1
 -----------
 

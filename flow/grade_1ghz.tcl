@@ -13,9 +13,6 @@ set repair_setup_kept_cells {SDFHx3_* SDFHx4_* SDFLx3_* SDFLx4_*}
 # The trunk balance slowed a level-two node to a BUFx8 at 34 ps on the estimates, and the routed net read 43.5 ps
 # at its repeaters' inputs (run t1), so the balance keeps 30 ps.
 set balance_slew 30.0
-# A lane's operand gate drove 30 flops spread wider than in release 1.1, at 39.5 ps at its farthest flop (run
-# t6), so a gate takes at most 28 flops.
-set gate_sinks 28
 
 # Macro clocks
 # Placement left child 5's macro gate 98.7 um from the buffer at the macro's clock pin, whose input then read
