@@ -26,14 +26,14 @@ signoff-ci:
 
 # Sign-off: every result from the committed files to GDS, the own checks, the whole sign-off run, then the
 # cell count by class with that run's power; then functional ECO 1 on that layout with its own checks, sign-off
-# run and cell count, and the hand-off views of the ECO's layout, whose IR report comes from its sign-off run;
-# then the 1 GHz grade's sign-off, cell count and views. The grade's layout and own checks run beside release
-# 1.2's chain, and its sign-off run after that chain, so that two sign-off runs never share the machine.
-# Every step runs even when one misses, and a miss fails the target as sign-off's FAIL does.
+# run and cell count, and the hand-off views of the ECO's layout, whose IR report comes from its sign-off run.
+# Beside that chain the 1 GHz grade's layout, own checks, sign-off run and cell count, and after both the
+# grade's hand-off views, which are compared with release 1.2's. Every step runs even when one misses, and a
+# miss fails the target as sign-off's FAIL does.
 signoff: flow-layout eco-src
 	status=0; \
-	$(MAKE) -j2 --output-sync=recurse signoff-release grade-prepare || status=1; \
-	$(MAKE) grade-signoff-run || status=1; \
+	$(MAKE) -j2 --output-sync=recurse signoff-release grade-signoff || status=1; \
+	$(MAKE) grade-handoff || status=1; \
 	exit $$status
 
 signoff-release:

@@ -260,7 +260,28 @@ foreach {group begin end} $north_stretches {
   set_io_pin_constraint -pin_names [dict get $north_ports $group] \
     -region top:[expr {$begin * $die_width}]-[expr {$end * $die_width}]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# A speed grade takes every pin from release 1.1's floorplan (PIN_SOURCE, its DEF), so that its abstract has the
+# same pins in the same places. place_pins would place them by this netlist's cells instead.
+if {[info exists ::env(PIN_SOURCE)]} {
+  set file [open $::env(PIN_SOURCE)]
+  regexp {\nPINS \d+ ;(.*?)\nEND PINS} [read $file] -> source_pins
+  close $file
+  set copied 0
+  foreach {-> name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
+      {- (\S+) \+ NET [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $source_pins] {
+    place_pin -pin_name $name -layer $layer -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    incr copied
+  }
+  set signal_pins [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]]
+  if {$copied != $signal_pins} {
+    error "$copied of $signal_pins pins found in $::env(PIN_SOURCE)"
+  }
+  puts "pins: $copied placed as in $::env(PIN_SOURCE)"
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+}
 
 # Pass-through columns
 # The stage that reads pass_in stands in the west column and the stage that drives pass_out in the east one,

@@ -13,9 +13,11 @@ $(error FLOW_HOME is not set; it must name the OpenROAD flow scripts' flow folde
 endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/are_top.toml
-# A speed grade's core period in ps and its settings file (flow/grade_NAME.tcl); both empty for 850 MHz
+# A speed grade's core period in ps, its settings file (flow/grade_NAME.tcl) and the floorplan DEF whose pins it
+# takes; all empty for 850 MHz
 CORE_PERIOD ?=
 FLOW_GRADE ?=
+PIN_SOURCE ?=
 
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call design_key,top)
@@ -27,7 +29,8 @@ FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extr
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(grade_env)
-grade_env = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE))
+grade_env = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE)) \
+  $(if $(PIN_SOURCE),PIN_SOURCE=$(PIN_SOURCE))
 
 # A stage that fails leaves no database behind, so that the next run starts it again.
 .DELETE_ON_ERROR:
@@ -71,7 +74,8 @@ $(SYNTH_DIR)/unit_cells.txt: $(SYNTH_NETLIST) flow/synth_report.tcl $(FLOW_SCRIP
 	$(flow_env) UNIT_REPORT=$@ $(call layout,flow/synth_report.tcl,$(SYNTH_DIR)/unit_cells.log)
 
 # Layout stages: each reads the last one's database and writes its own with a DEF
-$(FLOW_DIR)/keys/floorplan.key: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_cells.txt flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+$(FLOW_DIR)/keys/floorplan.key: $(SYNTH_NETLIST) $(SYNTH_DIR)/unit_cells.txt flow/floorplan.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) \
+  $(PIN_SOURCE) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^),$(DESIGN_TOP))
 $(FLOW_DIR)/keys/pdn.key: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_SCRIPTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^))
@@ -87,6 +91,7 @@ $(FLOW_DIR)/keys/timing.key: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl $(F
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/keys/floorplan.key
 	mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	$(flow_env) $(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log)
+$(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb ;
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/keys/pdn.key
 	$(flow_env) $(call layout,flow/pdn.tcl,$(FLOW_DIR)/logs/3_pdn.log)
 $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/keys/scan.key
