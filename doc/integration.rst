@@ -36,11 +36,80 @@ SDC               the reference register of the port budgets and its arrivals
 The hand-off timing reads the same setup at SS (+30.0 ps), and hold at FF
 moves from +9.5 to +10.1 ps in ``func``.
 
+The 1 GHz grade
+---------------
+
+Release 1.3 adds a 1 GHz grade of the block: release 1.2's function with
+``core_clk`` at 1.0 ns, in the same slot (see the specification's section
+"Speed grade at 1 GHz"). It is a layout of its own, made from the same RTL,
+and ``make handoff`` writes its views into ``build/handoff_1ghz`` beside
+release 1.2's in ``build/handoff``. For the switch top:
+
+================  ============================================================
+Item              The 1 GHz grade against release 1.2
+================  ============================================================
+LEF               the same outline, the same pins in the same places and the
+                  same M9 straps of VDD and VSS. ``check-lef-outline``
+                  compares the two abstracts with their obstructions left
+                  out, and finds no line changed
+                  (``reports/lef_outline.log``)
+GDS, netlist,     a layout of its own: other cells, wires and names inside,
+SPEF              the same ports and scan chains (24, of 437 to 438 and 193
+                  flops)
+Liberty           the grade's own timing views, by mode and corner, written
+                  from the constraints at 1.0 ns
+SDC               ``core_clk`` at 1.0 ns. The port budgets are the same
+                  times from the mean clock arrival (child links 640 and
+                  590 ps, parent port 470 and 530 ps, pass-through 530 ps
+                  each way), so they take a larger share of the period
+``derate.tcl``    none
+================  ============================================================
+
+What the top must change to take the grade:
+
+* its own constraints: ``core_clk`` at 1.0 ns at every copy of the block,
+  with the same uncertainty, and the grade's SDC and Liberty for each copy,
+* the timing between a block's ``pass_out`` and its east neighbor's
+  ``pass_in`` at 1.0 ns. The pass-through keeps its two register stages, its
+  latency of two cycles and its budgets of 530 ps each way from the mean
+  clock arrival, which now leave a 1,000 ps cycle 470 ps inside the block on
+  the output side,
+* the fabric clock: the bounds of 100 core cycles of the configuration and
+  status crossings hold for a fabric clock from about 130 MHz up to 250 MHz
+  with the grade (from 212.5 MHz at 850 MHz),
+* firmware that sets ``TIMEOUT`` from a time, since the limit is in core
+  cycles (16.78 ms at most at 1 GHz),
+* the supply: the block takes 62.70 mW at the workload, against 52.27 mW,
+  with its own static drop of 1.63% (VDD) and 1.66% (VSS) of the 2% per
+  rail (run h2).
+
+The top keeps the slot, the pins and their order, the M9 landing of its
+grid, the scan ports and the AHB-Lite side at 250 MHz.
+
+The grade's views are written and checked as release 1.2's are (below). In
+run h2 its abstract matched release 1.2's line for line, the pass-through
+latency of two abutted copies of its netlist was two cycles in 398 and 396
+cycles, and OpenSTA on its views read the following (ps). Sign-off reads
++15.7 ps of setup at SS and +6.6 ps of hold at FF. The worst setup path at
+SS runs from a child link's valid input into its input register's clock
+gate, so it reads a few picoseconds worse in the hand-off timing for the
+reason given under "Stand-alone constraints".
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +11.0        +26.2
+func   FF      +155.2       +4.7
+shift  SS      +789.6       +27.1
+shift  FF      +904.7       +12.2
+=====  ======  ===========  ==========
+
 Views
 -----
 
 ``make handoff`` builds the views of the block from the final routed database
-of functional ECO 1. By default it reads ``build/eco1/flow`` and writes
+of functional ECO 1, and those of the 1 GHz grade from its own into
+``build/handoff_1ghz``. By default it reads ``build/eco1/flow`` and writes
 ``build/handoff``, and ``HANDOFF_SOURCE=...`` and ``HANDOFF_DIR=...`` on
 make's command line point it elsewhere (``HANDOFF_SOURCE=build/flow`` writes
 release 1.1's views). Each view is rebuilt when the database or the script

@@ -1081,6 +1081,12 @@ x4 flop's clock pin takes 0.58 fF against 0.45 fF and would overload the
 clock gates' groups. The placement's timing is the gate for routing. The
 read cycle, the pass-through and the crossings need no change.
 
+The floorplan is release 1.1's: the outline, the macros, the channels, the
+power grid and the pass-through columns are made by the same script. The
+pins are taken from release 1.1's floorplan, each at its layer, place and
+size, because the pin placer would place the north and south pins by the
+grade's own netlist and move them by up to a few microns (run t8).
+
 Port paths are squeezed from both sides at 1.0 ns. The launch reference is
 timed early and the capturing register late, so a child link's path from
 pin to register must take at least about 65 ps at SS (where the hold check
@@ -1096,8 +1102,10 @@ padded only where its setup at SS keeps 60 ps.
 The child links' valid inputs into their input registers' clock gates stay
 the tightest paths of the grade. The only lever left after sizing is the
 RTL: a flit register ahead of the gate's enable, which would move the link's
-capture one cycle later and the credit loop with it. The built figures are in
-the run record of the grade.
+capture one cycle later and the credit loop with it. In run h2 the grade
+meets setup by +15.7 ps at SS on these paths and +152.9 ps at FF, and hold by
++6.6 ps at FF and +25.0 ps at SS. Its run record gives every trial and a
+table of release 1.2 against the grade.
 
 Clock tree and threshold voltage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

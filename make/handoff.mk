@@ -23,7 +23,7 @@ HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(vie
 
 .PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged \
   check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
-  picture-eco
+  picture-eco picture-grade
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: handoff-release grade-handoff
@@ -211,6 +211,13 @@ PICTURE_LOG ?= $(BUILD)/picture.log
 picture: $(HANDOFF_SOURCE)/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(HANDOFF_SOURCE)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+
+# The 1 GHz grade's layout, drawn the same way
+GRADE_PICTURE_PNG ?= doc/images/are_top_1ghz.png
+
+picture-grade: $(GRADE_DIR)/flow/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(GRADE_DIR)/flow/final.def PICTURE_PNG=$(GRADE_PICTURE_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 
 # The ECO's cells, marked, among the status registers that they feed
 ECO_PICTURE_PNG ?= doc/images/eco1_cells.png

@@ -451,10 +451,120 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells)
      - ``eco-1.rst``, ``signoff-r4-summary.txt``
+   * - t0
+     - 612d833 and the grade's first settings
+     - detailed placement of the 1 GHz grade (synthesis at 1.0 ns, release 1.1's repairs)
+     - -94.7 (the flow's estimate, 50 ends)
+     - -2,485.3
+     -
+     -
+     -
+     - 7,551 placed (movable)
+     - ``grade-1ghz.rst``
+   * - t1
+     - 612d833 and the whole repair after placement
+     - GDS; the ECO round stopped on 13 clock pins over 40 ps (43.5 ps); sign-off's slack check
+     - +14.4
+     - 0
+     - -0.7 SS, -0.5 FF
+     - 0
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - t2
+     - t1 and the ECO round's hold margin at 15 ps
+     - GDS; sign-off's slack check
+     - -28.5 (hold cell on ``parent_ready``)
+     -
+     - +12.5 (the ECO round's)
+     - 0
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - t3
+     - t2 with the pad at input ports' register pins
+     - GDS; the ECO round stopped on one clock pin at 40.3 ps; sign-off's slack and electrical checks
+     - +0.7
+     - 0
+     - +6.5 FF, +23.9 SS
+     - 0
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - t4
+     - t3 with the macro clock buffer halfway
+     - GDS stage stopped, 58.0 ps at a macro's clock pin
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - t5
+     - t3 with a repeater before the macro clock buffer
+     - clock tree stage stopped (its search for a gate's macro)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - t6
+     - 32a7a58
+     - GDS of the grade; sign-off's slack, electrical, clocks, power and ir checks
+     - +3.0
+     - 0
+     - +6.8 FF, +12.7 SS
+     - 0
+     -
+     - 61.87 mW, drop 1.63%
+     - ``grade-1ghz.rst``
+   * - t7
+     - 8139ee8
+     - GDS with 28 flops a clock gate; whole sign-off of the grade (run k1)
+     - +9.7
+     - 0
+     - +7.5 FF, +20.3 SS
+     - 0
+     - 0
+     - 8,786.2 (61,105 cells), 62.56 mW; electrical FAIL, a hop piece at 80.6 ps
+     - ``grade-1ghz.rst``
+   * - t8
+     - 712636f
+     - GDS, t6 again byte for byte; hand-off views
+     - +3.0
+     - 0
+     - +6.8 FF
+     - 0
+     -
+     - the abstract's pins differ from release 1.2's in 2,230 lines
+     - ``grade-1ghz.rst``
+   * - t9
+     - 836a0b5
+     - GDS with release 1.1's pins; sign-off's slack and electrical checks
+     - +15.7
+     - 0
+     - +6.6 FF, +25.0 SS
+     - 0
+     -
+     -
+     - ``grade-1ghz.rst``
+   * - h2
+     - 836a0b5
+     - release 1.3: GDS of release 1.1, of ECO 1 and of the 1 GHz grade, the three whole sign-offs with ``--record``, hand-off of release 1.2 and of the grade, clean clone beside the project: SIGNOFF PASS for all three
+     - +54.9 (850 MHz), +15.7 (1 GHz)
+     - 0
+     - +7.5, +6.6
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,800.6 (61,370 cells)
+     - ``grade-1ghz.rst``, ``signoff-h2-summary.txt``, ``cells-h2-1ghz.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
-h1, the closing run of release 1.2), with rows for ``are_top`` and for
-``are_top-eco1``, and later runs are compared with it. The
+h2, the closing run of release 1.3), with rows for ``are_top``,
+``are_top-eco1`` and ``are_top_1ghz``, and later runs are compared with it. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
-``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4
-and h1 (the ECO's layout).
+``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4,
+h1 (the ECO's layout) and h2 (the 1 GHz grade's layout).

@@ -7,117 +7,116 @@ delivered all 32 rows, and a combiner adds the rows in ascending child order
 through eight FP32 lanes with round to nearest even. The 32 result rows leave
 on a 256-bit parent port, one every 8 cycles with a full group. A 576-bit bus
 of the port group crosses the block through two register stages. The block is
-`are_top`, one flat level on ASAP7, with the core at 850 MHz and an AHB-Lite
-register file at 250 MHz, closed for the long-life grade (slow corner at
-0.63 V and 100 C with aging derates).
+`are_top`, one flat level on ASAP7, with an AHB-Lite register file at
+250 MHz, closed for the long-life grade (slow corner at 0.63 V and 100 C with
+aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz.
 
-![Routed are_top of release 1.2 (run h1), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
+![Routed are_top of release 1.2 (run h2), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is release 1.1 (commit 932be3b) with functional ECO 1, which
-makes the `ABORTS` and `LATE` counters stop at 0xFFFF until `CLEAR[8]`
-instead of wrapping. The ECO is made on release 1.1's routed database: 40
-cells are added in free sites, no cell is moved, and the outline, pins,
-clock tree and scan chains are release 1.1's.
+Release 1.3 is release 1.2 at 850 MHz, unchanged, and a 1 GHz grade of it.
+Release 1.2 is release 1.1 with functional ECO 1, which makes the `ABORTS`
+and `LATE` counters stop at 0xFFFF (its history is in the
+[Release history](doc/releases.rst)). The 1 GHz grade is release 1.2's RTL
+laid out anew at a 1.0 ns core period, in release 1.1's outline with its
+pins and M9 straps, so that it drops into the same slot (the
+specification's section "Speed grade at 1 GHz").
 
-Release 1.2 is commit 78f18ed. Its release run r4, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout beside the project, gave
-"SIGNOFF PASS are_top: 29 passed" for release 1.1's `signoff/are_top.toml`,
-whose layout is the start of the ECO, and "SIGNOFF PASS are_top-eco1: 31
-passed" for the ECO's `signoff/are_top_eco1.toml`, with the lock, the record,
-the fault of the ECO, every own check and every hand-off check passing. The
-figures below are from the closing run h1 (commit 55346c2), which built the
-same layouts byte for byte and wrote `runs/signoff.csv`. The check lines are
-in `runs/signoff-h1-summary.txt` and `runs/signoff-r4-summary.txt`, and the
-record in `runs/eco-1.rst`.
+The closing run h2, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout beside the project at commit 836a0b5, gave "SIGNOFF PASS
+are_top_1ghz: 28 passed" for the grade, "SIGNOFF PASS are_top: 28 passed"
+for release 1.1's configuration, whose layout is the start of ECO 1, and
+"SIGNOFF PASS are_top-eco1: 30 passed" for release 1.2, with every own check
+and every hand-off check passing, and wrote `runs/signoff.csv` with rows for
+the three. The grade's abstract is release 1.2's, line for line.
+The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+beside the project at the commit that records run h2, follows, and its
+lines will be added here.
 
-| Target | Limit | Release 1.2 (run h1) |
-|---|---|---|
-| Core clock at SS, setup slack | 1176.5 ps period, 35 ps uncertainty, aging derates, goal +35 ps in func | +54.9 ps func, +773.1 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) |
-| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check, with the SRAMs clocked up to 58 ps ahead (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF |
-| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk |
-| SLVT share of cells | 28% | 5.78% |
-| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 |
-| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS, port registers within 30.4 ps of the mean |
-| Outline | 1.5:1 at 52% starting utilization | die 306.18 x 204.12 um (62,497 um2) |
-| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies, also across core resets) |
-| Data transition | 80 ps | worst 75.0 ps at SS (a repair buffer), the hop's worst piece 74.5 ps (release 1.1) |
-| Size | about 50,000 instances, 10 macros, goal of 60,000 placed cells at most | 36,826 cells at synthesis, 58,165 placed |
-| Cell area (`cell_area_um2`) | goal of 8,800 um2 at most | 8,377.1 um2 |
-| Power at the workload (`power_mw`) | goal of 54.0 mW at most | 52.27 mW |
-| Cells moved by the ECO (`cells_moved`) | 0 | 0 |
-| Cells added by the ECO (`cells_added`) | 200 at most | 40 |
-| Nets routed again by the ECO (`nets_rerouted`) | 400 at most | 93 (77 touched by the ECO, 16 laid anew by the router) |
-| Counters at 0xFFFF | stop until `CLEAR[8]`, also across several events in one cycle | bench run `test=saturate` at RTL and on both netlists, and sign-off's equivalence of the routed netlist with the patched RTL |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches |
-| DRC, LVS | no class beyond a stock block's | PASS |
-| Abstract for the switch top | unchanged by the ECO | the same LEF as release 1.1 (`check-lef-unchanged`) |
+| Target | Limit | 850 MHz, release 1.2 (run h2) | 1 GHz grade (run h2) |
+|---|---|---|---|
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +15.7 ps func, +784.8 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; the grade's goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +6.6 ps FF, +25.0 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) |
+| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 65.9 ps SS, 42.9 ps FF by the own check, 34.6 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.3 ps SS, 29.3 ps FF |
+| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.15% core_clk, 99.00% fab_clk |
+| SLVT share of cells | 28% | 5.78% | 4.53% |
+| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.63% VDD, 1.66% VSS |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
+| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) |
+| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on the grade's netlist) |
+| Data transition | 80 ps | worst 75.0 ps at SS | worst 73.2 ps at SS (a repair buffer), the hop's worst piece 72.1 ps |
+| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade | 58,165 | 61,370 |
+| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade | 8,377.1 um2 | 8,800.6 um2 |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz, 63.5 mW for the grade | 52.27 mW | 62.70 mW |
+| Wire length | reported | 726,442 um | 737,088 um |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
+| DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS |
+
+The figures are those of the closing run h2 (commit 836a0b5), whose
+release 1.2 layouts are those of release 1.2's runs h1 and r4 byte for byte.
+The check lines are in `runs/signoff-h2-summary.txt`, the grade's cell
+report in `runs/cells-h2-1ghz.rst`, and the grade's record, with every trial
+and a table of release 1.2 against the grade, in `runs/grade-1ghz.rst`.
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
 typical timing view only and their power is the Liberty's plus a fixed
-figure (see the specification's power grid section). Releases 1.0 and 1.1,
-their figures, runs and open items, and how to rebuild each from its commit
-are in the [Release history](doc/releases.rst).
+figure per macro (see the specification's power sections).
 
-## ECO 1
+## The 1 GHz grade
 
-ECO 1 stops the `ABORTS` and `LATE` counters at all ones, also where several
-events of one cycle would pass it, until the status is cleared (`CLEAR[8]`).
-It is made on the routed database of release 1.1, whose placement, clock
-tree, pins, pin order, outline and ports it keeps. The specification's
-section "Functional ECO 1" gives the logic and the plan, and the run record
-(`runs/eco-1.rst`) shows the new cells in a picture.
-
-- `eco/` holds the patches of the RTL, the bench and the reference model,
-  and the ECO's design description (`eco/design.json`), which names the
-  patched files. The committed `rtl/`, `tb/` and `model/` stay release 1.1's.
-- `make eco-src` copies `rtl/`, `tb/`, `model/` and `tests/cases` to
-  `build/eco1/src` and applies the patches there, RTL first. A change to a
-  source or a patch makes the whole copy again, so that no patch is applied
-  twice.
-- `signoff/are_top_eco1.toml` is the ECO's sign-off configuration. It shares
-  the limits and settings of release 1.1 (`signoff/are_top.common.toml`),
-  goals included, checks what the ECO kept against the base's
-  `build/flow/final.def` and adds the ECO's own goals.
-- The ECO's layout stage, `flow/eco1.tcl`, runs after the base's final stage
-  and starts from the base's routed database. It writes to `build/eco1/flow`.
+- `grade/design.json` is the grade's design description: ECO 1's patched
+  RTL and bench (the copy that `make eco-src` makes), the core clock at
+  1.0 ns and the bench at `+period_ns=1.0`, with the crossing run at a
+  fabric ratio of 7 in place of 4.
+- `signoff/are_top_1ghz.toml` is its sign-off configuration. It includes
+  the grade's locked limits and the settings that every configuration
+  shares (`signoff/are_top.common.toml`), and has its own modes (the
+  functional constraints take the period from `CORE_PERIOD`), macro power at
+  1 GHz and goals. Release 1.1's modes, macro power and goals are in
+  `signoff/are_top.850mhz.toml`, which release 1.1 and ECO 1 include.
+- `flow/grade_1ghz.tcl` holds the settings in which the grade's layout
+  differs from release 1.1's: the whole setup repair after placement with
+  x3 and x4 flops kept out, the trunk balance at 30 ps, a repeater ahead of
+  a macro clock buffer that stands far from its gate, and a hold pad at
+  each register pin that an input port reaches. The floorplan takes every
+  pin from release 1.1's floorplan.
+- `make grade-layout` builds it under `build/grade1ghz`, `make grade-place`
+  stops after placement with its timing by class, and the run record
+  (`runs/grade-1ghz.rst`) gives every trial and its cause.
 
 ## Open items
 
-Release 1.2 keeps release 1.1's placement and clock tree, so it starts from
-release 1.1's open items. The first three are rows of `tb/pending`, which
-gives their causes.
-
-- Clock transition (35.9 ps) and skew (63.6 ps) are within 40 and 80 ps but
-  above release 1.0's 34.5 and 38.9 ps. The SRAMs are clocked ahead on
-  purpose, for their 50 ps hold.
-- The pass-through hop's worst piece reads 74.5 ps at SS against 80 ps
-  (release 1.1). Its cells and nets are held, so sign-off's electrical check
-  is the only guard. The ECO's route laid 13 hop pieces anew, which moved
-  their slew by -4.7 to +4.9 ps on the flow's extraction and left each
-  stage's worst piece where it was.
-- Hold at FF ends at +7.5 ps, with 358 endpoints under 10 ps (none under
-  5 ps), because the hold repair pads only what misses its 10 ps margin.
-- The ECO's stage finds the carry into bit 15 by the shape of release 1.1's
-  netlist and does not check its polarity itself. Sign-off's equivalence
-  checks and the bench's gate-level runs do.
-- No bench run meets a `CLEAR[8]` with events in the same cycle. The
-  outcome (the clear wins) rests on sign-off's equivalence of the netlist
-  with the RTL.
-- The surviving mutant is proved equivalent by `make proofs`, which the
-  sign-off command does not read, so the control figure stays at 95%.
-- The IR figure is the block's own, and the switch top's drop to the
-  block's M9 straps adds to it.
-- The flow's extraction reads long coupled nets faster than sign-off's, so
-  only sign-off's electrical check judges their slew.
-- The hand-off timing counts port delays from the clock edge at the port, so
-  port paths read a few tens of picoseconds worse there than at sign-off.
+- The 1 GHz grade's tightest setup paths run from `child_flit_valid` into
+  the input registers' clock gates (+15.7 ps at SS): the pin has about
+  180 ps to the gate's enable, and the path is SLVT from the port buffer
+  on. A flit register ahead of the enable would remove the class (an RTL
+  change, which moves the link's capture one cycle).
+- The grade's worst clock pin reads 37.3 ps at SS against 40 ps. Gates of
+  28 flops read 37.6 ps on the flow's extraction but put a pass-through hop
+  piece over the 80 ps data limit (run t7).
+- The grade pads 2,914 register pins that input ports reach with one
+  delay cell each (about 0.6 mW), because the flow reads the hold of port
+  paths about 10 ps more optimistically than sign-off.
+- Release 1.2's items stand: clock transition and skew above release 1.0's,
+  the pass-through hop's slew margin (its worst piece reads 74.5 ps at SS
+  in release 1.2 and 72.1 ps in the grade), FF hold a few ps above zero
+  in both grades, the ECO's stage not checking the carry's polarity itself,
+  no bench run of `CLEAR[8]` with events in the same cycle, and the mutant
+  survivor proved by `make proofs`, which sign-off does not read.
+- The IR figures are the block's own, and the switch top's drop to the
+  block's M9 straps adds to them.
+- The hand-off timing counts port delays from the clock edge at the port,
+  so port paths read some tens of picoseconds worse there than at sign-off.
+  For the grade's child valid inputs that is +11.0 ps in the hand-off timing at SS against +15.7 ps at sign-off.
+- The macros count 2.95 to 2.96 mW each at 850 MHz in release 1.2's power
+  run, a little under the 3.0 mW that the additions were set for in release
+  1.1.
 
 ## Building and testing
 
@@ -131,26 +130,35 @@ flow through detailed placement with the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed design, the
 floorplan check and the own checks that fit the placed design, then the
 patched model's tests and the ECO configuration's lock, design, bench,
-coverage and mutants on the patched copy. It takes about five minutes.
+coverage and mutants on the patched copy, and last the 1 GHz grade's lock
+and design checks, its flow through detailed placement with the equivalence
+check of that netlist, its early sign-off and its floorplan check. The
+grade's bench, coverage and mutants are those of the ECO's configuration,
+whose RTL and bench files the grade shares, at 850 MHz. It takes about
+eight minutes.
 
-`make signoff` rebuilds release 1.1 from a clean checkout to GDS (about two
-minutes at 8 threads) and runs its own checks (clock transition, skew, trunk
-layers, SLVT share, floorplan, scan shift through every chain, four-state
-reset), its whole sign-off (about 20 minutes) and the cell report
-(`make cell-report`, which fails above 60,000 placed cells). It then builds
-ECO 1 (the patched copy, its synthesis as the reference of the equivalence
-check, and its layout stage), runs the same own checks on the ECO's layout,
-the ECO's whole sign-off and its cell report, and last `make handoff`. Every
-step runs even when one misses, and a miss fails the target.
-`SIGNOFF_FLAGS=--record` writes the runs' figures to `runs/signoff.csv`, and
-`SIGNOFF_FLAGS=--release` applies the release bars.
+`make signoff` rebuilds release 1.1 from a clean checkout to GDS and runs
+its own checks (clock transition, skew, hold margin, trunk layers, SLVT
+share, floorplan, scan shift through every chain, four-state reset), its
+whole sign-off and the cell report (`make cell-report`, which fails above
+60,000 placed cells), then ECO 1 (the patched copy, its synthesis as the
+reference of the equivalence check, its layout stage, the same own checks,
+its whole sign-off and cell report) and release 1.2's hand-off views. Beside
+that chain it builds the 1 GHz grade from synthesis to GDS and runs its own
+checks, its whole sign-off and its cell report (which fails above 66,000),
+and after both the grade's hand-off views. Every step runs even when one
+misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the
+runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies
+the release bars. Run h2 took 53 minutes.
 
 `make handoff` writes the views of the ECO's layout for the switch top into
-`build/handoff` and runs the pass-through latency and abutment checks and
-the comparison of the abstract with release 1.1's (see the
-[Integration notes](doc/integration.rst)). `make picture` and
-`make picture-eco` draw the two pictures above. Outside CI, `make model`
-runs the model checks of the round rules and of the judging pipeline and
+`build/handoff` and those of the 1 GHz grade into `build/handoff_1ghz`, and
+runs the pass-through latency and abutment checks on each, the comparison
+of release 1.2's abstract with release 1.1's and that of the grade's with
+release 1.2's (see the [Integration notes](doc/integration.rst)).
+`make picture`, `make picture-eco` and `make picture-grade` draw the
+pictures of the README and of the run records. Outside CI, `make model` runs
+the model checks of the round rules and of the judging pipeline and
 `make proofs` the mutant proof. `make cases` regenerates the reference
 model's test cases.
 
@@ -173,6 +181,6 @@ the ECO's sources and the ASAP7 platform of OpenROAD-flow-scripts under
 - [Galveston-ARE interface](doc/interface.rst): ports, registers and every outcome visible at them
 - [Design review](doc/design_review.rst): the review findings and the runs that cover them
 - [Integration notes](doc/integration.rst): what the switch top needs to know
-- [Release history](doc/releases.rst): releases 1.0 and 1.1
+- [Release history](doc/releases.rst): releases 1.0, 1.1 and 1.2
 - [Runs](runs/README.rst): the table of runs and a record of each run that decided something
 - [Tools](tools/README.rst): which tool runs each step, and their versions
