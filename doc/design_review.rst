@@ -715,8 +715,7 @@ in the run record of the grade.
      - The table now has every class, and a fourth reason: every clock
        gate's enable is due about 75 ps before its registers' edge and asks
        68 ps of setup.
-     - sign-off's slack check on the grade's layout (run k1 and the closing
-       run)
+     - sign-off's slack check on the grade's layout (closing run h2)
    * - G2
      - The bank select's registers reach the operand registers with +2.0 ps
        at 1.0 ns, and the credits and the reset synchronizer's fanout end
@@ -724,7 +723,7 @@ in the run record of the grade.
        needs no change.
      - moderate
      - Listed in the table, with the note that they are repaired too.
-     - sign-off's slack check (run k1)
+     - sign-off's slack check (run h2)
    * - G3
      - The row "Crossings, +602.0 ps" was the configuration registers'
        paths into the tracker, a core-clock class that goes to +425.5 ps.
@@ -745,7 +744,8 @@ in the run record of the grade.
      - moderate
      - The specification gives both budgets.
      - sign-off's slack check: the child links' valid inputs into their
-       input gates are the grade's worst setup paths (run k1)
+       input gates are the grade's worst setup paths, +15.7 ps at SS (run
+       h2)
    * - G6
      - In run ``t2`` a hold cell on ``parent_ready`` ahead of its split took
        63 ps from the egress's gate enables (setup -28.5 ps). The pad at the
@@ -755,8 +755,8 @@ in the run record of the grade.
      - The routing stage and the ECO round pad the input ports' register
        pins first (``pad_port_hold``), so their hold repair finds nothing
        left on the ports' nets.
-     - run ``t6`` and later: no hold cell on an input port's net ahead of
-       its split in the worst port paths, setup met
+     - runs ``t6``, ``t9`` and ``h2``: setup met at every port path, the
+       worst at +15.7 ps at SS (run h2)
    * - G7
      - The port hold budget is not zero from the mean arrival: with the
        reference timed early and the capture late, a child link's path must
@@ -765,7 +765,7 @@ in the run record of the grade.
      - moderate
      - Stated in the specification. The pad at the pin keeps 20 ps at FF on
        the flow's extraction, 10 ps more than the hold repair.
-     - sign-off's hold checks at SS and FF (run k1)
+     - sign-off's hold checks at SS and FF, +25.0 and +6.6 ps (run h2)
    * - G8
      - Reason 1's figures were wrong: the worst lane path has a hold cell
        and five fanout buffers (268 ps) and its 22 lane cells are mostly LVT
@@ -779,7 +779,7 @@ in the run record of the grade.
        in the west quad, not from the ingress band to the east quad.
      - moderate
      - Restated: the write enables run from the tracker to both quads.
-     - sign-off's slack check (run k1)
+     - sign-off's slack check (run h2)
    * - G10
      - The bounds of 100 core cycles were stated only at exactly 250 MHz,
        so a fabric clock a few ppm slow was outside them. From the RTL they
@@ -796,7 +796,7 @@ in the run record of the grade.
      - minor
      - Both are in the specification, and the own check measures every
        clock pin of the routed tree.
-     - own clock transition check (run k1)
+     - own clock transition check, 37.3 ps at SS (run h2)
    * - G12
      - The plan did not say which figures stay in cycles: ``TIMEOUT`` reaches
        16.78 ms at most, and the interface document gave only 850 MHz.
