@@ -1,16 +1,20 @@
 Release history
 ===============
 
-Three releases of ``are_top`` have been signed off. Each is a commit whose
+Four releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
-and whose own checks and integration checks passed in the same run.
+and whose own checks and integration checks passed in the same run. Release
+1.3, the current one, is given in the README; from release 1.3 on the block
+comes in two speed grades, release 1.2 at 850 MHz and a 1 GHz grade.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.3      e36342c  r5           h2 (836a0b5)  release 1.2 and its 1 GHz grade (the README
+                                               and ``runs/grade-1ghz.rst``)
 1.2      78f18ed  r4           h1 (55346c2)  functional ECO 1 on release 1.1's layout
-                                               (the README and ``runs/eco-1.rst``)
+                                               (below and ``runs/eco-1.rst``)
 1.1      932be3b  r3           g5 (633fd29)  area and power recovery on the same RTL
 1.0      a2a3ab9  r1           f6 (040b1ff)  first release
 =======  =======  ===========  ============  ==========================================

@@ -561,6 +561,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,800.6 (61,370 cells)
      - ``grade-1ghz.rst``, ``signoff-h2-summary.txt``, ``cells-h2-1ghz.rst``
+   * - r5
+     - e36342c
+     - release 1.3: GDS of release 1.1, of ECO 1 and of the 1 GHz grade, the three whole sign-offs with ``--release``, hand-off of release 1.2 and of the grade, clean clone beside the project: SIGNOFF PASS for all three, layouts as run h2's
+     - +54.9 (850 MHz), +15.7 (1 GHz)
+     - 0
+     - +7.5, +6.6
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,800.6 (61,370 cells)
+     - ``grade-1ghz.rst``, ``signoff-r5-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h2, the closing run of release 1.3), with rows for ``are_top``,

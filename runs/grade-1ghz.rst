@@ -213,6 +213,22 @@ Sign-off reads setup +15.7 ps at SS and hold +6.6 ps at FF. The hand-off
 timing counts port delays from the clock edge at the port, so port paths
 read some picoseconds worse there (see the integration notes).
 
+Release run r5
+--------------
+
+Run r5 is ``make signoff SIGNOFF_FLAGS=--release`` at commit e36342c, the
+commit that records run h2, from a clean clone beside the project. Its
+three layouts are run h2's byte for byte (release 1.1's DEF sha256 503f2623,
+ECO 1's dffa7912), and every check line reads as in run h2; only the order of
+the hand-off lines differs. The sign-off ended with::
+
+   SIGNOFF PASS are_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS are_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS are_top-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the lock and the record passing in each (``signoff-r5-summary.txt``).
+It took 86 minutes on this machine, against run h2's 53.
+
 Release 1.2 at 850 MHz against the grade, both from run h2 (sign-off's
 figures, but the rows marked "own", which are the project's checks on the
 flow's extraction):

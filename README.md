@@ -30,9 +30,13 @@ for release 1.1's configuration, whose layout is the start of ECO 1, and
 "SIGNOFF PASS are_top-eco1: 30 passed" for release 1.2, with every own check
 and every hand-off check passing, and wrote `runs/signoff.csv` with rows for
 the three. The grade's abstract is release 1.2's, line for line.
-The release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-beside the project at the commit that records run h2, follows, and its
-lines will be added here.
+The release run r5, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout beside the project at commit e36342c, which records run h2, built
+the same three layouts byte for byte and gave "SIGNOFF PASS are_top_1ghz:
+29 passed", "SIGNOFF PASS are_top: 29 passed" and "SIGNOFF PASS
+are_top-eco1: 31 passed", with the lock and the record passing in each and
+every own and hand-off check passing (`runs/signoff-r5-summary.txt`).
+Release 1.3 is commit e36342c.
 
 | Target | Limit | 850 MHz, release 1.2 (run h2) | 1 GHz grade (run h2) |
 |---|---|---|---|
@@ -58,7 +62,9 @@ lines will be added here.
 | DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS |
 
 The figures are those of the closing run h2 (commit 836a0b5), whose
-release 1.2 layouts are those of release 1.2's runs h1 and r4 byte for byte.
+release 1.2 layouts are those of release 1.2's runs h1 and r4 byte for byte;
+the commits after it change records, documents and the picture targets, and
+run r5 at e36342c read the same figures.
 The check lines are in `runs/signoff-h2-summary.txt`, the grade's cell
 report in `runs/cells-h2-1ghz.rst`, and the grade's record, with every trial
 and a table of release 1.2 against the grade, in `runs/grade-1ghz.rst`.
@@ -149,7 +155,7 @@ checks, its whole sign-off and its cell report (which fails above 66,000),
 and after both the grade's hand-off views. Every step runs even when one
 misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the
 runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies
-the release bars. Run h2 took 53 minutes.
+the release bars. Run h2 took 53 minutes and run r5 86 minutes.
 
 `make handoff` writes the views of the ECO's layout for the switch top into
 `build/handoff` and those of the 1 GHz grade into `build/handoff_1ghz`, and
