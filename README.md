@@ -187,6 +187,6 @@ the ECO's sources and the ASAP7 platform of OpenROAD-flow-scripts under
 - [Galveston-ARE interface](doc/interface.rst): ports, registers and every outcome visible at them
 - [Design review](doc/design_review.rst): the review findings and the runs that cover them
 - [Integration notes](doc/integration.rst): what the switch top needs to know
-- [Release history](doc/releases.rst): releases 1.0, 1.1 and 1.2
+- [Release history](doc/releases.rst): releases 1.0 to 1.3
 - [Runs](runs/README.rst): the table of runs and a record of each run that decided something
 - [Tools](tools/README.rst): which tool runs each step, and their versions
