@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_place
+# A base with spare cells starts from the stage that placed them.
+open_stage [expr {[info exists spare_kit] ? "5_spares" : "5_place"}]
 # The repairs here price wires by the extraction rules. On the average wire of setRC.tcl, setup repair put some
 # 5,900 inverters back on the long nets that the step below frees.
 use_extraction_rules

@@ -108,6 +108,16 @@ check-reset: $(RESET_FILES) scripts/reset_unknown_tb.sv
 check-reset-synth: $(RESET_NETLIST) $(CELL_MODELS) scripts/reset_unknown_tb.sv
 	$(call run_bench,$(call simulate_netlist,$(RESET_NETLIST_BENCH),reset_unknown_tb,,$(CHECK_LOGS)/reset_synth.log),$(CHECK_LOGS)/reset_synth.log,reset_unknown_outputs)
 
+# Spare cells of a base that has them, by kind, on the final and on the placed layout
+.PHONY: check-spares check-spares-placed fault-spares
+
+check-spares: $(CHECKS_LAYOUT) scripts/check_spares.tcl
+	$(call run_check,scripts/check_spares.tcl,$(CHECK_LOGS)/spares.log,$(check_env) SPARE_REPORT=$(CHECKS_DIR)/spares.txt)
+
+check-spares-placed: $(CHECKS_PLACED) scripts/check_spares.tcl
+	$(call run_check,scripts/check_spares.tcl,$(CHECK_LOGS)/spares_placed.log,\
+	  $(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) SPARE_REPORT=$(CHECKS_DIR)/spares_placed.txt)
+
 # Each check on a damaged copy of its input, from tests/faults
 checks-faults: fault-clock-net fault-trunk fault-slvt fault-scan fault-reset fault-scan-enable
 
@@ -170,3 +180,18 @@ fault-reset: $(DESIGN_FILES) tests/faults/egress_valid_without_reset.patch scrip
 	$(call expect_miss,$(call run_bench,$(call simulate,$(UNRESET_BENCH),reset_unknown_tb,,$(UNRESET_LOG)),\
 	  $(UNRESET_LOG),reset_unknown_outputs),$(UNRESET_LOG))
 	grep -q '^CHECK unknown_cycles_parent_valid [1-9][0-9]* 0 FAIL$$' $(UNRESET_LOG)
+
+SPARES_FAULT_KIND := xor2
+SPARES_CUT_LAYOUT = $(FAULT_DIR)/spares_missing_$(SPARES_FAULT_KIND).odb
+SPARES_CUT_LOG = $(FAULT_DIR)/spares.log
+
+# The check must miss exactly the removed kind: no spare of it left, and so no reach either.
+fault-spares: $(CHECKS_PLACED) scripts/check_spares.tcl tests/faults/spares_missing_kind.tcl
+	mkdir -p $(FAULT_DIR)
+	$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) FAULT_LAYOUT=$(SPARES_CUT_LAYOUT) FAULT_SPARE_KIND=$(SPARES_FAULT_KIND) \
+	  $(call layout,tests/faults/spares_missing_kind.tcl,$(FAULT_DIR)/spares_missing_kind.log)
+	$(call expect_miss,$(call run_check,scripts/check_spares.tcl,$(SPARES_CUT_LOG),\
+	  $(flow_env) CHECK_LAYOUT=$(SPARES_CUT_LAYOUT) SPARE_REPORT=$(FAULT_DIR)/spares.txt),$(SPARES_CUT_LOG))
+	grep -q '^CHECK spares_available_$(SPARES_FAULT_KIND) 0 1 FAIL$$' $(SPARES_CUT_LOG)
+	grep -q '^CHECK spare_reach_um_$(SPARES_FAULT_KIND) none ' $(SPARES_CUT_LOG)
+	[ $$(grep -c '^CHECK .* FAIL$$' $(SPARES_CUT_LOG)) -eq 2 ]

@@ -13,11 +13,13 @@ $(error FLOW_HOME is not set; it must name the OpenROAD flow scripts' flow folde
 endif
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG ?= signoff/are_top.toml
-# A speed grade's core period in ps, its settings file (flow/grade_NAME.tcl) and the floorplan DEF whose pins it
-# takes; all empty for 850 MHz
+# A speed grade's core period in ps, its settings file (flow/grade_NAME.tcl), the floorplan DEF whose pins it
+# takes and whether its base has spare cells; all empty for 850 MHz
 CORE_PERIOD ?=
 FLOW_GRADE ?=
 PIN_SOURCE ?=
+SPARES ?=
+DETAIL_START = $(if $(SPARES),5_spares,5_place)
 
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call design_key,top)
@@ -83,7 +85,9 @@ $(FLOW_DIR)/keys/scan.key: $(FLOW_DIR)/3_pdn.odb flow/scan_swap.tcl $(FLOW_SCRIP
 	@$(call content_key,$(filter-out flow-stamp,$^))
 $(FLOW_DIR)/keys/place.key: $(FLOW_DIR)/4_scan.odb flow/place.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^))
-$(FLOW_DIR)/keys/detail.key: $(FLOW_DIR)/5_place.odb flow/detail.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
+$(FLOW_DIR)/keys/spares.key: $(FLOW_DIR)/5_place.odb flow/spares.tcl $(FLOW_SCRIPTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/keys/detail.key: $(FLOW_DIR)/$(DETAIL_START).odb flow/detail.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^))
 $(FLOW_DIR)/keys/timing.key: $(FLOW_DIR)/6_detail.odb flow/report_timing.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^))
@@ -98,6 +102,8 @@ $(FLOW_DIR)/4_scan.odb: $(FLOW_DIR)/keys/scan.key
 	$(flow_env) $(call layout,flow/scan_swap.tcl,$(FLOW_DIR)/logs/4_scan.log)
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/keys/place.key
 	$(flow_env) $(call layout,flow/place.tcl,$(FLOW_DIR)/logs/5_place.log)
+$(FLOW_DIR)/5_spares.odb: $(FLOW_DIR)/keys/spares.key
+	$(flow_env) $(call layout,flow/spares.tcl,$(FLOW_DIR)/logs/5_spares.log)
 $(FLOW_DIR)/6_detail.odb: $(FLOW_DIR)/keys/detail.key
 	$(flow_env) $(call layout,flow/detail.tcl,$(FLOW_DIR)/logs/6_detail.log)
 

@@ -17,9 +17,9 @@ GRADE_PIN_SOURCE := $(FLOW_DIR)/2_floorplan.def
 # Every flow, check and hand-off target of the grade runs in a make of its own with the grade's folders, design
 # description, period and settings file (flow/grade_1ghz.tcl).
 grade_make = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_JSON) SYNTH_DIR=$(GRADE_DIR)/synth \
-  FLOW_DIR=$(GRADE_DIR)/flow CORE_PERIOD=$(GRADE_PERIOD) FLOW_GRADE=1ghz PIN_SOURCE=$(GRADE_PIN_SOURCE) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
+  FLOW_DIR=$(GRADE_DIR)/flow CORE_PERIOD=$(GRADE_PERIOD) FLOW_GRADE=1ghz SPARES=1 PIN_SOURCE=$(GRADE_PIN_SOURCE) SIGNOFF_CONFIG=$(GRADE_CONFIG) \
   CHECKS_DIR=$(GRADE_CHECKS_DIR) CELL_LIMIT=$(GRADE_CELL_LIMIT) CELL_POWER=$(GRADE_SIGNOFF)/power/instances.tsv \
-  HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_SOURCE=$(GRADE_DIR)/flow HANDOFF_SIGNOFF=$(GRADE_SIGNOFF)
+  HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_SOURCE=$(ECO2_FLOW_DIR) HANDOFF_SIGNOFF=$(ECO2_SIGNOFF)
 
 .PHONY: grade-synth grade-place grade-timing grade-layout grade-ci grade-signoff-ci grade-checks grade-cell-report \
   grade-handoff grade-prepare grade-signoff
@@ -35,31 +35,34 @@ grade-layout: eco-src $(GRADE_PIN_SOURCE)
 	$(grade_make) flow-layout
 
 # Landing checks: lock and design description, the flow through global placement with its equivalence proof,
-# the early sign-off and the floorplan check. The grade's bench, coverage and mutants are those of ECO 1's
-# configuration (make eco-signoff-ci), whose RTL and bench files the grade shares.
+# the early sign-off, the floorplan check, and the placed base's spare cells with their check's fault. The
+# grade's bench, coverage and mutants are those of ECO 1's configuration (make eco-signoff-ci), whose RTL and
+# bench files the grade shares.
 grade-ci: grade-signoff-ci $(GRADE_PIN_SOURCE)
-	$(grade_make) flow-ci
+	$(grade_make) flow-ci check-spares-placed fault-spares
 
 grade-signoff-ci: eco-src
 	signoff run $(GRADE_CONFIG) --only lock,design --out $(BUILD)/signoff_1ghz_ci
 
 grade-checks: grade-layout
-	$(grade_make) -k checks
+	$(grade_make) -k checks check-spares
 
 grade-cell-report: grade-layout
 	$(grade_make) cell-report
 
-# The grade's views in their own folder, and its abstract against release 1.2's
-grade-handoff: grade-layout $(RELEASE_LEF)
+# The grade's views, from ECO 2's layout, in their own folder, and its abstract against release 1.2's
+grade-handoff: eco2-layout $(RELEASE_LEF)
 	$(grade_make) -k handoff-views check-lef-outline fault-lef-outline
 
 # The grade's layout, own checks, sign-off run and cell report; a miss fails the target after all ran
 grade-prepare: grade-layout
 	$(MAKE) -k grade-checks
 
+# ECO 2 follows on the grade's routed base.
 grade-signoff:
 	status=0; \
 	$(MAKE) grade-prepare || status=1; \
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF) || status=1; \
 	$(MAKE) grade-cell-report || status=1; \
+	$(MAKE) eco2-signoff || status=1; \
 	exit $$status
