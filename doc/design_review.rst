@@ -804,3 +804,108 @@ in the run record of the grade.
      - The specification says that every count of the core is in core
        cycles, and the interface document gives both clocks.
      - the documents
+
+
+Release 1.4, spare cells and ECO 2
+----------------------------------
+
+Release 1.4 puts spare cells into the 1 GHz grade's base and makes ECO 2 with
+them (see the specification's section "Spare cells and metal-only ECO 2").
+The requirements and the first version of that section were read by a
+reviewer who had no part in it, with the grade's first bases with spares
+(runs ``s2`` and ``s3``), the first ECO 2 layout (run ``e1``) and the
+Liberty of the kit. The reviewer worked a fix in the east quad's ingress
+band, the new path of ECO 2 at SS and FF, a tied input left behind, a spare
+flop and the layers of a metal-only change through it. Eight findings came
+back, below with what became of them.
+
+The following were found right. ECO 2's logic, solved for each of the eight
+slots from the routed netlist, equals the patched RTL (``~rst &
+round_limit``, ``limit_one`` never set), with and without reset, for limits
+of 0, 1, 2, 3, 0x10, 0x800001 and 0xFFFFFF, and the base equals the
+unpatched RTL. The new path had 385.1 ps of setup slack at SS and 52.6 ps of
+hold slack at FF on the layout of run ``e1``, as the plan said. The reach
+derivation (6.26 fF, 0.51 fF, 0.173 fF/um, a quarter for the route, 25 um)
+and the cluster table of run ``s2`` were recomputed unchanged. Legalizing
+moved the spares by at most 3.1 um. For a fix of child 5's credit or child
+7's row registers in the east quad, every kind stood 10 to 16 um away, with
+2 to 6 of each within 25 um. Every spare input was on its cluster's tie-low
+net and no tie-high output was connected. The reasoning against spare flops
+holds, since the frozen clock tree allows no new sink in metal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ECO 2's route laid 35 nets anew that the change did not touch, 29
+       of them pieces of the pass-through hop, with M6, M7, V5 and V6 wires
+       among them (run ``e1``), so the change did not stay on the layers
+       that the plan named.
+     - major
+     - The base keeps layer rules on the hop's nets that its route could
+       not fully meet, and the detailed route tried them again. The stage
+       drops those rules for its session, and the global route keeps the
+       changed nets on M2 to M4. Only the six changed nets differ now, on
+       M1 to M4 and V1 to V3.
+     - sign-off's frozen check of ECO 2, with every layer from V4 up held
+       (closing run h3)
+   * - S2
+     - The interface document still said that a ``TIMEOUT`` of 1 can abort
+       a round with an empty missing mask, so a bench written from it
+       expects the wrong edge for the grade after ECO 2.
+     - moderate
+     - The interface document gives the grade's rule from release 1.4 and
+       keeps 2 or more for 850 MHz.
+     - bench run ``test=timeout_one +period_ns=1.0``
+   * - S3
+     - The reach covers only the spare's output. An x1 source gate reaches
+       80 ps at about 5 fF, so it drives a NOR3x2 input only about 10 um
+       away and an XOR2x2 input about 18 um away, less than 25 um.
+     - moderate
+     - The specification gives the input side's distances by kind and puts
+       the cluster's buffer or an input-light kind first where the source
+       stands farther off. The ECO stage stops on any slew miss.
+     - ECO 2's stage and sign-off's electrical check (closing run h3)
+   * - S4
+     - Two spares in series cost about 188 ps, not under 180 ps, since the
+       slow corner's derate on data cells is 1.05 times 1.07, and the
+       ingress units' control paths have only 30 to 250 ps of slack.
+     - moderate
+     - The kit is LVT (38 to 71 ps a gate with the derate at the reach,
+       about 150 ps for two), and the specification states the slack of the
+       paths that fixes touch by class.
+     - the specification, sign-off's slack check (closing run h3)
+   * - S5
+     - Clock gates were left out of the reach without a word. The tree
+       stage clones them after the spares are placed, and one clone stood
+       25.06 um from the nearest NOR3 (run ``s2``).
+     - minor
+     - The specification says that the reach counts flip-flops and why.
+     - own spare check
+   * - S6
+     - With one XOR2 and one OR2 per cluster, ECO 2 left 4 registers with
+       no free XOR2 within 25 um (25.38 um at worst) and 3 with no free OR2.
+     - minor
+     - Inverters, NOR2, OR2, AO21 and XOR2 come in pairs, and the spare
+       check runs on ECO 2's layout too.
+     - own spare check on ECO 2's layout (closing run h3)
+   * - S7
+     - The plan's counts were wrong: 14 cells a cluster made 1,050 cells in
+       run ``s2``, not 1,125, and one cluster stood in the west quad's
+       channel, not in the center column.
+     - minor
+     - The counts and the table come from the run that stands (``s4``).
+     - the specification
+   * - S8
+     - The ECO stage took a spare as free by its inputs alone, so a spare
+       used as a constant with its input left on the tie net could be
+       taken again.
+     - minor
+     - A free spare also has its output open.
+     - ECO 2's stage

@@ -146,7 +146,8 @@ Offset   Name            Type  Fields
 0x000    ``ID``          RO    [31:8] 0x415245, [7:0] number of adder lanes
 0x004    ``CTRL``        RW    [0] ENABLE. Any write makes the configuration valid.
 0x008    ``MASK``        RW    [7:0] child mask, bit ``c`` for child ``c``
-0x00C    ``TIMEOUT``     RW    [23:0] time-out limit in core cycles, 0 for none
+0x00C    ``TIMEOUT``     RW    [23:0] time-out limit in core cycles, 0 for none (1 acts as 2
+                               in the 1 GHz grade from release 1.4)
 0x010    ``CLEAR``       WO    [7:0] children to forget in every slot, [8] clear the status
                                record. Reads as 0.
 0x014    ``STATUS``      RO    [0] ARMED, [1] ENABLED (armed and enabled), [2] CFG_VALID,
@@ -215,8 +216,12 @@ are held (their credits come back late) and then judged in the slot's next
 round.
 
 ``TIMEOUT`` = 1 is shorter than the engine's own latency: a round can then
-abort at the edge before it becomes READY, with an empty missing mask. Use 2
-or more.
+abort at the edge before it becomes READY, with an empty missing mask. At
+850 MHz (release 1.2) use 2 or more. The 1 GHz grade from release 1.4 (ECO 2)
+takes a ``TIMEOUT`` of 1 in the core exactly as 2, so a round there never
+aborts before two edges have passed since its opening or its last accepted
+row, and an abort marker always names at least one missing member.
+``TIMEOUT`` still reads back 1, and 0 still means no limit.
 
 
 Where requests meet

@@ -1162,3 +1162,187 @@ The sign-off command takes at most 12 runs, so the grade's crossing run
 replaces the one at a ratio of 4, which release 1.2's configuration runs on
 the same RTL and bench. In time the bound becomes 100 ns, against 118 ns at
 850 MHz.
+
+
+Spare cells and metal-only ECO 2
+--------------------------------
+
+Release 1.4 prepares the 1 GHz grade for its base-layer tape-out. After that
+date the grade can change only in metal, so its base carries spare cells:
+small clusters of unconnected gates beside the registers that a later change
+can wire into the logic without new cells. Release 1.2 at 850 MHz has no
+spares and stays as it is.
+
+Spare kit
+~~~~~~~~~
+
+The kit is sized from the fixes that this block is likely to need. They are
+changes of control logic, such as a counter's limit, a decode or the
+condition of a state change, and not of the data path, whose fix would need
+hundreds of gates. The two changes made so far serve as examples.
+Functional ECO 1 took 40 cells for two saturating counters: 2 inverters,
+2 NOR2, 4 buffers and 32 AO21, one AO21 per counter bit along a column of
+registers. ECO 2 below takes one XOR2, one OR2 and a tie-low net. A cluster
+therefore holds a few cells of each common function, so that a change of two
+to four terms finds all its gates in one cluster, and a wider change such as
+ECO 1 takes cells from the clusters along the registers that it touches. The
+kinds that a change most often takes more than once in one place (inverters,
+NOR2, OR2, AO21 and XOR2) come in pairs, so that the first use of a kind in a
+cluster leaves every register a free spare of that kind within reach.
+
+=========  ======================  =====  =============================
+Kind       Cell (LVT)              Count  Drive at SS, 60 ps transition
+=========  ======================  =====  =============================
+inv        ``INVx2``               2      9.2 fF
+buf        ``BUFx2``               1      9.6 fF
+nand2      ``NAND2x2``             1      8.0 fF
+nor2       ``NOR2x2``              2      8.7 fF
+nor3       ``NOR3x2``              1      7.9 fF
+and2       ``AND2x2``              1      9.4 fF
+or2        ``OR2x2``               2      9.5 fF
+ao21       ``AO21x2``              2      9.4 fF
+oa21       ``OA21x2``              1      9.3 fF
+xor2       ``XOR2x2``              2      9.2 fF
+tie low    ``TIELOx1`` (RVT)       1      ties every input of the cluster
+tie high   ``TIEHIx1`` (RVT)       1      output open, for a change that needs a one
+=========  ======================  =====  =============================
+
+The gates are LVT, which the specification leaves unrestricted, so that a
+spare in a 1.0 ns path costs about as much as the logic around it. Their
+leakage is a few microwatts in all. The x2 sizes are used because the x1
+gates drive only 3.2 to 4.5 fF within 60 ps, which would need a cluster every
+15 um.
+
+The kit has no flip-flop. A spare flop would have to be a sink of the clock
+tree, with its own clock gate or an always-enabled branch, and a link of a
+scan chain from the start, because a metal change keeps the tree and the
+chains as they are. A fix that needs new state in this block (for example a
+flit register ahead of the input clock gates, about 9 registers per child)
+needs more registers than a cluster could hold in any case. Such a fix goes
+to a base-layer revision.
+
+Reach
+~~~~~
+
+A spare has no repair buffer in front of it or behind it, so its own drive
+sets how far it may stand from the registers that it serves. The weakest
+kind, ``NOR3x2``, drives 7.92 fF with a 40 ps input transition before its
+output transition reaches 60 ps at SS. That keeps 20 ps below the 80 ps
+limit for the extraction's spread. Less one register's D pin (0.51 fF),
+it is 43 um of wire at the kit's 0.173 fF/um, or 34 um of Manhattan distance
+with a route a quarter longer than that. Every register must have a spare of
+each kind within 25 um (Manhattan, cell centre to cell centre), which leaves
+a quarter of the drive for a second load. At that distance (5.9 fF) each kind
+switches in 33 to 63 ps at SS, or 38 to 71 ps with the slow corner's derate
+of 1.1235 (5% for variation times 1.07 for aging), and the wire adds about
+2 ps. A change with two spares in series thus costs about 150 ps. The
+control paths that such fixes touch have 130 to 250 ps of setup slack in
+the ingress units and the tracker, so a change of one or two spares fits
+there, but the clock gates' enables of the input registers (about 30 to
+90 ps) take at most one.
+
+The reach is measured from the spare's output side. The source of a change
+is an existing gate, often an x1 RVT gate that reaches 80 ps at about 5 fF.
+It can drive an AND2, OR2, AO21, OA21, XOR2 or BUF input (0.5 to 0.9 fF) up
+to about 19 um away, but an INV, NAND2, NOR2 or NOR3 input (1.1 to 2.6 fF)
+only about 10 um away. A change whose source stands farther off takes the
+cluster's ``BUFx2`` first, or an input-light kind. The ECO stage times the
+whole design after the change and stops on any slew or setup miss.
+
+Clock gates are not counted as registers for the reach. The clock tree stage
+clones them after the spares are placed, and a gate's enable logic stands
+among the registers that it serves, whose clusters are within reach.
+
+Clusters
+~~~~~~~~
+
+The stage ``flow/spares.tcl`` runs after global placement and scan stitching,
+before the repairs of detailed placement. It finds the flip-flops by query,
+groups them on a 30 um grid and puts one cluster at the register nearest to
+the centroid of each tile's registers, so that every cluster stands in the
+rows among the registers and never on a macro or in a channel. Any register
+still more than 22 um from a cluster (the reach less 3 um for legalization)
+gets a cluster of its own, until none is left. The clusters therefore follow
+the units' placement. In run s4 the 73 clusters stand as follows, each named
+by the unit with most registers within reach:
+
+==================================================  ========
+Where                                                Clusters
+==================================================  ========
+Ingress bands of the west quad (children 0 to 3)     15
+Ingress bands of the east quad (children 4 to 7)     17
+Tracker, center column                               12
+Lanes, center column                                 12
+First level of the bank select, west quad channel    1
+Egress, under the parent pins                        5
+Pass-through columns at the west and east edges      11
+==================================================  ========
+
+The register file and the crossings sit beside the egress and the tracker
+and are served by their clusters. The clusters hold 1,241 cells (1,095 gates
+and 146 tie cells), 2.0% of the placed standard cells, in 138 um2.
+
+Every input of a cluster's gates is tied low by the cluster's own
+``TIELOx1``, never straight to a rail. An input that a change leaves on the
+tie net reads a defined zero, which suits NOR, OR, XOR and AO21 inputs, while
+a NAND2, an AND2 or the B input of an OA21 then gives a constant. Outputs
+stay open. The cells and their tie nets are kept from every repair, resizing
+and fill of the flow. ``make check-spares`` reports them by kind with their
+area and the largest register-to-spare distance over the free spares, and
+fails on a missing kind, an untied input or a distance over 25 um. It runs on
+the grade's placed and final layouts and on ECO 2's. Sign-off's logic checks
+pass with the spares in the netlist (run s4): an open output and a tie net
+are not findings of its structure check, and its equivalence checks compare
+registers, so no setting lists them.
+
+Metal-only ECO 2
+~~~~~~~~~~~~~~~~
+
+A ``TIMEOUT`` of 1 is shorter than the engine's own latency and can abort a
+round at the edge before it becomes ``READY``, with an empty missing mask.
+With ECO 2 the grade takes a ``TIMEOUT`` of 1 exactly as 2, so that the
+smallest limit is always one that the engine can meet. 0 still means no
+limit, and the register reads back what was written. Release 1.2 at 850 MHz
+keeps the rule of 2 or more.
+
+In the RTL each slot's round configuration loads ``round_limit``, which is 2
+where ``config_limit`` is 1 and ``config_limit`` otherwise, into its
+``limit`` register and derives ``limit_one`` from it, so ``limit_one`` is
+never set. In the layout each slot register takes a D value that already
+holds the synchronous reset, and the eight slots share one source net per
+bit. With ``one = ~rst & (config_limit == 1)`` on the net that feeds the
+``limit_one`` registers, the change is::
+
+   limit[0]   D = bit0 ^ one        one XOR2 (a limit of one has bit 0 set)
+   limit[1]   D = bit1 | one        one OR2
+   limit_one  D = 0                 the nearest cluster's tie-low net
+
+where ``bit0`` and ``bit1`` are the present source nets of ``limit[0]`` and
+``limit[1]``. For example, a ``TIMEOUT`` of 1 gives ``bit0`` = 1, ``bit1`` = 0
+and ``one`` = 1, so the slot loads 2. A ``TIMEOUT`` of 3 gives ``one`` = 0
+and loads 3 unchanged.
+
+The stage ``flow/eco2.tcl`` finds the 24 registers by name, follows their D
+nets back through the repair buffers to the three source nets, and stops
+unless each source reaches exactly its eight registers. It takes the free
+spare of each kind nearest to the pins that it joins, moves its inputs from
+the tie net to the source nets, gives its output a new net that takes over
+the source net's loads, and moves the loads of ``one`` to the nearest tie-low
+net. No cell is added, removed, moved or resized. Only the six changed nets
+lose their wires. The base keeps layer rules on the pass-through hop's nets,
+which the detailed route would otherwise lay anew, so the stage drops those
+rules for its session. The global route keeps the changed nets on M2 to M4,
+where their old wires also ran, and the clock nets are routed first and give
+way last. The change therefore touches M1 to M4 and the vias V1 to V3, and
+every layer from V4 up, the clock trunks on M6 and M7 and the grid on M8 and
+M9 among them, keeps its mask. The stage stops on any setup, hold, slew or
+load miss of the whole design or any routing violation.
+
+The new path runs from the ``core_limit`` registers through the limit-of-one
+decode to a spare and into the slot registers. It changes only when software
+writes ``TIMEOUT``, but it is timed as a single-cycle path, with about
+400 ps of setup slack at SS and 47 ps of hold slack at FF after the change
+(run e4). The sign-off configuration of ECO 2 takes the grade's routed base
+as its start, keeps its base layers, clock tree, pins and outline, holds the
+layers from V4 up unchanged, and allows no added, removed, moved or resized
+cell and at most 150 rerouted nets.
