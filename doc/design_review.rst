@@ -603,7 +603,7 @@ functional ECO 1.
        across the boundary, more events at 0xFFFF, then ``CLEAR[8]`` and
        exact counts from zero. The fault ``counters_wrap`` runs it on
        release 1.1's RTL.
-     - sign-off's bench, coverage, mutants and gatesim on run ``s2``, and
+     - sign-off's bench, coverage, mutants and gatesim on run ``v2``, and
        its faults check
    * - E2
      - ``make signoff`` did not build the ECO, run its sign-off or its own
@@ -813,7 +813,7 @@ Release 1.4 puts spare cells into the 1 GHz grade's base and makes ECO 2 with
 them (see the specification's section "Spare cells and metal-only ECO 2").
 The requirements and the first version of that section were read by a
 reviewer who had no part in it, with the grade's first bases with spares
-(runs ``s2`` and ``s3``), the first ECO 2 layout (run ``e1``) and the
+(runs ``v2`` and ``v3``), the first ECO 2 layout (run ``e1``) and the
 Liberty of the kit. The reviewer worked a fix in the east quad's ingress
 band, the new path of ECO 2 at SS and FF, a tied input left behind, a spare
 flop and the layers of a metal-only change through it. Eight findings came
@@ -826,7 +826,7 @@ of 0, 1, 2, 3, 0x10, 0x800001 and 0xFFFFFF, and the base equals the
 unpatched RTL. The new path had 385.1 ps of setup slack at SS and 52.6 ps of
 hold slack at FF on the layout of run ``e1``, as the plan said. The reach
 derivation (6.26 fF, 0.51 fF, 0.173 fF/um, a quarter for the route, 25 um)
-and the cluster table of run ``s2`` were recomputed unchanged. Legalizing
+and the cluster table of run ``v2`` were recomputed unchanged. Legalizing
 moved the spares by at most 3.1 um. For a fix of child 5's credit or child
 7's row registers in the east quad, every kind stood 10 to 16 um away, with
 2 to 6 of each within 25 um. Every spare input was on its cluster's tie-low
@@ -884,7 +884,7 @@ holds, since the frozen clock tree allows no new sink in metal.
    * - S5
      - Clock gates were left out of the reach without a word. The tree
        stage clones them after the spares are placed, and one clone stood
-       25.06 um from the nearest NOR3 (run ``s2``).
+       25.06 um from the nearest NOR3 (run ``v2``).
      - minor
      - The specification says that the reach counts flip-flops and why.
      - own spare check
@@ -897,10 +897,10 @@ holds, since the frozen clock tree allows no new sink in metal.
      - own spare check on ECO 2's layout (closing run h3)
    * - S7
      - The plan's counts were wrong: 14 cells a cluster made 1,050 cells in
-       run ``s2``, not 1,125, and one cluster stood in the west quad's
+       run ``v2``, not 1,125, and one cluster stood in the west quad's
        channel, not in the center column.
      - minor
-     - The counts and the table come from the run that stands (``s4``).
+     - The counts and the table come from the run that stands (``v4``).
      - the specification
    * - S8
      - The ECO stage took a spare as free by its inputs alone, so a spare

@@ -1263,7 +1263,7 @@ the centroid of each tile's registers, so that every cluster stands in the
 rows among the registers and never on a macro or in a channel. Any register
 still more than 22 um from a cluster (the reach less 3 um for legalization)
 gets a cluster of its own, until none is left. The clusters therefore follow
-the units' placement. In run s4 the 73 clusters stand as follows, each named
+the units' placement. In run v4 the 73 clusters stand as follows, each named
 by the unit with most registers within reach:
 
 ==================================================  ========
@@ -1291,7 +1291,7 @@ and fill of the flow. ``make check-spares`` reports them by kind with their
 area and the largest register-to-spare distance over the free spares, and
 fails on a missing kind, an untied input or a distance over 25 um. It runs on
 the grade's placed and final layouts and on ECO 2's. Sign-off's logic checks
-pass with the spares in the netlist (run s4): an open output and a tie net
+pass with the spares in the netlist (run v4): an open output and a tie net
 are not findings of its structure check, and its equivalence checks compare
 registers, so no setting lists them.
 
