@@ -603,7 +603,7 @@ functional ECO 1.
        across the boundary, more events at 0xFFFF, then ``CLEAR[8]`` and
        exact counts from zero. The fault ``counters_wrap`` runs it on
        release 1.1's RTL.
-     - sign-off's bench, coverage, mutants and gatesim on run ``v2``, and
+     - sign-off's bench, coverage, mutants and gatesim on run ``s2``, and
        its faults check
    * - E2
      - ``make signoff`` did not build the ECO, run its sign-off or its own
