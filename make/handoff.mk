@@ -23,7 +23,7 @@ HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(vie
 
 .PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged \
   check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
-  picture-eco picture-grade
+  picture-eco picture-grade picture-spares picture-eco2
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: handoff-release grade-handoff
@@ -226,4 +226,23 @@ ECO_PICTURE_AREA ?= 122 52 148 94
 picture-eco: $(ECO_FLOW_DIR)/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE_PNG) \
 	  PICTURE_MARK='eco1_*' PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+
+# The grade's spare cells, marked, over its whole layout
+SPARES_PICTURE_PNG ?= doc/images/are_top_1ghz_spares.png
+
+picture-spares: $(GRADE_DIR)/flow/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(GRADE_DIR)/flow/final.def PICTURE_PNG=$(SPARES_PICTURE_PNG) \
+	  PICTURE_MARK='spare_*' PICTURE_AREA='0 0 306.18 204.12' QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
+	  scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+
+# ECO 2's spares in a second colour among the other spares of their cluster, in an area of 16 x 12 um
+ECO2_PICTURE_PNG ?= doc/images/eco2_cells.png
+
+picture-eco2: $(ECO2_FLOW_DIR)/final.def $(ECO2_FLOW_DIR)/reports/eco2_cells.txt scripts/layout_picture.tcl
+	used=$$(awk 'NR > 1 { print $$1 }' $(ECO2_FLOW_DIR)/reports/eco2_cells.txt); \
+	area=$$(awk 'NR > 1 { x += $$3; y += $$4; n++ } END { printf "%.1f %.1f %.1f %.1f", x/n - 8, y/n - 6, x/n + 8, y/n + 6 }' \
+	  $(ECO2_FLOW_DIR)/reports/eco2_cells.txt); \
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO2_FLOW_DIR)/final.def PICTURE_PNG=$(ECO2_PICTURE_PNG) \
+	  PICTURE_MARK="spare_* $$used" PICTURE_AREA="$$area" QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1

@@ -20,11 +20,18 @@ foreach control $hidden {
 }
 lappend options -display_option [list "Misc/Detailed view" true]
 
-# Cells to mark, by a name pattern. Marks need the viewer's window, so such a picture is drawn with -gui.
+# Cells to mark, by name patterns, each later pattern in the next colour. Marks need the viewer's window, so
+# such a picture is drawn with -gui.
 if {[info exists ::env(PICTURE_MARK)]} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::env(PICTURE_MARK) [$inst getName]]} {
-      gui::highlight_inst [$inst getName] 0
+    set group -1
+    foreach pattern $::env(PICTURE_MARK) index [lsearch -all $::env(PICTURE_MARK) *] {
+      if {[string match $pattern [$inst getName]]} {
+        set group $index
+      }
+    }
+    if {$group >= 0} {
+      gui::highlight_inst [$inst getName] $group
     }
   }
 }
