@@ -267,7 +267,7 @@ foreach net [$block getNets] {
 # The base keeps layer rules on the pass-through hop and other nets that its route could not fully meet, and the
 # detailed route would lay those nets anew to try again. The rules are dropped for this session, so that the
 # router leaves every unchanged net as it is.
-set_net_routing -reset [get_nets [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]]
+release_net_layers [lmap net [$block getNets] { expr {[$net isSpecial] ? [continue] : [$net getName]} }]
 set_routing_layers -signal $eco2_signal_layers -clock $trunk_layers
 global_route -start_incremental
 foreach net $touched {
