@@ -9,3 +9,6 @@ patience = 4
 synth = "build/grade1ghz/synth/are_top.v"
 def = "build/grade1ghz/flow/final.def"
 gds = "build/grade1ghz/flow/final.gds"
+
+# The base's spare cells have open outputs and inputs tied low through tie cells. Sign-off's structure check
+# does not count either, and its equivalence checks compare registers, so no [[allow]] lists them (run v4).
