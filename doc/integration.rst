@@ -104,6 +104,59 @@ shift  SS      +789.6       +27.1
 shift  FF      +904.7       +12.2
 =====  ======  ===========  ==========
 
+Release 1.4: spare cells and ECO 2 in the 1 GHz grade
+-----------------------------------------------------
+
+Release 1.4 puts spare cells into the 1 GHz grade's base and makes
+metal-only ECO 2 on it (see the specification's section "Spare cells and
+metal-only ECO 2"). ``make handoff`` writes the grade's views from ECO 2's
+layout. Release 1.2 at 850 MHz and its views are unchanged.
+
+What the switch top sees change is the behavior at ``TIMEOUT`` = 1. The
+grade takes it in the core exactly as 2, so a round never aborts with an
+empty missing mask. ``TIMEOUT`` still reads back what was written, 0 still
+means no limit, and every other register and port behaves as in release
+1.3. Firmware that runs on both grades can keep to 2 or more, which release
+1.2 at 850 MHz still asks.
+
+================  ============================================================
+Item              The grade of release 1.4 against release 1.3's
+================  ============================================================
+LEF               the same outline, pins and M9 straps as release 1.2's
+                  (``check-lef-outline``: no line changed). In run h3 the
+                  whole abstract was release 1.2's byte for byte
+GDS, netlist,     a new layout of the same RTL with 1,241 spare and tie cells
+SPEF              in 73 clusters, and ECO 2's six changed nets on M1 to M4.
+                  The same ports and scan chains
+Liberty, SDC      the grade's own views at 1.0 ns, as in release 1.3
+``derate.tcl``    none
+Power             62.62 mW at the workload against 62.70 mW, with a static
+                  drop of 1.59% (VDD) and 1.69% (VSS) (run h3)
+================  ============================================================
+
+The spare clusters stand in the rows among the registers of every unit: in
+the ingress bands of both quads, the tracker and the lanes in the center
+column, the egress under the parent pins and the pass-through columns. Every
+spare input is tied low by a tie cell of its cluster, and every spare output
+is open, so they draw leakage only. A later metal-only change of the grade
+wires them in on M1 to M4 (``runs/eco-2.rst``), with the outline, pins and
+every layer from V4 up kept, so the top's view of the block stays as it is.
+
+The grade's views were written and checked as release 1.2's are (below). In
+run h3 the pass-through latency of two abutted copies of ECO 2's netlist was
+two cycles in 398 and 396 cycles, the 576 pin pairs abutted on one layer and
+height, and OpenSTA on its views read the following (ps). Sign-off reads
++16.9 ps of setup at SS and +7.9 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +18.5        +16.2
+func   FF      +148.7       +4.5
+shift  SS      +789.9       +30.1
+shift  FF      +904.8       +12.5
+=====  ======  ===========  ==========
+
 Views
 -----
 

@@ -4,15 +4,16 @@ Release history
 Four releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
-and whose own checks and integration checks passed in the same run. Release
-1.3, the current one, is given in the README; from release 1.3 on the block
-comes in two speed grades, release 1.2 at 850 MHz and a 1 GHz grade.
+and whose own checks and integration checks passed in the same run. From
+release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
+and a 1 GHz grade. Release 1.4, which puts spare cells into the grade's base
+and changes the grade in metal only, is given in the README.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
-1.3      e36342c  r5           h2 (836a0b5)  release 1.2 and its 1 GHz grade (the README
-                                               and ``runs/grade-1ghz.rst``)
+1.3      e36342c  r5           h2 (836a0b5)  release 1.2 and its 1 GHz grade without spare
+                                               cells (below and ``runs/grade-1ghz.rst``)
 1.2      78f18ed  r4           h1 (55346c2)  functional ECO 1 on release 1.1's layout
                                                (below and ``runs/eco-1.rst``)
 1.1      932be3b  r3           g5 (633fd29)  area and power recovery on the same RTL
@@ -133,6 +134,54 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 at 850 MHz, unchanged, and a 1 GHz grade of it:
+release 1.2's RTL laid out anew at a 1.0 ns core period in release 1.1's
+outline, with its pins and M9 straps, without spare cells (the
+specification's section "Speed grade at 1 GHz", and the run record
+`The 1 GHz grade <../runs/grade-1ghz.rst>`__). Release 1.4 keeps its
+configuration and RTL and lays the grade out again with spare cells, so
+commit e36342c is the grade without spares.
+
+Its release run r5 gave "SIGNOFF PASS are_top_1ghz: 29 passed", "SIGNOFF
+PASS are_top: 29 passed" and "SIGNOFF PASS are_top-eco1: 31 passed", with
+the lock and the record passing in each and every own and hand-off check
+passing, in 86 minutes. It built the three layouts of the closing run h2
+byte for byte. The check lines are in ``runs/signoff-h2-summary.txt`` and
+``runs/signoff-r5-summary.txt``, and the grade's cell report in
+``runs/cells-h2-1ghz.rst``.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+h2    836a0b5  closing, ``--record``  SIGNOFF PASS, 28, 28 and 30 passed
+r5    e36342c  release                SIGNOFF PASS, 29, 29 and 31 passed
+====  =======  =====================  ====================================================
+
+The grade's figures at release 1.3 (run h2), against its limits:
+
+==========================================  ===================  ==========================
+Target                                      Limit                1 GHz grade, release 1.3
+==========================================  ===================  ==========================
+Setup slack at SS, ``func`` and ``shift``   0                    +15.7 and +784.8 ps
+Hold slack at FF and SS                     0                    +6.6 and +25.0 ps
+FF hold endpoints under 5 ps                reported             0
+Core skew, own check SS and FF              80 ps                65.9 and 42.9 ps (34.6 ps
+                                                                 by sign-off)
+Clock transition, SS and FF                 40 ps                37.3 and 29.3 ps
+Clock trunk on M6 and M7                    95%                  97.15% and 99.00%
+SLVT share                                  28%                  4.53%
+Static IR drop, VDD and VSS                 2%                   1.63% and 1.66%
+Data transition                             80 ps                73.2 ps (the hop's worst
+                                                                 piece 72.1 ps)
+Placed standard cells (own cell report)     66,000               61,370
+Cell area (``cell_area_um2``)               9,600 um2            8,800.6 um2
+Power at the workload (``power_mw``)        63.5 mW              62.70 mW
+Wire length                                 reported             737,088 um
+==========================================  ===================  ==========================
 
 Release 1.2
 -----------

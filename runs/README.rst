@@ -571,10 +571,102 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,800.6 (61,370 cells)
      - ``grade-1ghz.rst``, ``signoff-r5-summary.txt``
+   * - v1
+     - (working tree before 7ac3a29)
+     - 1 GHz grade's base with a first spare kit (RVT, one of each kind), 85 clusters on a 25 um grid, to GDS
+     - +6.1 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``
+   * - v2
+     - (working tree before 7ac3a29)
+     - the same on a 30 um grid, 75 clusters, to GDS; own spare check
+     - +14.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``
+   * - v3
+     - (working tree before 7ac3a29)
+     - clock gates left out of the reach, 73 clusters, to GDS
+     - +21.5 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``
+   * - v4
+     - 7ac3a29
+     - LVT kit with pairs, 73 clusters of 17 cells, to GDS; the grade's whole sign-off
+     - +16.9
+     - 0
+     - +7.9 FF, +16.6 SS
+     - 0
+     - 0
+     - 8,907.7 (62,154 cells)
+     - ``eco-2.rst``
+   * - e1
+     - (working tree before ac4093f)
+     - ECO 2 on run v2's base; sign-off's frozen check
+     - +14.7 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``: 41 nets laid anew, 35 of them untouched, with M6 and M7 wires
+   * - e2
+     - (working tree before ac4093f)
+     - ECO 2 on run v3's base with the base's net layer rules dropped, changed nets on M2 to M5
+     - +21.5 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``: 6 nets laid anew, one with an M5 wire
+   * - e3
+     - (working tree before ac4093f)
+     - the same with the changed nets on M2 to M4; sign-off's frozen check
+     - +21.5 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     -
+     - ``eco-2.rst``: the check holds the layers that it lists
+   * - e4
+     - ac4093f
+     - ECO 2 on run v4's base; ECO 2's whole sign-off
+     - +16.9
+     - 0
+     - +7.9 FF, +16.6 SS
+     - 0
+     - 0
+     - 8,907.7 (62,154 cells)
+     - ``eco-2.rst``
+   * - h3
+     - d4c6f0f
+     - release 1.4: GDS of release 1.1, of ECO 1, of the 1 GHz grade's base with spares and of ECO 2, the four whole sign-offs with ``--record``, hand-off of release 1.2 and of the grade from ECO 2, clean clone beside the project: SIGNOFF PASS for all four
+     - +54.9 (850 MHz), +16.9 (1 GHz)
+     - 0
+     - +7.5, +7.9
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells)
+     - ``eco-2.rst``, ``signoff-h3-summary.txt``, ``cells-h3-1ghz.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
-h2, the closing run of release 1.3), with rows for ``are_top``,
-``are_top-eco1`` and ``are_top_1ghz``, and later runs are compared with it. The
+h3, the closing run of release 1.4), with rows for ``are_top``,
+``are_top-eco1``, ``are_top_1ghz`` and ``are_top_1ghz-eco2``, and later runs
+are compared with it. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
 ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4,
-h1 (the ECO's layout) and h2 (the 1 GHz grade's layout).
+h1 (the ECO's layout), h2 (the 1 GHz grade's layout) and h3 (the grade's
+base with spares).

@@ -39,17 +39,35 @@ are_top_1ghz,bench_cycles,33203
 are_top_1ghz,bench_lanes,8
 are_top_1ghz,bench_result_cycles,32739
 are_top_1ghz,bench_result_rows,4096
-are_top_1ghz,cell_area_um2,8800.56
+are_top_1ghz,cell_area_um2,8907.74
 are_top_1ghz,core_area_um2,59880.1
 are_top_1ghz,die_area_um2,62497.5
 are_top_1ghz,excepted_endpoints,540
 are_top_1ghz,exceptions,14
-are_top_1ghz,hold_slack_ns,0.006573
+are_top_1ghz,hold_slack_ns,0.007872
 are_top_1ghz,max_delays_ns,1
 are_top_1ghz,period_ns,1
-are_top_1ghz,power_mw,62.6977
-are_top_1ghz,setup_slack_ns,0.015673
+are_top_1ghz,power_mw,62.6157
+are_top_1ghz,setup_slack_ns,0.016864
 are_top_1ghz,synth_cells,36506
 are_top_1ghz,throughput_excess_cycles,-232
 are_top_1ghz,timed_endpoints,48624
-are_top_1ghz,wire_length_um,737088
+are_top_1ghz,wire_length_um,739962
+are_top_1ghz-eco2,bench_cycles,33203
+are_top_1ghz-eco2,bench_lanes,8
+are_top_1ghz-eco2,bench_result_cycles,32739
+are_top_1ghz-eco2,bench_result_rows,4096
+are_top_1ghz-eco2,cell_area_um2,8907.74
+are_top_1ghz-eco2,core_area_um2,59880.1
+are_top_1ghz-eco2,die_area_um2,62497.5
+are_top_1ghz-eco2,excepted_endpoints,540
+are_top_1ghz-eco2,exceptions,14
+are_top_1ghz-eco2,hold_slack_ns,0.007872
+are_top_1ghz-eco2,max_delays_ns,1
+are_top_1ghz-eco2,period_ns,1
+are_top_1ghz-eco2,power_mw,62.6158
+are_top_1ghz-eco2,setup_slack_ns,0.016864
+are_top_1ghz-eco2,synth_cells,36495
+are_top_1ghz-eco2,throughput_excess_cycles,-232
+are_top_1ghz-eco2,timed_endpoints,48608
+are_top_1ghz-eco2,wire_length_um,739999
