@@ -1235,11 +1235,11 @@ each kind within 25 um (Manhattan, cell centre to cell centre), which leaves
 a quarter of the drive for a second load. At that distance (5.9 fF) each kind
 switches in 33 to 63 ps at SS, or 38 to 71 ps with the slow corner's derate
 of 1.1235 (5% for variation times 1.07 for aging), and the wire adds about
-2 ps. A change with two spares in series thus costs about 150 ps. The
-control paths that such fixes touch have 130 to 250 ps of setup slack in
-the ingress units and the tracker, so a change of one or two spares fits
-there, but the clock gates' enables of the input registers (about 30 to
-90 ps) take at most one.
+2 ps. A change with two spares in series thus costs about 150 ps. In the
+ingress units the credit, owed and row registers have 135 to 260 ps of setup
+slack at SS (run e1's layout), so a change of one or two spares fits there.
+The input valid registers and the clock gates' enables have only about 30
+to 90 ps and take one fast spare at most, or none.
 
 The reach is measured from the spare's output side. The source of a change
 is an existing gate, often an x1 RVT gate that reaches 80 ps at about 5 fF.
