@@ -1,17 +1,21 @@
 Release history
 ===============
 
-Four releases of ``are_top`` have been signed off. Each is a commit whose
+Five releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
-and a 1 GHz grade. Release 1.4, which puts spare cells into the grade's base
-and changes the grade in metal only, is given in the README.
+and a 1 GHz grade. Release 1.4, the current one, puts spare cells into the
+grade's base and changes the grade in metal only, and is given in the
+README.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.4      0cb4f8a  r6           h3 (d4c6f0f)  release 1.2 and the 1 GHz grade with spare
+                                               cells and metal-only ECO 2 (the README and
+                                               ``runs/eco-2.rst``)
 1.3      e36342c  r5           h2 (836a0b5)  release 1.2 and its 1 GHz grade without spare
                                                cells (below and ``runs/grade-1ghz.rst``)
 1.2      78f18ed  r4           h1 (55346c2)  functional ECO 1 on release 1.1's layout

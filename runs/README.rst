@@ -661,6 +661,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells)
      - ``eco-2.rst``, ``signoff-h3-summary.txt``, ``cells-h3-1ghz.rst``
+   * - r6
+     - 0cb4f8a
+     - release 1.4: GDS of release 1.1, of ECO 1, of the 1 GHz grade's base with spares and of ECO 2, the four whole sign-offs with ``--release``, hand-off of release 1.2 and of the grade from ECO 2, clean clone beside the project: SIGNOFF PASS for all four, layouts as run h3's
+     - +54.9 (850 MHz), +16.9 (1 GHz)
+     - 0
+     - +7.5, +7.9
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells)
+     - ``eco-2.rst``, ``signoff-r6-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h3, the closing run of release 1.4), with rows for ``are_top``,

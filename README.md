@@ -38,6 +38,14 @@ the four (`runs/signoff-h3-summary.txt`). It took 88 minutes. Release 1.2's
 layouts are those of release 1.3 byte for byte (base DEF sha256 503f2623...,
 ECO 1 dffa7912...). The grade's abstract, written from ECO 2's layout, is
 release 1.2's byte for byte, obstructions included.
+The release run r6, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout beside the project at commit 0cb4f8a, which records run h3, built
+the same four layouts byte for byte and gave "SIGNOFF PASS are_top_1ghz:
+29 passed", "SIGNOFF PASS are_top_1ghz-eco2: 31 passed", "SIGNOFF PASS
+are_top: 29 passed" and "SIGNOFF PASS are_top-eco1: 31 passed", with the
+lock and the record passing in each, ECO 2's fault caught and every own and
+hand-off check passing (`runs/signoff-r6-summary.txt`). Release 1.4 is
+commit 0cb4f8a.
 
 | Target | Limit | 850 MHz, release 1.2 (run h3) | 1 GHz grade with ECO 2 (run h3) |
 |---|---|---|---|
@@ -185,7 +193,7 @@ same own checks, its whole sign-off and cell report), and after both the
 grade's hand-off views from ECO 2's layout. Every step runs even when one
 misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the
 runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies
-the release bars. Run h3 took 88 minutes.
+the release bars. Run h3 took 88 minutes and run r6 89 minutes.
 
 `make handoff` writes the views of ECO 1's layout for the switch top into
 `build/handoff` and those of the 1 GHz grade, from ECO 2's layout, into
@@ -219,6 +227,6 @@ the ECO's sources and the ASAP7 platform of OpenROAD-flow-scripts under
 - [Galveston-ARE interface](doc/interface.rst): ports, registers and every outcome visible at them
 - [Design review](doc/design_review.rst): the review findings and the runs that cover them
 - [Integration notes](doc/integration.rst): what the switch top needs to know
-- [Release history](doc/releases.rst): releases 1.0 to 1.3
+- [Release history](doc/releases.rst): releases 1.0 to 1.4
 - [Runs](runs/README.rst): the table of runs and a record of each run that decided something
 - [Tools](tools/README.rst): which tool runs each step, and their versions
