@@ -74,7 +74,8 @@ commit 0cb4f8a.
 
 The figures are those of the closing run h3 (commit d4c6f0f). The commits
 after it change records and documents, and route one call of ECO 2's stage
-through `tools/` with the same layout byte for byte. The grade's cell
+through `tools/` with the same layout byte for byte, and run r6 at 0cb4f8a
+read the same figures. The grade's cell
 report is in `runs/cells-h3-1ghz.rst`, and the record of the spare cells
 and ECO 2, with every attempt and a table of release 1.3's grade against
 the base with spares and ECO 2, in `runs/eco-2.rst`.
