@@ -1,0 +1,64 @@
+# Galveston-ARE sign-off configuration of the derivative are_top_sram128: release 1.2's RTL (ECO 1 included) with
+# each ingress buffer in two 256x128 SRAMs, laid out anew at 850 MHz in release 1.1's outline, pins and M9 straps,
+# with spare cells in its base
+
+include = ["signoff/are_top_sram128.limits.toml", "signoff/are_top.common.toml"]
+design = "sram128/design.json"
+patience = 4
+
+[files]
+synth = "build/sram128/synth/are_top.v"
+def = "build/sram128/flow/final.def"
+gds = "build/sram128/flow/final.gds"
+
+# Modes, as release 1.1's
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Power of the macros at 850 MHz
+# Release 1.1's addition for a 256x128 macro, which makes an output macro count as 1.5 mW in total. An ingress
+# half has the Liberty tables of a 256x256 macro and its activity, so it counts as about 1.58 mW with the same
+# addition, above the specification's 1.5 mW; one key serves both, and the higher figure stands.
+
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x128 = 0.802
+
+# Targets of the derivative. The cap of 61,500 placed standard cells is held by the own cell report.
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.035
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 54.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8900
+
+# The base's spare cells have open outputs and inputs tied low through tie cells, as in the 1 GHz grade's base,
+# so no [[allow]] lists them.
+
+# Faults of the derivative
+
+# The halves' write data swapped: every row comes back with its halves exchanged
+[[fault]]
+name = "halves_swapped"
+build = "make sram128-src SRAM128_FAULT=sram128/fault_swapped_halves.patch"
+fails = "bench:run/test=workload"
