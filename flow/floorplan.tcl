@@ -90,26 +90,71 @@ proc place_at {inst x y orientation} {
 }
 
 set ingress_macros {}
+set ingress_halves {}
 set output_macros {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram7_256x256 { dict set ingress_macros [macro_index $inst $ingress_index_patterns] $inst }
-    fakeram_256x128 { lappend output_macros $inst }
+    fakeram_256x128 {
+      # In the derivative each ingress buffer is two 256x128 halves, told from the output macros by name
+      if {[info exists ingress_half_pattern] && [regexp -- $ingress_half_pattern [string map {\\ {}} [$inst getName]] -> half]} {
+        dict set ingress_halves [macro_index $inst $ingress_index_patterns] $half $inst
+      } else {
+        lappend output_macros $inst
+      }
+    }
   }
 }
-if {[dict size $ingress_macros] != 8 || [llength $output_macros] != 2} {
+set halves [expr {[dict size $ingress_halves] > 0}]
+if {$halves} {
+  set half_count [tcl::mathop::+ {*}[lmap child [dict keys $ingress_halves] { dict size [dict get $ingress_halves $child] }]]
+  if {[dict size $ingress_macros] != 0 || [dict size $ingress_halves] != 8 || $half_count != 16 || [llength $output_macros] != 2} {
+    error "expected 16 ingress halves of 8 children and 2 output macros, found $half_count halves of\
+      [dict size $ingress_halves] children, [dict size $ingress_macros] whole ingress macros and [llength $output_macros] output macros"
+  }
+} elseif {[dict size $ingress_macros] != 8 || [llength $output_macros] != 2} {
   error "expected 8 ingress and 2 output macros, found [dict size $ingress_macros] and [llength $output_macros]"
 }
 
 # Ingress quads
 # Each quad is two columns of two macros with their pin edges facing one channel. Read data faces the quad's
 # middle and write data its ends, so the lower macros are flipped.
-lassign [size_of fakeram7_256x256] ingress_width ingress_height
-set quad_width [expr {2 * $ingress_width + $quad_channel_width}]
+# In the derivative each column is a child's two halves in each level, low half to the west, with their pin
+# edges facing the column's own channel, and the quad's two columns stand back to back across a seam that holds
+# the pass-through hop's repeaters.
+if {$halves} {
+  lassign [size_of fakeram_256x128] half_width ingress_height
+  set quad_width [expr {4 * $half_width + 2 * $half_channel_width + $quad_seam_width}]
+} else {
+  lassign [size_of fakeram7_256x256] ingress_width ingress_height
+  set quad_width [expr {2 * $ingress_width + $quad_channel_width}]
+}
 set quad_x0(west) [snap [expr {$core_x0 + $pass_column_width}] $macro_x_grid]
 set quad_x0(east) [snap [expr {$core_x1 - $pass_column_width - $quad_width}] $macro_x_grid]
 set upper_y [on_track_y [expr {$core_y1 - $ingress_height}] 0]
 set lower_y [on_track_y [expr {$upper_y - $column_gap - $ingress_height}] 1]
+# West edges of the halves in a quad, from its west edge, by column and by side of the column's channel
+if {$halves} {
+  set column_step [expr {2 * $half_width + $half_channel_width + $quad_seam_width}]
+  set half_offsets [dict create \
+    west [dict create west 0 east [expr {$half_width + $half_channel_width}]] \
+    east [dict create west $column_step east [expr {$column_step + $half_width + $half_channel_width}]]]
+}
+foreach child [lsort -integer [dict keys $ingress_halves]] {
+  set quad [expr {$child < 4 ? "west" : "east"}]
+  lassign [lindex $quad_slots [expr {$child % 4}]] column level
+  set y [expr {$level eq "upper" ? $upper_y : $lower_y}]
+  foreach half {low high} {
+    set side [expr {$half eq "low" ? "west" : "east"}]
+    set x [snap [expr {$quad_x0($quad) + [dict get $half_offsets $column $side]}] $macro_x_grid]
+    if {$side eq "west"} {
+      set orientation [expr {$level eq "upper" ? "MY" : "R180"}]
+    } else {
+      set orientation [expr {$level eq "upper" ? "R0" : "MX"}]
+    }
+    place_at [dict get $ingress_halves $child $half] $x $y $orientation
+  }
+}
 foreach child [lsort -integer [dict keys $ingress_macros]] {
   set quad [expr {$child < 4 ? "west" : "east"}]
   lassign [lindex $quad_slots [expr {$child % 4}]] column level
@@ -143,13 +188,25 @@ check_macros
 # outputs leave it spread over the channel's height.
 set channel_y0 [expr {$lower_y + $macro_row_halo}]
 set channel_y1 [expr {$upper_y + $ingress_height - $macro_row_halo}]
+# In the derivative the region is both of the quad's channels, each between the read-data pins of two children.
 foreach quad {west east} {
-  set x0 [expr {$quad_x0($quad) + $ingress_width + $macro_row_halo}]
-  set x1 [expr {$quad_x0($quad) + $ingress_width + $quad_channel_width - $macro_row_halo}]
+  if {$halves} {
+    set spans {}
+    foreach column {west east} {
+      set channel_x0 [expr {$quad_x0($quad) + [dict get $half_offsets $column west] + $half_width}]
+      lappend spans [list [expr {$channel_x0 + $macro_row_halo}] [expr {$channel_x0 + $half_channel_width - $macro_row_halo}]]
+    }
+  } else {
+    set spans [list [list [expr {$quad_x0($quad) + $ingress_width + $macro_row_halo}] \
+      [expr {$quad_x0($quad) + $ingress_width + $quad_channel_width - $macro_row_halo}]]]
+  }
   set region [odb::dbRegion_create $block quad_select_$quad]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+  foreach span $spans {
+    lassign $span x0 x1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+  }
   set select_group($quad) [odb::dbGroup_create $region quad_select_$quad]
 }
 set members {west 0 east 0}
@@ -361,9 +418,15 @@ set driver_master [$db findMaster $pass_driver_cell]
 set repeater_master [$db findMaster $pass_repeater_cell]
 set repeater_width [$repeater_master getWidth]
 set driver_width [$driver_master getWidth]
-# In the middle of each quad channel, and just outside the output macros, where every bit's row is free of macros
-set channel_middle(west) [expr {$quad_x0(west) + $ingress_width + $quad_channel_width / 2}]
-set channel_middle(east) [expr {$quad_x0(east) + $ingress_width + $quad_channel_width / 2}]
+# In the middle of each quad channel, and just outside the output macros, where every bit's row is free of macros.
+# In the derivative the quad's seam takes the channel's place, so that no piece is longer than in release 1.1.
+foreach quad {west east} {
+  if {$halves} {
+    set channel_middle($quad) [expr {$quad_x0($quad) + 2 * $half_width + $half_channel_width + $quad_seam_width / 2}]
+  } else {
+    set channel_middle($quad) [expr {$quad_x0($quad) + $ingress_width + $quad_channel_width / 2}]
+  }
+}
 set repeater_places [list \
   [expr {$channel_middle(west) - $repeater_width / 2.0 / $dbu}] \
   [expr {$output_x(west) - $pass_repeater_space - $repeater_width / double($dbu)}] \

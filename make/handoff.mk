@@ -26,7 +26,7 @@ HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(vie
   picture-eco picture-grade picture-spares picture-eco2
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
-handoff: handoff-release grade-handoff
+handoff: handoff-release grade-handoff sram128-handoff
 
 handoff-release: handoff-views check-lef-unchanged
 

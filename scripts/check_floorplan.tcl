@@ -76,6 +76,7 @@ lassign [$track_grid getGridPatternY 0] track_origin track_count track_pitch
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set ingress {}
 set outputs {}
+set ingress_halves {}
 set off_track 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -93,23 +94,41 @@ foreach inst [$block getInsts] {
   set facts [dict create inst $inst box $box x $x y $y \
     pins_east [expr {[tcl::mathfunc::min {*}$pin_x] > $x}] \
     read_low [expr {[tcl::mathfunc::max {*}$read_y] < $y}]]
-  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+  set half ""
+  if {[info exists ingress_half_pattern]} {
+    regexp -- $ingress_half_pattern [plain_name $inst] -> half
+  }
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256" || $half ne ""} {
     set index ""
     foreach pattern $ingress_index_patterns {
       if {[regexp -- $pattern [plain_name $inst] -> index]} break
     }
-    dict set ingress $index $facts
+    if {$half eq ""} {
+      dict set ingress $index $facts
+    } else {
+      dict set ingress_halves $index $half $facts
+    }
   } else {
     lappend outputs $facts
   }
 }
-judge macro_count [expr {[dict size $ingress] == 8 && [llength $outputs] == 2}] \
-  "[dict size $ingress] ingress and [llength $outputs] output macros"
+set halves [info exists ingress_half_pattern]
+if {$halves} {
+  set half_count 0
+  dict for {child pair} $ingress_halves { incr half_count [dict size $pair] }
+  judge macro_count [expr {[dict size $ingress] == 0 && [dict size $ingress_halves] == 8 && $half_count == 16 && [llength $outputs] == 2}] \
+    "$half_count ingress halves of [dict size $ingress_halves] children, [dict size $ingress] whole ingress and [llength $outputs] output macros"
+} else {
+  judge macro_count [expr {[dict size $ingress] == 8 && [llength $outputs] == 2}] \
+    "[dict size $ingress] ingress and [llength $outputs] output macros"
+}
 judge macro_pins_on_track [expr {$off_track == 0}] "$off_track macro signal pins off the M4 tracks"
 
 # Ingress quads
+# In the derivative a child's halves share a level of one column, low half to the west, pins facing the column's
+# channel, and the quad's two columns stand back to back across the seam.
 set quad_faults {}
-foreach {quad children} {west {0 1 2 3} east {4 5 6 7}} {
+foreach {quad children} [expr {$halves ? {} : {west {0 1 2 3} east {4 5 6 7}}}] {
   set members [lmap child $children { if {[dict exists $ingress $child]} { dict get $ingress $child } else { continue } }]
   if {[llength $members] != 4} {
     lappend quad_faults "$quad quad has [llength $members] macros"
@@ -150,7 +169,51 @@ foreach {quad children} {west {0 1 2 3} east {4 5 6 7}} {
     }
   }
 }
-judge ingress_quads [expr {![llength $quad_faults]}] [expr {[llength $quad_faults] ? [join [lsort -unique $quad_faults] "; "] : "two quads of two facing columns, read data to the middle"}]
+foreach {quad children} [expr {$halves ? {west {0 1 2 3} east {4 5 6 7}} : {}}] {
+  set members [lmap child $children { if {[dict exists $ingress_halves $child]} { set child } else { continue } }]
+  if {[llength $members] != 4} {
+    lappend quad_faults "$quad quad has [llength $members] children"
+    continue
+  }
+  set ys {}
+  set column_edges {}
+  foreach child $members {
+    set pair [dict get $ingress_halves $child]
+    if {[lsort [dict keys $pair]] ne {high low}} {
+      lappend quad_faults "child $child has halves [dict keys $pair]"
+      continue
+    }
+    set low [dict get $pair low]
+    set high [dict get $pair high]
+    lappend ys [dict get $low y]
+    if {[dict get $low y] != [dict get $high y]} { lappend quad_faults "child $child has its halves in two levels" }
+    if {![dict get $low pins_east] || [dict get $high pins_east]} { lappend quad_faults "child $child has a half facing away from its channel" }
+    set channel [um [expr {[[dict get $high box] xMin] - [[dict get $low box] xMax]}]]
+    if {abs($channel - $half_channel_width) > 0.1} { lappend quad_faults [format "child $child channel is %.2f um" $channel] }
+    dict set column_edges [dict get $low x] [list [[dict get $low box] xMin] [[dict get $high box] xMax]]
+    foreach facts [list $low $high] {
+      if {($quad eq "west") != ([dict get $facts x] < $middle_x)} { lappend quad_faults "child $child is in the wrong quad" }
+    }
+  }
+  if {[llength $ys] != 4} continue
+  set quad_middle [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  foreach child $members {
+    dict for {half facts} [dict get $ingress_halves $child] {
+      set upper [expr {[dict get $facts y] > $quad_middle}]
+      if {[dict get $facts read_low] != $upper} { lappend quad_faults "child $child $half half turns its read data away from the quad's middle" }
+    }
+  }
+  if {[dict size $column_edges] != 2} {
+    lappend quad_faults "$quad quad is not two columns"
+    continue
+  }
+  lassign [lsort -integer [dict keys $column_edges]] west_x east_x
+  set seam [um [expr {[lindex [dict get $column_edges $east_x] 0] - [lindex [dict get $column_edges $west_x] 1]}]]
+  if {abs($seam - $quad_seam_width) > 0.1} { lappend quad_faults [format "$quad seam is %.2f um" $seam] }
+}
+set quad_layout [expr {$halves ? "two quads of two columns of facing halves, back to back across a seam, read data to the middle" \
+  : "two quads of two facing columns, read data to the middle"}]
+judge ingress_quads [expr {![llength $quad_faults]}] [expr {[llength $quad_faults] ? [join [lsort -unique $quad_faults] "; "] : $quad_layout}]
 
 # Output macros
 set output_faults {}
