@@ -909,3 +909,94 @@ holds, since the frozen clock tree allows no new sink in metal.
      - minor
      - A free spare also has its output open.
      - ECO 2's stage
+
+Release 1.5, the derivative with 256x128 ingress SRAMs
+------------------------------------------------------
+
+Release 1.5 adds ``are_top_sram128``, release 1.2 with each ingress buffer in
+two 256x128 SRAMs (see the specification's section "Derivative with 256x128
+ingress SRAMs"). The requirements and the first version of that section
+were read by a reviewer who had no part in it, with the kit's views of the
+macros, the cells and the layers. The reviewer worked pin access and channel
+widths, the read cycle at SS, the static drop with 18 macros, M6 where the
+pass-through bus crosses the macro field, the clock trunks and the spares'
+reach through it, and found the widths, positions, pin counts, M4 pin access,
+the seam's rows, the hop's pieces (59, 57.3, 64.1, 57.3 and 59 um), the M6
+load (41% in the band at mid-die, 32% outside it), the clock's loads and the
+cell count right. Eight findings came back, below with what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The halves that face each other across a column's channel belong to
+       one child, so a bit of the two children of a column meets only
+       across mid-die: 256 crossings per channel against its 225 M5 tracks
+       (release 1.1: 256 against 360).
+     - major
+     - None to the arrangement. The reviewer's fix, the low halves of all
+       four children in one column and the high halves in the other, was
+       laid out (run ``d3``) and placed 59,635 standard cells against
+       53,900, since each child's controls and write data then reach two
+       channels 50.7 um apart; with the clock tree and hold cells to come
+       it would pass the cap of 61,500. The crossing also takes M3 and M7.
+       The first global route of the arrangement (run ``d2``) ended with
+       no overflow, its tightest area at 119% over the west quad's inner
+       column at mid-die and 0.9% of the die above 100% (release 1.2: 110%
+       and 0.2%).
+     - global route of every run, sign-off's routing check
+   * - D2
+     - A grid of 30 um leaves a register at the centre of a grid square 30 um
+       from every cluster in Manhattan distance, beyond the reach of 25 um.
+     - major
+     - The specification says that the reach is Manhattan. The spare stage
+       already adds a cluster for every register beyond the reach less
+       3 um, and run ``d2`` has 82 clusters, 14 of them added.
+     - own spare check on the placed and the routed base
+   * - D3
+     - One addition for both macro kinds that brings the 18 macros to
+       27 mW counts the output macros below the specification's 1.5 mW.
+     - major
+     - The addition is release 1.1's, which brings the output macro to
+       1.5 mW, and an ingress half counts about 1.58 mW.
+     - sign-off's power and IR checks
+   * - D4
+     - Eight BUFx16f take 2.57 um2, not 0.6 um2.
+     - minor
+     - The estimate is corrected.
+     - the specification
+   * - D5
+     - The east quad's inner channel spans 211.74 to 222.54 um, not 211.6 to
+       222.4 um.
+     - minor
+     - The figures are corrected. The select's region boxes are drawn from
+       the quad's snapped origin and stay 2.0 um inside the channel, more
+       than a snap of 0.054 um can move a half.
+     - floorplan check (keep-outs)
+   * - D6
+     - The read-cycle table rests on a typical-only macro view and is not
+       marked as an estimate, its factor of 1.10 is not explained, and the
+       outer partial word travels 50.7 um, not 45 um.
+     - minor
+     - The section marks the table as an estimate, explains the macros'
+       derate and gives the cycle with the macro slowed as the cells are.
+     - sign-off's slack check
+   * - D7
+     - The IR expectation leaves out the narrower center column, which
+       raises the lanes' current per um2 by 1.27 and could bring the drop
+       to about 1.8%.
+     - minor
+     - The section gives the range.
+     - sign-off's IR check
+   * - D8
+     - The derivative has 18 macros where the specification names one
+       256x256 SRAM per child and ten macros in all.
+     - minor
+     - The section states the departure and its reason.
+     - the specification

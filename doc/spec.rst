@@ -1346,3 +1346,188 @@ writes ``TIMEOUT``, but it is timed as a single-cycle path, with about
 as its start, keeps its base layers, clock tree, pins and outline, holds the
 layers from V4 up unchanged, and allows no added, removed, moved or resized
 cell and at most 150 rerouted nets.
+
+
+Derivative with 256x128 ingress SRAMs
+-------------------------------------
+
+The switch's second memory source offers no 256-bit-wide macro of 256
+words, so release 1.5 adds a derivative of release 1.2, ``are_top_sram128``,
+that keeps each child's 256x256 buffer in two ``fakeram_256x128`` macros
+side by side in function. Its function, ports, registers, bench and
+throughput are release 1.2's at 850 MHz (ECO 1 included), and it drops into
+the same place in the switch top: the same outline, pins (shapes, edge and
+order) and M9 straps. Release 1.2 and the 1 GHz grade stay as they are. The derivative departs
+from the specification's macro set of one 256x256 SRAM per child (ten
+macros in all) because the second memory source has no such macro, and it
+has 18.
+
+The wrapper's split
+~~~~~~~~~~~~~~~~~~~
+
+Only ``are_sram_in`` changes. Its macro becomes ``u_macro_low``, which holds
+bits 127:0 of every row, and ``u_macro_high``, which holds bits 255:128.
+Both take the wrapper's one gated clock, its chip enable, its write enable
+and its address, so the two halves act as one 256-bit macro in every cycle:
+a row is written and read whole, and the read data is the two halves' output
+words side by side. The wrapper's clock gate, port select and enables are
+release 1.2's, so no register is added or removed, and the bench runs
+unchanged with the kit's 256x128 model, which the output SRAMs already use.
+The derivative's configuration plants a fault in which the halves' write
+data are swapped, so that every row returns with its halves exchanged, and
+the workload run must fail on it.
+
+A ``fakeram_256x128`` is 16.72 x 84.0 um with its 267 signal pins on one
+84 um edge on M4, at a 0.288 um pitch: read data over the lowest 37 um,
+write data over the next 37 um, and address, write enable, chip enable and
+clock in the last 6 um, the same places as the 256x256 macro's pins at half
+the density. Its Liberty has the 256x256 macro's timing and power tables.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the pins, the M8 and M9 straps, the pass-through columns
+(12.96 um at each edge) and the center column's plan (the output macros at
+its north end facing the egress channel of 25.92 um, the combiner and lanes
+below them) are release 1.1's. Only the two quads change.
+
+Each child's two halves stand side by side in the child's level of a quad
+column, the low half to the west. Their pin edges face each other across a
+channel of 10.8 um that belongs to the column, so the low half is mirrored
+(MY in the upper level, R180 in the lower one) and the high half is not (R0
+and MX). As in release 1.1, the lower level is flipped so that read data
+faces the quad's middle and the controls face the die's north and south
+edges. A column's channel thus holds the pin edges of four halves, two
+children's, with 534 signal pins on each side (1,068 in all), against the
+2,092 of release 1.1's quad channel of 17.28 um: 99 pins per um of width
+against 121. After the macros' halos of 2.0 um
+on each side it keeps 6.8 um of rows, and the quad's two channels together
+keep 13.6 um against the release's 13.28 um for the same four children's
+wrappers and select.
+
+A quad's two columns stand back to back across a seam of 6.48 um. The
+pass-through hop needs a repeater there: the hop's pieces are held to about
+64 um, and with the quads' channels at x = 38 and 89 um (west quad) no other
+row free of macros for every bit lies between the west stage and the output
+macros. The seam's rows keep 2.48 um after the halos, room for the end taps
+and the two repeaters that share a row at most (0.432 um each). The
+repeaters stand at x = 63.46 and 242.26 um, and beside the output macros at
+120.80 and 184.93 um as in release 1.1. The pieces are then about 59, 57,
+64, 57 and 59 um long, the longest the release's own middle piece.
+
+A quad is 4 x 16.72 + 2 x 10.8 + 6.48 = 94.96 um wide, 11.18 um wider than
+release 1.1's 83.78 um, so the center column narrows from 106.2 to 83.9 um.
+Below the output macros it holds the combiner and lanes at the full width.
+Beside the output macros it keeps 12.3 um on each side (8.3 um of rows).
+Every macro origin is on the 0.054 um grid and puts the pins on M4 tracks,
+as before, so a snapped half may stand up to 0.054 um west of its nominal
+place and a channel may be that much narrower.
+
+The first level of the bank select, ``are_quad_select``, is a bitwise
+AND-OR of the quad's four children. Its four inputs for a bit now leave two
+channels: children 0 and 1 of the west quad (4 and 5 of the east) face the
+west column's channel, and children 2 and 3 (6 and 7) the east column's. A
+region of two boxes, one over each channel of the quad as the macros' placed
+edges bound it, holds the select's cells during global placement, and the
+placement splits each bit's gate tree between the two. The inner channel
+(x = 83.6 to 94.4 um in the west quad, 211.7 to 222.5 um in the east) is the
+nearer to the lanes, and the outer channel's partial word crosses one column
+pitch (50.7 um) more over macros on M5 and M6 in the band at mid-die that
+release 1.1 keeps free of the pass-through bus.
+
+The counted area is 6,017.7 um2 of cells (flops at their scan twins' area)
+and 25,280.6 um2 of macros, 52.27% of the frozen core, against release 1.1's
+52%. The keep-outs are the macros' halos of 2.0 um and the placement
+blockages over row pieces without a tap within 30 um, as in release 1.1.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.1's. The M5 straps every 5.4 um run over the halves
+and connect to their M4 supply bars, which cross each half's 16.72 um width,
+so each half takes three straps of each rail. The M8 and M9 straps and the
+feed points on M9 are unchanged. The specification counts each 256x128
+macro as 1.5 mW, so the 16 halves take the 24 mW of the eight 256x256
+macros and the block's macros take 27 mW, as in release 1.2. Sign-off adds
+one figure per macro kind to the Liberty's power at the workload, and both
+macro kinds of the derivative are ``fakeram_256x128``. We keep release
+1.1's addition of 0.802 mW, which brings the less active kind, the output
+macro (0.698 mW from its Liberty), to 1.5 mW. An ingress half has the
+256x256 macro's tables and activity (0.774 mW on average), so it counts
+about 1.58 mW, and the 18 macros about 28.2 mW. No macro is counted below
+the specification's figure, at the price of about 1.2 mW in ``power_mw``.
+The static drop of release 1.2 (1.36% VDD, 1.43% VSS) had nearly the same
+macro power over the same area, but the combiner and lanes now sit in a
+center column 1.27 times narrower, so their current per um2 rises by that
+much. If release 1.2's worst drop was over the lanes, the derivative's may
+reach about 1.8%, within the 2% limit.
+
+Clock of the halves
+~~~~~~~~~~~~~~~~~~~
+
+One clock gate per child drives both halves' clock pins, which face each
+other across the column's channel at the same height, about 11 um apart,
+at the channel's north end in the upper level and its south end in the
+lower level. Each pin (25 fF) gets its own BUFx16f at the pin, as every
+macro clock pin does, and both hang on the gate's net, so the child's gate is
+a leaf with two loads of 2.2 fF where release 1.1's had one. The gate climbs
+the trunk toward the macros' hold target as in release 1.1, and both halves
+move with it. The tree gains eight buffers. The trunk stays on M6 and M7;
+its branches to the quads run over the macros on M6 as before, and the
+release's 95% share is the target.
+
+Read cycle at SS
+~~~~~~~~~~~~~~~~
+
+The read path runs from a half's clock to the operand registers of the
+lanes. The macros have a typical view only, so the constraints derate them
+by 1.10 for the slow corner and 1.07 for aging, in place of the 1.05 and
+1.07 of the cells, and every figure that rests on them is an estimate. The
+budget is planned from release 1.0's built figures:
+
+========================================================  =======
+Read cycle at the slow corner, ps                         planned
+========================================================  =======
+SRAM clock to output, 218 x 1.10 x 1.07                   257
+first level of the select in the channels                 115
+the outer channel's partial word, 51 um more on M5/M6     45
+wire to the lanes with repeaters, and the second level    387
+operand register setup                                    30
+clock skew, macro late against register early             47
+uncertainty                                               35
+total against 1176.5                                      916
+========================================================  =======
+
+The cycle keeps about 260 ps, so the split select carries no register
+stage. Were the macros to slow from typical to slow as the kit's cells do
+(about 1.45 times), the first row would read about 355 ps and the cycle
+would still keep some 160 ps. The macros are still clocked ahead of the
+registers, so the skew row is conservative.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new base, so it carries the spare cells of the 1 GHz
+grade's method: the kit, the grid of 30 um and the reach of 25 um of the
+section "Spare cells and metal-only ECO 2", placed after global placement.
+The reach is Manhattan distance from cell centre to cell centre. A grid of
+30 um alone leaves a register at the centre of a grid square 30 um from
+every node, so the stage adds a cluster for every register beyond the reach
+less a margin of 3 um, and the own spare check measures every register
+against every kind after placement and on the routed base.
+The kit's reach rests on each kind's drive within a 60 ps transition at SS,
+which does not depend on the period. At 850 MHz a path has 176 ps more than
+at 1 GHz, so a change of two spares in series (about 150 ps) fits wherever
+the grade's did. The outline is the grade's, so the grid gives about 73
+clusters before the added ones, some 1,240 cells and 138 um2.
+
+Estimate
+~~~~~~~~
+
+From release 1.2 (run h3): 58,165 placed standard cells, 8,377.1 um2 and
+52.27 mW. The derivative adds the spares (about 1,240 cells, 138 um2), eight
+macro clock buffers (2.6 um2) and the channels' longer select wires, and
+counts its macros at about 28.2 mW against 27 mW. The estimate is about
+59,500 cells against the limit of 61,500, about 8,520 um2 against 8,900 um2,
+and about 53.6 mW against 54.0 mW, with setup at SS near release 1.2's
++54.9 ps against +35 ps.
