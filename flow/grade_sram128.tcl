@@ -42,3 +42,6 @@ set spare_tie_high_cell TIEHIx1_ASAP7_75t_R
 set spare_pitch 30.0
 set spare_reach 25.0
 set spare_reach_margin 3.0
+# Global placement leaves registers over the halves, and legalizing moves some into the seams, which hold no
+# cluster (run d2), so the spare stage counts them where they will land.
+set spare_registers_off_macros 1

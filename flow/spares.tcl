@@ -38,6 +38,36 @@ if {![llength $registers]} {
   error "no registers found"
 }
 
+# Registers on macros
+# Global placement may leave a register over a macro or its halo, and legalizing then moves it to the nearest
+# rows, which in a narrow channel or seam can be far from every cluster (28 um in run d2). Where the settings ask
+# for it, such a register counts at the nearest edge of the halo.
+if {[info exists spare_registers_off_macros] && $spare_registers_off_macros} {
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] / double($dbu) - $macro_row_halo}] [expr {[$box yMin] / double($dbu) - $macro_row_halo}] \
+      [expr {[$box xMax] / double($dbu) + $macro_row_halo}] [expr {[$box yMax] / double($dbu) + $macro_row_halo}]]
+  }
+  set moved 0
+  set registers [lmap register $registers {
+    lassign $register x y unit
+    foreach area $keepouts {
+      lassign $area x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set edges [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+          [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+        lassign [lindex [lsort -real -index 0 $edges] 0] -> x y
+        incr moved
+        break
+      }
+    }
+    list $x $y $unit
+  }]
+  puts "spares: $moved registers on a macro or its halo counted at the halo's nearest edge"
+}
+
 # Cluster sites
 # One cluster per tile of the grid that holds registers, at the register nearest to the tile's register
 # centroid, so that the site lies in the rows and not on a macro. Legalizing moves a cluster's cells by a few
