@@ -367,6 +367,12 @@ foreach pair $macro_pins {
   $input connect $net
   lappend macro_gates [[$net getFirstOutput] getInst]
 }
+# A gate that drives macros alone may take a cell of its own, whose clock pin loads the trunk less when it climbs
+if {[info exists macro_gate_cell]} {
+  foreach gate [lsort -unique $macro_gates] {
+    $gate swapMaster [$db findMaster $macro_gate_cell]
+  }
+}
 
 # Free registers behind buffers
 # Registers on a root net get buffers of their own among them. These buffers stand at the leaf level, and a
@@ -556,7 +562,11 @@ foreach clock $clock_ports {
   set root_y [expr {min([um $pin_y], [um [[$block getCoreArea] yMax]]) - $clock_root_inset}]
   set spine [tree_length $root_x $root_y [list $top]]
   set top [repeat_toward ${clock}_spine $root_x $root_y $top [expr {max(0, int(ceil($spine / $trunk_reach)) - 1)}]]
-  set root [drive ${clock}_root $clock_root_cell $root_x $root_y [list [lindex $top 0]]]
+  set root_cell $clock_root_cell
+  if {[info exists clock_root_cells] && [dict exists $clock_root_cells $clock]} {
+    set root_cell [dict get $clock_root_cells $clock]
+  }
+  set root [drive ${clock}_root $root_cell $root_x $root_y [list [lindex $top 0]]]
   lappend trunk_nets($clock) [lindex $root 3]
   [lindex $root 0] connect $port_net
   puts "clock tree: $clock trunk of [llength $trunk_nets($clock)] nets to [llength $leaves] leaves for [llength $sinks] sinks"

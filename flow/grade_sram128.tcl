@@ -22,6 +22,22 @@ set core_utilization 0.52
 set repair_setup_scope all
 set repair_setup_kept_cells {SDFHx3_* SDFHx4_* SDFLx3_* SDFLx4_*}
 
+# Clock tree
+# The fab_clk pin stands over the west quad's inner high halves, so its root legalizes 14 um from the pin, and
+# the port's driver read 41.0 ps at the root's input (run d4). A BUFx12 root has half the BUFx16f's input.
+set clock_root_cells {fab_clk BUFx12_ASAP7_75t_SL}
+# The fabric registers spread over 134 um of the narrower center column, and the fab_clk top node's net to its
+# farthest group read 42.3 ps (run d5), so fab_clk takes one level of two-way cuts.
+set trunk_levels {core_clk {4 4} fab_clk {2}}
+# Placement left five children's gates 53 to 84 um from their halves' clock pins, and the gate of child 6 read
+# 44.1 ps at the buffers of its two pins (run d4), so a gate farther than 45 um gets a repeater halfway to each.
+set macro_clock_reach 45.0
+# The macros' gates climbed the trunk less than release 1.1's: the upper nets read 34.9 to 47.3 ps on the estimates
+# with a gate's ICGx8DC clock pin of 5.9 fF, over the 34 ps that a climb may leave, and 1,408 hold cells padded
+# the halves' write data (run d6). A macro's gate drives two buffer inputs and its wire only, so it is an ICGx5,
+# whose clock pin takes 2.2 fF.
+set macro_gate_cell ICGx5_ASAP7_75t_SL
+
 # Spare cells
 # The 1 GHz grade's kit, grid and reach (the specification's section on spare cells), which hold at 850 MHz too,
 # since every kind drives at least 7.9 fF within a 60 ps transition at SS, whatever the clock.
