@@ -17,11 +17,15 @@ include make/sram128.mk
 include make/handoff.mk
 include make/proofs.mk
 
-.PHONY: help ci model model-test cases signoff-ci signoff signoff-release
+.PHONY: help ci ci-checks model model-test cases signoff-ci signoff signoff-release
 
-# Landing checks
+# Landing checks, two at a time, each one's output kept together
 
-ci: model-test signoff-ci flow-ci checks-ci eco-model-test eco-signoff-ci grade-ci eco2-model-test eco2-signoff-ci sram128-ci
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-checks
+
+ci-checks: model-test signoff-ci flow-ci checks-ci eco-model-test eco-signoff-ci grade-ci eco2-model-test eco2-signoff-ci \
+  sram128-ci
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci

@@ -1,20 +1,19 @@
 Release history
 ===============
 
-Five releases of ``are_top`` have been signed off. Each is a commit whose
+Six releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
-and a 1 GHz grade. Release 1.4, the current one, puts spare cells into the
-grade's base and changes the grade in metal only, and is given in the
-README.
+and a 1 GHz grade. Release 1.5, the current one, adds the derivative with
+256x128 ingress SRAMs, and is given in the README.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
 1.4      0cb4f8a  r6           h3 (d4c6f0f)  release 1.2 and the 1 GHz grade with spare
-                                               cells and metal-only ECO 2 (the README and
+                                               cells and metal-only ECO 2 (below and
                                                ``runs/eco-2.rst``)
 1.3      e36342c  r5           h2 (836a0b5)  release 1.2 and its 1 GHz grade without spare
                                                cells (below and ``runs/grade-1ghz.rst``)
@@ -138,6 +137,63 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.2 at 850 MHz, unchanged, and the 1 GHz grade with
+spare cells in its base and metal-only ECO 2 made with them (the
+specification's sections "Speed grade at 1 GHz" and "Spare cells and
+metal-only ECO 2", and the run record
+`Spare cells and ECO 2 <../runs/eco-2.rst>`__). The base holds 1,095 spare
+gates and 146 tie cells in 73 clusters beside the registers, and ECO 2
+wires two of them in on M1 to M4 and V1 to V3, so that a ``TIMEOUT`` of 1
+acts as 2.
+
+Release 1.4 is commit 0cb4f8a. Its release run r6 gave "SIGNOFF PASS
+are_top_1ghz: 29 passed", "SIGNOFF PASS are_top_1ghz-eco2: 31 passed",
+"SIGNOFF PASS are_top: 29 passed" and "SIGNOFF PASS are_top-eco1: 31
+passed", with the lock and the record passing in each, ECO 2's fault
+caught and every own and hand-off check passing, in 89 minutes. It built
+the four layouts of the closing run h3 byte for byte, and release 1.2's are
+those of release 1.3. The check lines are in ``runs/signoff-h3-summary.txt``
+and ``runs/signoff-r6-summary.txt``, and the grade's cell report in
+``runs/cells-h3-1ghz.rst``.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+h3    d4c6f0f  closing, ``--record``  SIGNOFF PASS, 28, 30, 28 and 30 passed
+r6    0cb4f8a  release                SIGNOFF PASS, 29, 31, 29 and 31 passed
+====  =======  =====================  ====================================================
+
+The grade's figures at release 1.4 (run h3), against its limits:
+
+==========================================  ===================  ==========================
+Target                                      Limit                1 GHz grade with ECO 2
+==========================================  ===================  ==========================
+Setup slack at SS, ``func`` and ``shift``   0                    +16.9 and +785.1 ps
+Hold slack at FF and SS                     0                    +7.9 and +16.6 ps
+FF hold endpoints under 5 ps                reported             0
+Core skew, own check SS and FF              80 ps                62.9 and 39.4 ps (39.5 ps
+                                                                 by sign-off)
+Clock transition, SS and FF                 40 ps                37.0 and 29.5 ps
+Clock trunk on M6 and M7                    95%                  97.41% and 99.05%
+SLVT share                                  28%                  4.86%
+Static IR drop, VDD and VSS                 2%                   1.59% and 1.69%
+Data transition                             80 ps                72.3 ps
+Placed standard cells (own cell report)     66,000               62,154, spares and ties
+                                                                 included
+Cell area (``cell_area_um2``)               9,600 um2            8,907.7 um2
+Power at the workload (``power_mw``)        63.5 mW              62.62 mW
+Spare cells (own spare check)               every kind within    1,241 in 73 clusters, every
+                                            25 um of every       kind within 22.4 um
+                                            register
+ECO 2's changes                             0 cells added,       0, 0, 0, 0 and 6 nets, on
+                                            removed, moved or    M1 to M4 and V1 to V3
+                                            resized; 150 nets
+Wire length                                 reported             739,999 um
+==========================================  ===================  ==========================
 
 Release 1.3
 -----------

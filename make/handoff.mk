@@ -23,7 +23,7 @@ HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(vie
 
 .PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged \
   check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
-  picture-eco picture-grade picture-spares picture-eco2
+  picture-eco picture-grade picture-spares picture-eco2 picture-sram128
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: handoff-release grade-handoff sram128-handoff
@@ -217,6 +217,13 @@ GRADE_PICTURE_PNG ?= doc/images/are_top_1ghz.png
 
 picture-grade: $(GRADE_DIR)/flow/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(GRADE_DIR)/flow/final.def PICTURE_PNG=$(GRADE_PICTURE_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+
+# The derivative with 256x128 ingress SRAMs, drawn the same way
+SRAM128_PICTURE_PNG ?= doc/images/are_top_sram128.png
+
+picture-sram128: $(SRAM128_DIR)/flow/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SRAM128_DIR)/flow/final.def PICTURE_PNG=$(SRAM128_PICTURE_PNG) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 
 # The ECO's cells, marked, among the status registers that they feed
