@@ -1450,12 +1450,15 @@ feed points on M9 are unchanged. The specification counts each 256x128
 macro as 1.5 mW, so the 16 halves take the 24 mW of the eight 256x256
 macros and the block's macros take 27 mW, as in release 1.2. Sign-off adds
 one figure per macro kind to the Liberty's power at the workload, and both
-macro kinds of the derivative are ``fakeram_256x128``. We keep release
-1.1's addition of 0.802 mW, which brings the less active kind, the output
-macro (0.698 mW from its Liberty), to 1.5 mW. An ingress half has the
-256x256 macro's tables and activity (0.774 mW on average), so it counts
-about 1.58 mW, and the 18 macros about 28.2 mW. No macro is counted below
-the specification's figure, at the price of about 1.2 mW in ``power_mw``.
+macro kinds of the derivative are ``fakeram_256x128``. The Liberty gives
+0.7195 mW for a half on average at the workload, since each half sees its
+child's every access, and 0.6985 mW for an output macro (run ``d7``). We
+add 0.7805 mW, so that every half counts the specification's 1.5 mW and the
+16 halves the 24 mW of release 1.2's ingress macros. The output macros then
+count 1.479 mW each, 0.04 mW under 3.0 mW for the two, as release 1.2's
+ingress macros count 2.955 mW each against 3.0 mW. Release 1.1's addition of
+0.802 mW would keep every macro at 1.5 mW or more and add 0.39 mW to
+``power_mw``.
 The static drop of release 1.2 (1.36% VDD, 1.43% VSS) had nearly the same
 macro power over the same area, but the combiner and lanes now sit in a
 center column 1.27 times narrower, so their current per um2 rises by that
@@ -1527,7 +1530,7 @@ Estimate
 From release 1.2 (run h3): 58,165 placed standard cells, 8,377.1 um2 and
 52.27 mW. The derivative adds the spares (about 1,240 cells, 138 um2), eight
 macro clock buffers (2.6 um2) and the channels' longer select wires, and
-counts its macros at about 28.2 mW against 27 mW. The estimate is about
-59,500 cells against the limit of 61,500, about 8,520 um2 against 8,900 um2,
-and about 53.6 mW against 54.0 mW, with setup at SS near release 1.2's
-+54.9 ps against +35 ps.
+counts its macros at 26.96 mW against release 1.2's 26.64 mW. The estimate
+is about 59,500 cells against the limit of 61,500, about 8,520 um2 against
+8,900 um2, and about 52.7 mW against 54.0 mW, with setup at SS near release
+1.2's +54.9 ps against +35 ps.

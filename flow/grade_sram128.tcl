@@ -17,10 +17,11 @@ set core_utilization 0.52
 # After placement 29 endpoints failed by up to 55 ps (run d1): the write enables of the east quad's upper
 # halves, whose channels stand 20 um farther out than release 1.1's, and the lanes behind the fanout buffers of
 # the combiner's load flags. The repair of a few cells at a time changed none of them, so the placement's repair
-# sizes and buffers all cells together, as the 1 GHz grade's does for the same two classes, with the x3 and x4
-# flops kept out.
+# sizes and buffers all cells together, as the 1 GHz grade's does for the same two classes. It took 3,530 flops
+# to SDFHx2 (3,980 against release 1.2's 450), which loaded the clock tree with nine more leaves and put power
+# 0.12 mW over the goal (run d7), so the x2 flops stay out of it too, with the x3 and x4.
 set repair_setup_scope all
-set repair_setup_kept_cells {SDFHx3_* SDFHx4_* SDFLx3_* SDFLx4_*}
+set repair_setup_kept_cells {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}
 
 # Clock tree
 # The fab_clk pin stands over the west quad's inner high halves, so its root legalizes 14 um from the pin, and

@@ -22,13 +22,15 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # Power of the macros at 850 MHz
-# Release 1.1's addition for a 256x128 macro, which makes an output macro count as 1.5 mW in total. An ingress
-# half has the Liberty tables of a 256x256 macro and its activity, so it counts as about 1.58 mW with the same
-# addition, above the specification's 1.5 mW; one key serves both, and the higher figure stands.
+# The specification counts each 256x128 macro as 1.5 mW, so that the 16 halves take the 24 mW of release 1.2's
+# eight ingress macros. The Liberty gives 0.7195 mW for a half on average and 0.6985 mW for an output macro at
+# the workload (run d7), and one addition serves both kinds, so it makes the halves 1.5 mW each and the output
+# macros 1.479 mW, 0.04 mW under 3.0 for the two. Release 1.1's 0.802 mW, which keeps every macro at 1.5 mW or
+# more, would add 0.39 mW to power_mw (runs d2, d7 and d8).
 
 [power]
 workload = "test=workload"
-macro_mw.fakeram_256x128 = 0.802
+macro_mw.fakeram_256x128 = 0.7805
 
 # Targets of the derivative. The cap of 61,500 placed standard cells is held by the own cell report.
 
