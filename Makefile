@@ -36,13 +36,13 @@ signoff-ci:
 # Beside that chain the 1 GHz grade's base with its spare cells, its own checks, sign-off run and cell count,
 # then metal-only ECO 2 on that base with the same, and after both the grade's hand-off views from ECO 2's
 # layout, which are compared with release 1.2's. Beside both the derivative with 256x128 ingress SRAMs from
-# synthesis to GDS with its own checks, sign-off run and cell count, and after all three its hand-off views,
-# compared with release 1.2's too. Every step runs even when one misses, and a miss fails the target as
-# sign-off's FAIL does.
+# synthesis to GDS with its own checks; its sign-off run and cell count follow when both chains have ended,
+# since a third sign-off run beside two others ran out of memory, and its hand-off views come last. Every step
+# runs even when one misses, and a miss fails the target as sign-off's FAIL does.
 signoff: flow-layout eco-src eco2-src sram128-src
 	status=0; \
-	$(MAKE) -j3 --output-sync=recurse signoff-release grade-signoff sram128-signoff || status=1; \
-	$(MAKE) grade-handoff || status=1; \
+	$(MAKE) -j3 --output-sync=recurse signoff-release grade-signoff sram128-prepare || status=1; \
+	$(MAKE) -j2 --output-sync=recurse sram128-run grade-handoff || status=1; \
 	$(MAKE) sram128-handoff || status=1; \
 	exit $$status
 

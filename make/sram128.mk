@@ -69,11 +69,22 @@ sram128-cell-report: sram128-layout
 sram128-handoff: sram128-layout $(RELEASE_LEF)
 	$(sram128_make) -k handoff-views check-lef-outline
 
-# The layout, own checks, sign-off run, cell report and hand-off views; a miss fails the target after all ran
+# The layout and own checks, then the sign-off run and cell report; a miss fails the target after all ran
+.PHONY: sram128-prepare sram128-run
 sram128-signoff:
+	status=0; \
+	$(MAKE) sram128-prepare || status=1; \
+	$(MAKE) sram128-run || status=1; \
+	exit $$status
+
+sram128-prepare:
 	status=0; \
 	$(MAKE) sram128-layout || status=1; \
 	$(MAKE) -k sram128-checks || status=1; \
+	exit $$status
+
+sram128-run:
+	status=0; \
 	signoff run $(SRAM128_CONFIG) $(SIGNOFF_FLAGS) --out $(SRAM128_SIGNOFF) || status=1; \
 	$(MAKE) sram128-cell-report || status=1; \
 	exit $$status
