@@ -1473,11 +1473,22 @@ other across the column's channel at the same height, about 11 um apart,
 at the channel's north end in the upper level and its south end in the
 lower level. Each pin (25 fF) gets its own BUFx16f at the pin, as every
 macro clock pin does, and both hang on the gate's net, so the child's gate is
-a leaf with two loads of 2.2 fF where release 1.1's had one. The gate climbs
+a leaf with two loads of 2.3 fF where release 1.1's had one. The gate climbs
 the trunk toward the macros' hold target as in release 1.1, and both halves
 move with it. The tree gains eight buffers. The trunk stays on M6 and M7;
 its branches to the quads run over the macros on M6 as before, and the
 release's 95% share is the target.
+
+Three settings of the derivative's clock tree came out of its runs. A
+macro's gate is an ICGx5, whose clock pin takes 2.2 fF against the
+ICGx8DC's 5.9 fF, because the gate drives only its two pin buffers and the
+climbs stopped where the next net up passed the 34 ps that a climb may leave
+(run ``d2``). A gate that placement left farther than 45 um from its pins
+gets a repeater halfway to each buffer, since one gate 84 um away read
+44.1 ps at both (run ``d4``). And ``fab_clk``, whose pin stands over the
+west quad's inner high halves and whose registers spread over 134 um of the
+narrower center column, takes a BUFx12 root 14 um from its pin and one
+level of two-way cuts (runs ``d4`` and ``d5``).
 
 Read cycle at SS
 ~~~~~~~~~~~~~~~~
@@ -1517,7 +1528,11 @@ The reach is Manhattan distance from cell centre to cell centre. A grid of
 30 um alone leaves a register at the centre of a grid square 30 um from
 every node, so the stage adds a cluster for every register beyond the reach
 less a margin of 3 um, and the own spare check measures every register
-against every kind after placement and on the routed base.
+against every kind after placement and on the routed base. Global placement
+leaves some registers over the halves, and legalizing moves them into the
+nearest rows, which can be a seam without a cluster (28 um away in run
+``d2``). The stage therefore counts a register on a macro or its halo at the
+halo's nearest edge.
 The kit's reach rests on each kind's drive within a 60 ps transition at SS,
 which does not depend on the period. At 850 MHz a path has 176 ps more than
 at 1 GHz, so a change of two spares in series (about 150 ps) fits wherever

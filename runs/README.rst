@@ -671,12 +671,102 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells)
      - ``eco-2.rst``, ``signoff-r6-summary.txt``
+   * - d1
+     - (working tree before 92bea87)
+     - the derivative's placement with release 1.1's settings and its floorplan (detailed placement, timing at SS)
+     - -65.2
+     - -368.3
+     -
+     -
+     -
+     -
+     - ``sram128.rst``
+   * - d2
+     - 92bea87
+     - the whole-design repair after placement; global route, routing and the whole sign-off
+     - +46.0
+     - 0
+     - +7.7 FF
+     - 0
+     - 0
+     - 8,901.7 (61,368 cells)
+     - ``sram128.rst``
+   * - d3
+     - (working tree before afd2010)
+     - the review's arrangement, low halves in one column and high halves in the other (detailed placement)
+     - +93.2
+     - 0
+     -
+     -
+     -
+     - (59,635 cells placed)
+     - ``sram128.rst``
+   * - d4
+     - 1916586
+     - spare stage counts registers on macros at the halo's edge; stopped in the ECO round on clock transition
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``sram128.rst``
+   * - d5
+     - (working tree before 7ac110e)
+     - BUFx12 fab_clk root and repeaters to far macro gates; stopped in the ECO round on clock transition
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``sram128.rst``
+   * - d6
+     - (working tree before 7ac110e)
+     - one level of cuts for fab_clk, to GDS
+     -
+     -
+     -
+     - 0
+     - 0
+     - (61,818 cells)
+     - ``sram128.rst``
+   * - d7
+     - 7ac110e
+     - ICGx5 for the macros' gates, to GDS; own checks and sign-off to power
+     -
+     -
+     - +7.7 FF, +19.1 SS (own check)
+     - 0
+     - 0
+     - (60,506 cells)
+     - ``sram128.rst``
+   * - d8
+     - 73de3e7
+     - x2 flops kept out of the placement's repair, to GDS; sign-off's power check
+     -
+     -
+     -
+     - 0
+     - 0
+     - (61,412 cells)
+     - ``sram128.rst``
+   * - h4
+     - e5ddc5f
+     - release 1.5: GDS of release 1.1, of ECO 1, of the 1 GHz grade's base with spares, of ECO 2 and of the derivative, the five whole sign-offs with ``--record``, hand-off of release 1.2, of the grade from ECO 2 and of the derivative, clean clone beside the project: SIGNOFF PASS for all five, the four released layouts as run h3's
+     - +54.9 (850 MHz), +16.9 (1 GHz), +62.6 (derivative)
+     - 0
+     - +7.5, +7.9, +3.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells)
+     - ``sram128.rst``, ``signoff-h4-summary.txt``, ``cells-h4-sram128.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
-h3, the closing run of release 1.4), with rows for ``are_top``,
-``are_top-eco1``, ``are_top_1ghz`` and ``are_top_1ghz-eco2``, and later runs
-are compared with it. The
+h4, the closing run of release 1.5), with rows for ``are_top``,
+``are_top-eco1``, ``are_top_1ghz``, ``are_top_1ghz-eco2`` and
+``are_top_sram128``, and later runs are compared with it. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
 ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4,
-h1 (the ECO's layout), h2 (the 1 GHz grade's layout) and h3 (the grade's
-base with spares).
+h1 (the ECO's layout), h2 (the 1 GHz grade's layout), h3 (the grade's
+base with spares) and h4 (the derivative).

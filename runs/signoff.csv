@@ -71,3 +71,21 @@ are_top_1ghz-eco2,synth_cells,36495
 are_top_1ghz-eco2,throughput_excess_cycles,-232
 are_top_1ghz-eco2,timed_endpoints,48608
 are_top_1ghz-eco2,wire_length_um,739999
+are_top_sram128,bench_cycles,33221
+are_top_sram128,bench_lanes,8
+are_top_sram128,bench_result_cycles,32739
+are_top_sram128,bench_result_rows,4096
+are_top_sram128,cell_area_um2,8839.18
+are_top_sram128,core_area_um2,59880.1
+are_top_sram128,die_area_um2,62497.5
+are_top_sram128,excepted_endpoints,540
+are_top_sram128,exceptions,14
+are_top_sram128,hold_slack_ns,0.003534
+are_top_sram128,max_delays_ns,1
+are_top_sram128,period_ns,1.1765
+are_top_sram128,power_mw,53.6673
+are_top_sram128,setup_slack_ns,0.062556
+are_top_sram128,synth_cells,36444
+are_top_sram128,throughput_excess_cycles,-232
+are_top_sram128,timed_endpoints,48834
+are_top_sram128,wire_length_um,743452
