@@ -157,6 +157,65 @@ shift  SS      +789.9       +30.1
 shift  FF      +904.8       +12.5
 =====  ======  ===========  ==========
 
+Release 1.5: the derivative with 256x128 ingress SRAMs
+------------------------------------------------------
+
+Release 1.5 adds ``are_top_sram128``, release 1.2 with each child's buffer
+in two 256x128 SRAMs (see the specification's section "Derivative with
+256x128 ingress SRAMs"). It drops into the place of release 1.2 in the
+switch top. ``make handoff`` writes its views into ``build/handoff_sram128``
+beside release 1.2's and the 1 GHz grade's.
+
+Nothing changes at the pins. The derivative has release 1.2's ports,
+registers, function, bench and throughput at 850 MHz, ECO 1's saturating
+counters included, and the rule that ``TIMEOUT`` is 2 or more. Its
+abstract has release 1.2's outline, pins (shapes, edges and order) and M9
+straps, and in run h4 it was release 1.2's byte for byte, obstructions
+included, since the abstract covers the core on every routing layer::
+
+   1c24afeb17003d30b907f269106e0cb320c40649c68d94bd71c69322a642de64  build/handoff_sram128/are_top.lef
+   1c24afeb17003d30b907f269106e0cb320c40649c68d94bd71c69322a642de64  build/handoff/are_top.lef
+   pins 2672, lines changed in all 0
+   CHECK lef_lines_changed_outside_obstructions 0 0 PASS
+
+================  ============================================================
+Item              The derivative against release 1.2
+================  ============================================================
+LEF               none (above)
+GDS, netlist,     a new layout of the same RTL but the ingress wrapper: 18
+SPEF              macros (16 ``fakeram_256x128`` halves and the two output
+                  macros) in place of 10, and 1,394 spare and tie cells in 82
+                  clusters. The same ports and scan chains
+Liberty, SDC      the derivative's own, at 850 MHz, with release 1.2's port
+                  budgets
+``derate.tcl``    none
+Power             53.67 mW at the workload against 52.27 mW, each half
+                  counted at 1.5 mW, with a static drop of 1.48% (VDD) and
+                  1.50% (VSS) against 1.36% and 1.43%
+================  ============================================================
+
+The 16 halves draw what release 1.2's eight ingress macros drew, 24 mW by
+the specification's count, over the same area of the quads, and the top's
+grid sees the block's supply on the same M9 straps. The spare clusters stand
+among the registers of every unit, with inputs tied low and outputs open, so
+that a later change of the derivative can be made in metal only, as the
+1 GHz grade's ECO 2 was.
+
+The views were written and checked as release 1.2's are (below). In run
+h4 the pass-through latency of two abutted copies of the derivative's
+netlist was two cycles in 398 and 396 cycles, the 576 pin pairs abutted on
+one layer and height, and OpenSTA on its views read the following (ps).
+Sign-off reads +62.6 ps of setup at SS and +3.5 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +59.5        +18.6
+func   FF      +273.2       +7.9
+shift  SS      +756.7       +31.9
+shift  FF      +888.8       +11.9
+=====  ======  ===========  ==========
+
 Views
 -----
 

@@ -9,81 +9,83 @@ on a 256-bit parent port, one every 8 cycles with a full group. A 576-bit bus
 of the port group crosses the block through two register stages. The block is
 `are_top`, one flat level on ASAP7, with an AHB-Lite register file at
 250 MHz, closed for the long-life grade (slow corner at 0.63 V and 100 C with
-aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz.
+aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz,
+and in a derivative at 850 MHz whose ingress buffers are 256x128 SRAMs.
 
 ![Routed are_top of release 1.2 (run h2), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
-## Release 1.4
+![Routed are_top_sram128 (run h4), the same outline: sixteen 256x128 halves, each child's two facing a channel of their own, a quad's two columns back to back across the seam that holds the hop's repeaters, and the output SRAMs and center column as in release 1.2](doc/images/are_top_sram128.png)
 
-Release 1.4 is release 1.2 at 850 MHz, unchanged, and the 1 GHz grade with
-spare cells in its base and metal-only ECO 2 made with them. Release 1.2 is
-release 1.1 with functional ECO 1, which makes the `ABORTS` and `LATE`
-counters stop at 0xFFFF. The 1 GHz grade is release 1.2's RTL laid out at a
-1.0 ns core period in release 1.1's outline, with its pins and M9 straps.
-Its base now holds 73 clusters of spare gates beside the registers, ahead of
-its base-layer tape-out, and ECO 2 wires two of them in, in metal only, so
-that a `TIMEOUT` of 1 acts as 2 (the specification's sections "Speed grade
-at 1 GHz" and "Spare cells and metal-only ECO 2"). Release 1.3, the grade
-without spares, and the earlier releases are in the
-[Release history](doc/releases.rst).
+## Release 1.5
 
-The closing run h3, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout beside the project at commit d4c6f0f, gave "SIGNOFF PASS
-are_top_1ghz: 28 passed" for the grade's base with spares, "SIGNOFF PASS
-are_top_1ghz-eco2: 30 passed" for ECO 2, "SIGNOFF PASS are_top: 28 passed"
-for release 1.1's configuration, whose layout is the start of ECO 1, and
-"SIGNOFF PASS are_top-eco1: 30 passed" for release 1.2, with every own check
-and every hand-off check passing, and wrote `runs/signoff.csv` with rows for
-the four (`runs/signoff-h3-summary.txt`). It took 88 minutes. Release 1.2's
-layouts are those of release 1.3 byte for byte (base DEF sha256 503f2623...,
-ECO 1 dffa7912...). The grade's abstract, written from ECO 2's layout, is
-release 1.2's byte for byte, obstructions included.
-The release run r6, `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout beside the project at commit 0cb4f8a, which records run h3, built
-the same four layouts byte for byte and gave "SIGNOFF PASS are_top_1ghz:
-29 passed", "SIGNOFF PASS are_top_1ghz-eco2: 31 passed", "SIGNOFF PASS
-are_top: 29 passed" and "SIGNOFF PASS are_top-eco1: 31 passed", with the
-lock and the record passing in each, ECO 2's fault caught and every own and
-hand-off check passing (`runs/signoff-r6-summary.txt`). Release 1.4 is
-commit 0cb4f8a.
+Release 1.5 is release 1.4 with the derivative `are_top_sram128`. Release
+1.2 at 850 MHz and the 1 GHz grade with spare cells and ECO 2 are release
+1.4's, unchanged. Release 1.2 is release 1.1 with functional ECO 1, which
+makes the `ABORTS` and `LATE` counters stop at 0xFFFF. The grade is release
+1.2's RTL at a 1.0 ns core period in release 1.1's outline, with spare
+cells in its base and metal-only ECO 2, which makes a `TIMEOUT` of 1 act
+as 2. The derivative is release 1.2 with each child's 256x256 buffer in two
+`fakeram_256x128` halves, one for bits 127:0 and one for bits 255:128 on
+the same clock, enable, address and write, laid out anew at 850 MHz with
+spare cells in its base. It has release 1.2's function, ports, registers,
+bench and throughput, and drops into release 1.2's place in the switch top
+with the same outline, pins and M9 straps (the specification's section
+"Derivative with 256x128 ingress SRAMs"). Release 1.4 and the earlier
+releases are in the [Release history](doc/releases.rst).
 
-| Target | Limit | 850 MHz, release 1.2 (run h3) | 1 GHz grade with ECO 2 (run h3) |
-|---|---|---|---|
-| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +16.9 ps func, +785.1 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty; the grade's goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +7.9 ps FF, +16.6 ps SS (SS with the aging derate) |
-| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) |
-| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 62.9 ps SS, 39.4 ps FF by the own check, 39.5 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.0 ps SS, 29.5 ps FF |
-| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.41% core_clk, 99.05% fab_clk |
-| SLVT share of cells | 28% | 5.78% | 4.86% |
-| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.59% VDD, 1.69% VSS |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 |
-| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
-| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) |
-| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on ECO 2's netlist) |
-| Data transition | 80 ps | worst 75.0 ps at SS | worst 72.3 ps at SS, a pass-through hop repeater |
-| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade | 58,165 | 62,154, spares and ties included |
-| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade | 8,377.1 um2 | 8,907.7 um2, spares and ties included |
-| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz, 63.5 mW for the grade | 52.27 mW | 62.62 mW |
-| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 gates and 146 tie cells in 73 clusters (138.4 um2, 2.0% of the placed cells), every kind within 22.4 um, 1,093 gates free after ECO 2 |
-| ECO changes (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized`, `nets_rerouted`) | ECO 2: 0, 0, 0, 0 and 150 | ECO 1: 40 added, 0 moved, 93 nets (run h1) | 0, 0, 0, 0 and 6 nets, on M1 to M4 and V1 to V3 only |
-| Wire length | reported | 726,442 um | 739,999 um |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
-| DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS |
+The closing run h4, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout beside the project at commit e5ddc5f, gave "SIGNOFF PASS are_top:
+28 passed" for release 1.1's configuration, whose layout is the start of
+ECO 1, "SIGNOFF PASS are_top-eco1: 30 passed" for release 1.2, "SIGNOFF
+PASS are_top_1ghz: 28 passed" for the grade's base with spares, "SIGNOFF
+PASS are_top_1ghz-eco2: 30 passed" for ECO 2 and "SIGNOFF PASS
+are_top_sram128: 29 passed" for the derivative, with every own check and
+every hand-off check passing, and wrote `runs/signoff.csv` with rows for
+the five (`runs/signoff-h4-summary.txt`). It took 112 minutes. The four
+layouts of release 1.4 are run h3's byte for byte (DEF sha256 503f2623...,
+dffa7912..., 76161400... and d6aadae0...), and the derivative's abstract is
+release 1.2's byte for byte, obstructions included. Release 1.5 is to be
+commit 2ddebda, which records run h4. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout at that commit, had not
+ended when this README was written, so release 1.4 (commit 0cb4f8a) stays
+the released state until that run passes.
 
-The figures are those of the closing run h3 (commit d4c6f0f). The commits
-after it change records and documents, and route one call of ECO 2's stage
-through `tools/` with the same layout byte for byte, and run r6 at 0cb4f8a
-read the same figures. The grade's cell
-report is in `runs/cells-h3-1ghz.rst`, and the record of the spare cells
-and ECO 2, with every attempt and a table of release 1.3's grade against
-the base with spares and ECO 2, in `runs/eco-2.rst`.
+| Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) |
+|---|---|---|---|---|
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +16.9 ps func, +785.1 ps shift | +62.6 ps func, +764.0 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; the grade's and the derivative's goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +7.9 ps FF, +16.6 ps SS (SS with the aging derate) | +3.5 ps FF, +18.8 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) | 0 (11 under 10 ps); the own check reads +7.9 ps at FF |
+| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 62.9 ps SS, 39.4 ps FF by the own check, 39.5 ps by sign-off | 67.5 ps SS, 42.0 ps FF by the own check, 32.8 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.0 ps SS, 29.5 ps FF | 39.0 ps SS, 28.7 ps FF |
+| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.41% core_clk, 99.05% fab_clk | 97.46% core_clk, 98.43% fab_clk |
+| SLVT share of cells | 28% | 5.78% | 4.86% | 3.98% |
+| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.59% VDD, 1.69% VSS | 1.48% VDD, 1.50% VSS, each half at 1.5 mW |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
+| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) | the same outline, pins and M9 straps; the abstract is release 1.2's byte for byte |
+| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on ECO 2's netlist) | 2 (bench, and the gate-level check of two abutted copies) |
+| Data transition | 80 ps | worst 75.0 ps at SS | worst 72.3 ps at SS, a pass-through hop repeater | worst 71.8 ps at SS, a pass-through hop repeater |
+| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivative | 58,165 | 62,154, spares and ties included | 61,412, spares and ties included |
+| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivative | 8,377.1 um2 | 8,907.7 um2, spares and ties included | 8,839.2 um2, spares and ties included |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivative, 63.5 mW for the grade | 52.27 mW | 62.62 mW | 53.67 mW (54.05 mW with release 1.1's macro addition, see the open items) |
+| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 gates and 146 tie cells in 73 clusters (138.4 um2, 2.0% of the placed cells), every kind within 22.4 um, 1,093 gates free after ECO 2 | 1,230 gates and 164 tie cells in 82 clusters (155.4 um2, 2.3% of the placed cells), every kind within 22.8 um |
+| ECO changes (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized`, `nets_rerouted`) | ECO 2: 0, 0, 0, 0 and 150 | ECO 1: 40 added, 0 moved, 93 nets (run h1) | 0, 0, 0, 0 and 6 nets, on M1 to M4 and V1 to V3 only | - |
+| Wire length | reported | 726,442 um | 739,999 um | 743,452 um |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
+| DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS |
+
+The figures are those of the closing run h4 (commit e5ddc5f); those of
+release 1.2 and the grade are release 1.4's. The commits after 2ddebda
+change records and documents only. The derivative's cell report is in
+`runs/cells-h4-sram128.rst`, and its run record, with every attempt and a
+table of release 1.2 against the derivative, in `runs/sram128.rst`; the
+grade's are in `runs/cells-h3-1ghz.rst` and `runs/eco-2.rst`.
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
 typical timing view only and their power is the Liberty's plus a fixed
-figure per macro (see the specification's power sections).
+figure per macro kind (see the specification's power sections).
 
 ## The 1 GHz grade
 
@@ -119,8 +121,59 @@ figure per macro (see the specification's power sections).
   table and the ECO's goals. The run record (`runs/eco-2.rst`) gives the
   spares' placement, the ECO's nets and layers and every attempt.
 
+## The derivative with 256x128 ingress SRAMs
+
+- `sram128/` holds the derivative's design description, which names the
+  one macro kind `fakeram_256x128`, and its RTL patch, which splits the
+  ingress wrapper `are_sram_in` into `u_macro_low` (bits 127:0) and
+  `u_macro_high` (bits 255:128) on one clock, enable, address and write.
+  `make sram128-src` applies it to a copy of ECO 1's patched sources under
+  `build/sram128/src`. The bench is the locked bench, unchanged, with the
+  kit's 256x128 model. The patch `sram128/fault_swapped_halves.patch`,
+  applied after it, swaps the halves' write data for the configuration's
+  planted fault.
+- `signoff/are_top_sram128.toml` is its sign-off configuration. It
+  includes the derivative's locked limits (release 1.1's) and the settings
+  that every configuration shares, and has release 1.1's modes, its own
+  macro power and the derivative's goals.
+- `flow/grade_sram128.tcl` holds the settings in which its layout differs
+  from release 1.1's: the floorplan of the halves (a channel of 10.8 um per
+  quad column, a seam of 6.48 um between a quad's columns for the
+  pass-through hop's repeaters), the whole setup repair after placement
+  with the x2 to x4 flops kept out, the clock tree's `fab_clk` root and
+  level, a repeater ahead of a far macro gate's buffers, an ICGx5 for each
+  macro gate, and the spare cells of the grade's method, whose stage counts
+  a register left on a macro at the halo's edge. The floorplan takes every
+  pin from release 1.1's floorplan.
+- `make sram128-layout` builds it under `build/sram128`, `make
+  sram128-place` stops after placement with its timing by class, and `make
+  sram128-handoff` writes its views into `build/handoff_sram128`. The run
+  record (`runs/sram128.rst`) gives every run and its cause.
+
 ## Open items
 
+- The derivative's power is 53.67 mW with each ingress half counted at the
+  specification's 1.5 mW. One addition per macro kind serves both 256x128
+  kinds, so the output macros count 1.479 mW each. With release 1.1's
+  addition, which keeps every macro at 1.5 mW or more, the same layout
+  reads 54.05 mW, over the goal of 54.0 (design review row D3).
+- The derivative's worst clock pin reads 39.0 ps at SS against 40 ps, at
+  a register of child 6's ingress unit, and it places 61,412 standard cells
+  against the cap of 61,500. Its clock tree climbs the macros' gates less
+  evenly than release 1.2's, so 994 hold cells pad the halves' write data
+  (release 1.2: 55), and the count moves with small changes of placement
+  (runs d7 and d8).
+- The derivative's hold at FF reads +3.5 ps at sign-off and +7.9 ps on the
+  own check's extraction, which counts no endpoint under 5 ps; the count
+  of FF endpoints under 5 ps is the own check's.
+- The derivative's first level of the bank select splits each bit between
+  a quad's two channels, so the outer channel's partial word crosses a
+  column of halves on M5 and M6; the read cycle keeps its margin (+62.6 ps
+  of setup at SS over all paths), but the split was not timed as a class
+  of its own.
+- The derivative's bench, coverage and mutants run on its patched copy
+  with release 1.2's bench unchanged; the mutant survivor is release 1.2's,
+  in a file that the derivative does not change.
 - The 1 GHz grade's tightest setup paths run from `child_flit_valid` into
   the input registers' clock gates (+16.9 ps at SS in run h3): the pin has
   about 180 ps to the gate's enable, and the path is SLVT from the port
@@ -170,14 +223,18 @@ flow through detailed placement with the equivalence check of the placed
 netlist against the RTL, the early sign-off run on the placed design, the
 floorplan check and the own checks that fit the placed design, then the
 patched model's tests and the ECO configuration's lock, design, bench,
-coverage and mutants on the patched copy, and last the 1 GHz grade's lock
-and design checks, its flow through detailed placement with the equivalence
-check of that netlist, its early sign-off, its floorplan check and the
-spare check of its placed base with that check's fault, and ECO 2's
-patched model tests and its configuration's lock, design, bench, coverage,
-mutants on its patched copy. The grade's bench, coverage and mutants are
-those of ECO 1's configuration, whose RTL and bench files the grade shares,
-at 850 MHz. It took 11 minutes at commit d4c6f0f on this machine.
+coverage and mutants on the patched copy, the 1 GHz grade's lock and design
+checks, its flow through detailed placement with the equivalence check of
+that netlist, its early sign-off, its floorplan check and the spare check
+of its placed base with that check's fault, and ECO 2's patched model tests
+and its configuration's lock, design, bench, coverage and mutants on its
+patched copy. Last come the derivative's lock, design, bench, coverage and
+mutants on its patched copy, its flow through detailed placement with the
+equivalence check of that netlist, its early sign-off, its floorplan check
+and the spare check of its placed base. The grade's bench, coverage and
+mutants are those of ECO 1's configuration, whose RTL and bench files the
+grade shares, at 850 MHz. The groups run two at a time. It took 16 minutes
+at commit 6734974 on this machine, with other runs beside it.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS and runs
 its own checks (clock transition, skew, hold margin, trunk layers, SLVT
@@ -190,24 +247,29 @@ that chain it builds the 1 GHz grade's base with its spare cells from
 synthesis to GDS and runs its own checks (the spare check among them), its
 whole sign-off and its cell report (which fails above 66,000), then ECO 2
 (its patched copy and synthesis, its stage on the grade's routed base, the
-same own checks, its whole sign-off and cell report), and after both the
-grade's hand-off views from ECO 2's layout. Every step runs even when one
-misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the
-runs' figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies
-the release bars. Run h3 took 88 minutes and run r6 89 minutes.
+same own checks, its whole sign-off and cell report). Beside both it builds
+the derivative from its patched copy and synthesis to GDS and runs its own
+checks (the spare check among them), its whole sign-off and its cell
+report (which fails above 61,500). After the three chains come the grade's
+hand-off views from ECO 2's layout and the derivative's, each compared
+with release 1.2's abstract. Every step runs even when one misses, and a
+miss fails the target. `SIGNOFF_FLAGS=--record` writes the runs' figures to
+`runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
+Run h4 took 112 minutes.
 
 `make handoff` writes the views of ECO 1's layout for the switch top into
-`build/handoff` and those of the 1 GHz grade, from ECO 2's layout, into
-`build/handoff_1ghz`, and
-runs the pass-through latency and abutment checks on each, the comparison
-of release 1.2's abstract with release 1.1's and that of the grade's with
-release 1.2's (see the [Integration notes](doc/integration.rst)).
-`make picture`, `make picture-eco`, `make picture-grade`,
-`make picture-spares` and `make picture-eco2` draw the pictures of the
-README and of the run records. Outside CI, `make model` runs
-the model checks of the round rules and of the judging pipeline and
-`make proofs` the mutant proof. `make cases` regenerates the reference
-model's test cases.
+`build/handoff`, those of the 1 GHz grade, from ECO 2's layout, into
+`build/handoff_1ghz` and those of the derivative into
+`build/handoff_sram128`, and runs the pass-through latency and abutment
+checks on each, the comparison of release 1.2's abstract with release
+1.1's and those of the grade's and the derivative's with release 1.2's (see
+the [Integration notes](doc/integration.rst)). `make picture`,
+`make picture-eco`, `make picture-grade`, `make picture-spares`,
+`make picture-eco2` and `make picture-sram128` draw the pictures of the
+README and of the run records. Outside CI, `make model` runs the model
+checks of the round rules and of the judging pipeline and `make proofs`
+the mutant proof. `make cases` regenerates the reference model's test
+cases.
 
 `build/` is a working folder and is never committed. It can be a symbolic
 link to a cache folder.
