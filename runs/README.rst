@@ -761,6 +761,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells)
      - ``sram128.rst``, ``signoff-h4-summary.txt``, ``cells-h4-sram128.rst``
+   * - r7
+     - 2ddebda
+     - release 1.5: the same five layouts, sign-offs and hand-offs as run h4 with ``--release``, clean clone beside the project: SIGNOFF PASS for all five, layouts as run h4's
+     - +54.9 (850 MHz), +16.9 (1 GHz), +62.6 (derivative)
+     - 0
+     - +7.5, +7.9, +3.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells)
+     - ``sram128.rst``, ``signoff-r7-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h4, the closing run of release 1.5), with rows for ``are_top``,

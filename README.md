@@ -44,11 +44,16 @@ every hand-off check passing, and wrote `runs/signoff.csv` with rows for
 the five (`runs/signoff-h4-summary.txt`). It took 112 minutes. The four
 layouts of release 1.4 are run h3's byte for byte (DEF sha256 503f2623...,
 dffa7912..., 76161400... and d6aadae0...), and the derivative's abstract is
-release 1.2's byte for byte, obstructions included. Release 1.5 is to be
-commit 2ddebda, which records run h4. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout at that commit, had not
-ended when this README was written, so release 1.4 (commit 0cb4f8a) stays
-the released state until that run passes.
+release 1.2's byte for byte, obstructions included. The release run r7,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the
+project at commit 2ddebda, which records run h4, built the five layouts of
+run h4 byte for byte and gave "SIGNOFF PASS are_top: 29 passed", "SIGNOFF
+PASS are_top-eco1: 31 passed", "SIGNOFF PASS are_top_1ghz: 29 passed",
+"SIGNOFF PASS are_top_1ghz-eco2: 31 passed" and "SIGNOFF PASS
+are_top_sram128: 30 passed", with the lock and the record passing in each,
+the faults of ECO 2 and of the derivative caught and every own and hand-off
+check passing (`runs/signoff-r7-summary.txt`). Release 1.5 is commit
+2ddebda.
 
 | Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) |
 |---|---|---|---|---|
@@ -255,7 +260,7 @@ hand-off views from ECO 2's layout and the derivative's, each compared
 with release 1.2's abstract. Every step runs even when one misses, and a
 miss fails the target. `SIGNOFF_FLAGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
-Run h4 took 112 minutes.
+Run h4 took 112 minutes and run r7 125 minutes.
 
 `make handoff` writes the views of ECO 1's layout for the switch top into
 `build/handoff`, those of the 1 GHz grade, from ECO 2's layout, into
