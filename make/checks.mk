@@ -140,12 +140,18 @@ fault-trunk: $(CHECKS_DEF) tests/faults/low_clock_trunk.py
 	  $(flow_env) CHECK_LAYOUT=$(LOW_TRUNK_DEF)),$(FAULT_DIR)/trunk_layers.log)
 
 SLVT_LAYOUT = $(FAULT_DIR)/slvt_swap.odb
+SLVT_FLOORPLAN_LOG = $(FAULT_DIR)/floorplan_slvt.log
 
+# The floorplan check's share must miss too, and nothing else there.
 fault-slvt: $(CHECKS_PLACED) tests/faults/slvt_swap.tcl
 	mkdir -p $(FAULT_DIR)
 	$(flow_env) CHECK_LAYOUT=$(CHECKS_PLACED) FAULT_LAYOUT=$(SLVT_LAYOUT) $(call layout,tests/faults/slvt_swap.tcl,$(FAULT_DIR)/slvt_swap.log)
 	$(call expect_miss,$(call run_check,scripts/check_slvt_share.tcl,$(FAULT_DIR)/slvt_share.log,\
 	  $(flow_env) CHECK_LAYOUT=$(SLVT_LAYOUT)),$(FAULT_DIR)/slvt_share.log)
+	if $(flow_env) CHECK_ODB=$(SLVT_LAYOUT) $(call layout,scripts/check_floorplan.tcl,$(SLVT_FLOORPLAN_LOG)); then \
+	  echo "$(SLVT_FLOORPLAN_LOG): the fault was not found" >&2; exit 1; fi
+	grep -h '^FAIL ' $(SLVT_FLOORPLAN_LOG)
+	[ "$$(grep -c '^FAIL ' $(SLVT_FLOORPLAN_LOG))" -eq 1 ] && grep -q '^FAIL  slvt_share ' $(SLVT_FLOORPLAN_LOG)
 
 INVERTED_LAYOUT = $(FAULT_DIR)/scan_enable_inverted.odb
 INVERTED_LOG = $(FAULT_DIR)/floorplan_inverted.log

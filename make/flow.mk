@@ -18,6 +18,8 @@ SIGNOFF_CONFIG ?= signoff/are_top.toml
 CORE_PERIOD ?=
 FLOW_GRADE ?=
 PIN_SOURCE ?=
+# A floorplan DEF whose pass-through pins the floorplan check compares with the layout's
+PIN_REFERENCE ?=
 SPARES ?=
 DETAIL_START = $(if $(SPARES),5_spares,5_place)
 
@@ -32,7 +34,7 @@ CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(grade_env)
 grade_env = $(if $(CORE_PERIOD),CORE_PERIOD=$(CORE_PERIOD)) $(if $(FLOW_GRADE),FLOW_GRADE=$(FLOW_GRADE)) \
-  $(if $(PIN_SOURCE),PIN_SOURCE=$(PIN_SOURCE))
+  $(if $(PIN_SOURCE),PIN_SOURCE=$(PIN_SOURCE)) $(if $(PIN_REFERENCE),PIN_REFERENCE=$(PIN_REFERENCE))
 
 # A stage that fails leaves no database behind, so that the next run starts it again.
 .DELETE_ON_ERROR:

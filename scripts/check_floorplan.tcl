@@ -355,6 +355,54 @@ if {abs([mean_x parent_*] - $die_middle) > 0.1 * [$die dx]} {
 }
 judge pins [expr {![llength $pin_faults]}] [expr {[llength $pin_faults] ? [join [lrange $pin_faults 0 5] "; "] : "[dict size $edges] pins on their edges, children in order"}]
 
+# Pass-through pins against a reference floorplan (PIN_REFERENCE, a DEF), where the layout must abut the
+# reference's copies: each pass_in shape where the reference has it, and each pass_out shape at the same place
+# counted from the die's east edge, on the same layer.
+if {[info exists ::env(PIN_REFERENCE)]} {
+  set file [open $::env(PIN_REFERENCE)]
+  set text [read $file]
+  close $file
+  set reference_faults {}
+  if {![regexp {\nDIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;} $text -> -> -> reference_x1 ->] ||
+      ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> reference_pins]} {
+    lappend reference_faults "no die area or pins in $::env(PIN_REFERENCE)"
+    set reference_pins ""
+  }
+  set reference {}
+  foreach {-> name layer x0 y0 x1 y1 x y} [regexp -all -inline -- \
+      {- (pass_(?:in|out)\[\d+\]) \+ NET [^\n]*\n\s*\+ PORT\n\s*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+      $reference_pins] {
+    set shift [expr {[string match pass_out* $name] ? [$die xMax] - $reference_x1 : 0}]
+    dict set reference $name [list $layer [expr {$x + $x0 + $shift}] [expr {$y + $y0}] [expr {$x + $x1 + $shift}] [expr {$y + $y1}]]
+  }
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match pass_* $name]} continue
+    if {![dict exists $reference $name]} {
+      lappend reference_faults "$name is not in the reference"
+      continue
+    }
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$shapes ne [list [dict get $reference $name]]} {
+      lappend reference_faults "$name at {$shapes}, the reference's at {[dict get $reference $name]}"
+    }
+    dict unset reference $name
+    incr compared
+  }
+  if {[dict size $reference]} {
+    lappend reference_faults "[dict size $reference] reference pins missing here, such as [lindex [dict keys $reference] 0]"
+  }
+  if {$compared == 0} { lappend reference_faults "no pass-through pins compared" }
+  judge pass_pins_reference [expr {![llength $reference_faults]}] [expr {[llength $reference_faults] ? \
+    [join [lrange $reference_faults 0 3] "; "] : "$compared pass-through pins as in [file tail $::env(PIN_REFERENCE)], east ones from the east edge"}]
+}
+
 # Routing layers: signals on M1 to M7
 set layer_faults {}
 foreach {setting range} [list signal_layers $signal_layers clock_layers $clock_layers] {
@@ -566,15 +614,10 @@ set summary [lmap {domain count} $scan_chains { expr {[dict exists $lengths $dom
 judge scan_chains [expr {![llength $chain_faults]}] [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : [join $summary ", "]}]
 
 # Threshold flavours
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
-}
-judge slvt_share [expr {$slvt <= $slvt_share_limit * $cells}] [format "%.1f%% of %d cells, limit %.0f%%" [expr {100.0 * $slvt / $cells}] $cells [expr {100 * $slvt_share_limit}]]
+# The share counts the cells that the SLVT target counts, so taps, fill and decap cells are left out.
+source scripts/slvt_cells.tcl
+lassign [slvt_cell_counts $block] slvt cells
+judge slvt_share [expr {$cells > 0 && $slvt <= $slvt_share_limit * $cells}] [format "%.1f%% of %d cells, limit %.0f%%" [expr {100.0 * $slvt / max($cells, 1)}] $cells [expr {100 * $slvt_share_limit}]]
 
 if {[llength $failures]} {
   error "floorplan check failed: [join $failures {, }]"

@@ -2,22 +2,9 @@
 
 source flow/settings.tcl
 source scripts/read_layout.tcl
+source scripts/slvt_cells.tcl
 
-# Only cells with a signal pin count, so taps, fill and decap cells, which have no function, are left out of
-# both sides of the share.
-set cells 0
-set slvt 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set has_signal 0
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {SIGNAL CLOCK}} { set has_signal 1 }
-  }
-  if {!$has_signal} continue
-  incr cells
-  if {[string match *_SL [$master getName]]} { incr slvt }
-}
+lassign [slvt_cell_counts [ord::get_db_block]] slvt cells
 if {$cells == 0} {
   puts "CHECK slvt_share_pct none [expr {100 * $slvt_share_limit}] FAIL"
   error "no standard cells in $layout"
