@@ -359,13 +359,19 @@ foreach pair $macro_pins {
   lassign [$iterm getAvgXY] found x y
   set name [[$iterm getInst] getName]_clock
   set input [lindex [drive $name $clock_leaf_cell [um $x] [um $y] [list $iterm]] 0]
-  lassign [[[$net getFirstOutput] getInst] getLocation] gate_x gate_y
+  set gate [[$net getFirstOutput] getInst]
+  # A gate whose net reaches this macro alone may stand beside the buffer at the pin, so that the trunk, not the
+  # gate's net, carries the clock to the macro.
+  if {$macro_gate_at_pin && [llength [$net getITerms]] == 1} {
+    place_cell $gate [um $x] [um $y]
+  }
+  lassign [$gate getLocation] gate_x gate_y
   if {$macro_clock_reach > 0 && [um [expr {abs($gate_x - $x) + abs($gate_y - $y)}]] > $macro_clock_reach} {
     set input [lindex [drive ${name}_repeater $clock_leaf_cell [um [expr {($x + $gate_x) / 2}]] \
       [um [expr {($y + $gate_y) / 2}]] [list $input]] 0]
   }
   $input connect $net
-  lappend macro_gates [[$net getFirstOutput] getInst]
+  lappend macro_gates $gate
 }
 # A gate that drives macros alone may take a cell of its own, whose clock pin loads the trunk less when it climbs
 if {[info exists macro_gate_cell]} {

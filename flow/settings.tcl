@@ -190,6 +190,8 @@ set cts_setup_margin 20
 set macro_hold_target 10.0
 # Longest way in um from a macro's gate to the buffer at its clock pin; 0 keeps every buffer at its pin
 set macro_clock_reach 0
+# 1 puts each macro's gate beside the buffer at the macro's clock pin, where the gate drives that macro alone
+set macro_gate_at_pin 0
 set macro_lift_limit 4
 set macro_skew_budget 58.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
