@@ -21,12 +21,12 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
   $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-.PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-lef-unchanged \
+.PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-abutment-release check-lef-unchanged \
   check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
-  picture-eco picture-grade picture-spares picture-eco2 picture-sram128
+  picture-eco picture-grade picture-spares picture-eco2 picture-sram128 picture-narrow
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
-handoff: handoff-release grade-handoff sram128-handoff
+handoff: handoff-release grade-handoff sram128-handoff narrow-handoff
 
 handoff-release: handoff-views check-lef-unchanged
 
@@ -121,6 +121,10 @@ abutment_check = mkdir -p $(dir $(2)) && { python3 scripts/check_abutment.py $(1
 
 check-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py
 	$(call abutment_check,$<,$(HANDOFF_LOGS)/abutment.log)
+
+# A row of release 1.2's abstract, this one and release 1.2's again
+check-abutment-release: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF) scripts/check_abutment.py
+	$(call abutment_check,$(RELEASE_LEF) $< $(RELEASE_LEF),$(HANDOFF_LOGS)/abutment_release.log)
 
 # The abstract against release 1.1's, written the same way from the base's layout: an ECO leaves the pins,
 # the outline and the blockages as they were, so the two files must be the same byte for byte.
@@ -226,6 +230,11 @@ picture-sram128: $(SRAM128_DIR)/flow/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(SRAM128_DIR)/flow/final.def PICTURE_PNG=$(SRAM128_PICTURE_PNG) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 
+# The derivative in the narrower outline, drawn the same way
+NARROW_PICTURE_PNG ?= doc/images/are_top_narrow.png
+picture-narrow: $(NARROW_DIR)/flow/final.def scripts/layout_picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(NARROW_DIR)/flow/final.def PICTURE_PNG=$(NARROW_PICTURE_PNG) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 # The ECO's cells, marked, among the status registers that they feed
 ECO_PICTURE_PNG ?= doc/images/eco1_cells.png
 ECO_PICTURE_AREA ?= 122 52 148 94
