@@ -14,6 +14,7 @@ include make/eco.mk
 include make/grade.mk
 include make/eco2.mk
 include make/sram128.mk
+include make/narrow.mk
 include make/handoff.mk
 include make/proofs.mk
 
@@ -25,7 +26,7 @@ ci:
 	$(MAKE) -j2 --output-sync=recurse ci-checks
 
 ci-checks: model-test signoff-ci flow-ci checks-ci eco-model-test eco-signoff-ci grade-ci eco2-model-test eco2-signoff-ci \
-  sram128-ci
+  sram128-ci narrow-ci
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
@@ -35,15 +36,16 @@ signoff-ci:
 # run and cell count, and the hand-off views of the ECO's layout, whose IR report comes from its sign-off run.
 # Beside that chain the 1 GHz grade's base with its spare cells, its own checks, sign-off run and cell count,
 # then metal-only ECO 2 on that base with the same, and after both the grade's hand-off views from ECO 2's
-# layout, which are compared with release 1.2's. Beside both the derivative with 256x128 ingress SRAMs from
-# synthesis to GDS with its own checks; its sign-off run and cell count follow when both chains have ended,
-# since a third sign-off run beside two others ran out of memory, and its hand-off views come last. Every step
-# runs even when one misses, and a miss fails the target as sign-off's FAIL does.
+# layout, which are compared with release 1.2's. Beside both the two derivatives, with 256x128 ingress SRAMs and
+# in the narrower outline, from synthesis to GDS with their own checks. Their sign-off runs and cell counts
+# follow when both chains have ended, since a third sign-off run beside two others ran out of memory, and their
+# hand-off views come last. Every step runs even when one misses, and a miss fails the target as sign-off's
+# FAIL does.
 signoff: flow-layout eco-src eco2-src sram128-src
 	status=0; \
-	$(MAKE) -j3 --output-sync=recurse signoff-release grade-signoff sram128-prepare || status=1; \
-	$(MAKE) -j2 --output-sync=recurse sram128-run grade-handoff || status=1; \
-	$(MAKE) sram128-handoff || status=1; \
+	$(MAKE) -j4 --output-sync=recurse signoff-release grade-signoff sram128-prepare narrow-prepare || status=1; \
+	$(MAKE) -j3 --output-sync=recurse sram128-run narrow-run grade-handoff || status=1; \
+	$(MAKE) -j2 --output-sync=recurse sram128-handoff narrow-handoff || status=1; \
 	exit $$status
 
 signoff-release:
@@ -60,12 +62,13 @@ signoff-release:
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make signoff    every level from a clean checkout to GDS, the whole sign-off, ECO 1, the 1 GHz grade, ECO 2"
-	@echo "                and the derivative with 256x128 ingress SRAMs"
-	@echo "make handoff    the views for the switch top, from ECO 1's routed block, ECO 2's and the derivative's"
+	@echo "                and the derivatives with 256x128 ingress SRAMs and in the narrower outline"
+	@echo "make handoff    the views for the switch top, from ECO 1's routed block, ECO 2's and the derivatives'"
 	@echo "make grade-layout  the 1 GHz grade's layout under build/grade1ghz"
 	@echo "make eco-src    the patched RTL, bench and model of ECO 1 under build/eco1/src"
 	@echo "make eco2-layout  metal-only ECO 2 on the 1 GHz grade's routed base under build/eco2"
 	@echo "make sram128-layout  the derivative with 256x128 ingress SRAMs under build/sram128"
+	@echo "make narrow-layout  the derivative in the narrower outline under build/narrow"
 	@echo "make model      model check of the round rules (outside CI, needs rumur)"
 	@echo "make cases      regenerate tests/cases from the reference model"
 

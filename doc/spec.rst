@@ -1549,3 +1549,208 @@ counts its macros at 26.96 mW against release 1.2's 26.64 mW. The estimate
 is about 59,500 cells against the limit of 61,500, about 8,520 um2 against
 8,900 um2, and about 52.7 mW against 54.0 mW, with setup at SS near release
 1.2's +54.9 ps against +35 ps.
+
+
+Derivative in a narrower outline
+--------------------------------
+
+The switch's denser variant sets its port groups in a row at a smaller
+pitch and gives the engine a slot of 275.56 x 204.12 um, release 1.2's
+height and nine tenths of its area. Release 1.6 adds a derivative of
+release 1.2, ``are_top_narrow``, for that slot. Its RTL, bench, ten macros
+(eight ``fakeram7_256x256``, two ``fakeram_256x128``), function and
+throughput are release 1.2's at 850 MHz, ECO 1 included, so its design
+description is ECO 1's and its bench, coverage and mutants are those of
+ECO 1's configuration. It is laid out anew as a base with spare cells.
+Release 1.2, the 1 GHz grade and the derivative with 256x128 ingress SRAMs
+stay as they are.
+
+Outline
+~~~~~~~
+
+The die keeps release 1.1's height, 204.12 um, and its margins (3.24 um at
+the sides, 2.16 um at the top and bottom). Its core is the widest whole
+number of 0.054 um sites (the macros' x grid as well) that leaves the die
+within the slot: 4,982 sites, 269.028 um, for a die of 275.508 x 204.12 um
+(56,236.7 um2, against the goal of at most 56,247.7 um2). The outline's
+aspect ratio is therefore 1.35, not the 1.5 of the main block: the slot
+fixes the width and the height must stay release 1.2's, so that the
+derivative abuts release 1.2's copies in a row with its pass-through pins
+level with theirs.
+
+The synthesized netlist of ECO 1's sources counts 6,038.2 um2 of cells
+(flops at their scan twins' area) and 25,153.0 um2 of macros, 58.03% of
+the core of 53,751.8 um2, against 52% for release 1.1 (run ``n1``). That is
+the derivative's starting utilization. With the same cells in 10.3% less
+core, the placed standard cells and their repairs fill about 62% of the
+area that the macros leave, against about 56%.
+
+Floorplan
+~~~~~~~~~
+
+The plan follows release 1.1's data flow, and only the center column's
+width changes. The macros and the pass-through columns fix most of the
+width, so the center column gives up the whole 30.67 um.
+
+=================================  ========  ===========  ====================
+Column, west to east               Release   Derivative   Holds
+=================================  ========  ===========  ====================
+pass-through column                12.96     12.96        west stage
+west quad                          83.78     83.78        children 0 to 3
+center column                      106.22    75.55        output macros,
+                                                          egress, combiner,
+                                                          lanes
+east quad                          83.78     83.78        children 4 to 7
+pass-through column                12.96     12.96        east stage
+=================================  ========  ===========  ====================
+
+The quads are release 1.1's: in each, two columns of two 33.25 x 84 um
+macros face their pin edges into one channel of 17.28 um, read data toward
+the quad's middle, write data toward its ends. The first level of the bank
+select, ``are_quad_select``, is held in the channel by a region during
+global placement, as before, so that only 256 read wires leave each quad.
+The quads stand against the pass-through columns, so they are 30.67 um
+closer to each other than in release 1.1.
+
+The center column holds the two output macros (16.72 x 84 um) at its north
+end, facing the egress channel of 25.92 um between them, under the parent
+pins. That leaves 8.09 um on each side of the output macros, 4.09 um of
+rows after the halos, against 23.4 um (19.4 um of rows). Below the output
+macros the column holds the combiner, with the second level of the select,
+and the lanes over its full width of 75.55 um and a height of about
+113 um, against 106.22 um. Its placement density rises by the ratio of the
+widths, 1.41, unless the lanes spread into the band along the south edge.
+The ingress units stay in that band, each near its child's pins; the band
+under the quads is 30.6 um high and 83.78 um wide, as before. The read data
+of both quads enter the center column at mid-height on M6 in the 40 um
+band that the pass-through bus leaves free, as in release 1.1, and cross
+one macro column each.
+
+Routing demand in the center column: release 1.2 routed with no overflow
+and some room in the center column (its layout picture shows unplaced rows
+there). The derivative puts the same nets in 71% of the width, so the
+horizontal demand per um there rises by up to 1.41 and the vertical demand
+stays about the same per um. Global routing of the first run is the judge.
+
+Pins
+~~~~
+
+``pass_in`` and ``pass_out`` keep release 1.2's shapes, layers (M6),
+heights and order on the west and east edges: the floorplan computes their
+tracks from the core's height, the M8 straps and the quads' height, which
+are release 1.1's, and the floorplan check compares every one of the 1,152
+shapes with release 1.1's floorplan, the east ones counted from the east
+edge. The child links stay on the south edge in child order, child 0 at
+the west end, each child in an eighth of the edge, and the parent port,
+AHB-Lite, scan, clocks and resets stay on the north edge in release 1.1's
+shares of the edge's length (AHB-Lite 0.27 to 0.36, clocks and resets 0.37
+to 0.39, parent 0.40 to 0.60, scan 0.62 to 0.78). They are placed on M5 by
+the pin placer, as in release 1.1. The south edge's 1,112 child pins have
+34.4 um a child (139 pins, 0.25 um a pin, five M5 tracks), and the north
+edge's 267 parent pins 55.1 um (0.21 um a pin); the pin placer keeps two
+M5 tracks (0.096 um) between pins at least. Signals use M1 to M7, and M8
+and M9 carry power only.
+
+Pass-through hop
+~~~~~~~~~~~~~~~~
+
+The hop crosses 268 um from stage to stage in place of 296 um. Its bits
+keep their M6 tracks from pin to pin (the same 1,803 free tracks and the
+same keep-offs: 0.23 um of stack and 0.62 um more on each side of every M8
+strap, and the 40 um band at mid-die), since the tracks are the pins'
+heights. The repeaters stay where every bit's row is free of macros: the
+middle of each quad channel (x = 57.87 and 217.17 um) and 2.16 um outside
+each output macro (x = 105.46 and 169.59 um). The pieces are then about 54,
+48, 64, 48 and 55 um long, against 52, 63, 64, 63 and 54 um; the middle
+piece across the egress and the output macros is unchanged. Three repeaters
+would leave a piece of about 90 um, which release 1.1's runs read over the
+80 ps limit at sign-off, and an odd count would invert the bit, so the hop
+keeps four LVT INVx6 and its INVx8 driver. The latency stays two register
+stages.
+
+Power grid
+~~~~~~~~~~
+
+The grid is release 1.1's: M1 and M2 rails, M5 straps every 5.4 um, M8
+straps every 12.5 um, and M9 straps of 1.6 um at a 25 um pitch for each
+rail, counted from the core's west edge, so VDD straps stand at x = 19.94 +
+25k um and VSS straps at x = 7.44 + 25k um as in release 1.2. The narrower
+core keeps 11 straps of each rail in place of 12, and the top's grid keeps
+its pattern over the slot.
+
+Static IR estimate: the block's power is about the same (52.3 mW) in 10%
+less area, and the combiner and lanes, the densest current, sit in a column
+1.41 times narrower. Release 1.2 read 1.36% VDD and 1.43% VSS. The
+derivative with 256x128 SRAMs put the same logic in a column 1.27 times
+narrower and read 1.48% and 1.50%, so the drop rose by a twentieth for that
+step, well under the ratio of widths, because most of the drop lies in the
+M9 and M8 straps between the feed points, which do not change. Scaled the
+same way, the derivative should read about 1.6% per rail against the 2%
+limit.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is release 1.1's: an SLVT trunk of two levels of four-way cuts
+for ``core_clk`` over leaf groups of clock gates and free-register buffers,
+routed on M6 and M7, with the macros' gates climbing toward their hold
+target, and a root for ``fab_clk``. The narrower die brings the leaves
+closer in x, so the trunk's nets are shorter, but three settings come from
+the derivative's first layout (run ``n1``). The rows beside the output
+macros are 4.1 um wide, so placement left the gates of the four upper
+ingress macros 117 to 178 um from their clock pins, whose buffers read up
+to 91.6 ps; each of those gates drives its macro alone, so it now stands
+beside the buffer at the macro's pin, and the trunk reaches it there. The
+trunk's balance may slow a node only while its estimated transition stays
+within 30 ps (the 1 GHz grade's figure), and a trunk branch longer than
+80 um takes a repeater. The trunk's share on M6 and M7 is held to 95% at
+least, the clock transition to 40 ps at every tree pin, and the core skew to
+80 ps.
+
+Read cycle at SS
+~~~~~~~~~~~~~~~~
+
+The read path runs from an ingress macro's clock through the first select
+level in the quad channel to the lanes' operand registers. The west quad's
+channel now stands 79 um from the center column's middle, against 95 um, and
+the farthest lane about 117 um from it, against 148 um. The budget, from
+release 1.0's built figures with the wire scaled by length:
+
+========================================================  =======
+Read cycle at the slow corner, ps                         planned
+========================================================  =======
+SRAM clock to output, 218 x 1.10 x 1.07                   257
+first level of the select, in the quad's channel          115
+wire to the lanes with repeaters, and the second level    330
+operand register setup                                    30
+clock skew, macro late against register early             47
+uncertainty                                               35
+total against 1176.5                                      814
+========================================================  =======
+
+The cycle keeps about 360 ps, so the select carries no register stage.
+The macros have a typical view only, derated by 1.10 for the slow corner
+and 1.07 for aging, so every figure that rests on them is an estimate.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new base, so it carries the spare cells of the 1 GHz
+grade's method (section "Spare cells and metal-only ECO 2"): the same kit
+of 17 cells and two ties a cluster, the 30 um grid and the 25 um reach,
+Manhattan from cell centre to cell centre, with a cluster added for every
+register beyond the reach less a 3 um margin. The kit's reach rests on each
+kind's drive within a 60 ps transition at SS, which does not depend on the
+period, and at 850 MHz a path has 176 ps more than at 1 GHz. The core of
+269.0 x 199.8 um takes a grid of 9 x 7 clusters before the added ones, so
+about 75 clusters, 1,280 cells and 142 um2.
+
+Estimate
+~~~~~~~~
+
+From release 1.2 (run h3): 58,165 placed standard cells, 8,377.1 um2 and
+52.27 mW. The derivative adds the spares (about 1,280 cells, 142 um2) and
+some trunk repeaters, and its horizontal wires are shorter. The estimate is
+about 59,500 cells against the cap of 61,500, about 8,530 um2 against
+8,900 um2, and about 52.3 mW against 54.0 mW with release 1.1's macro
+power, with setup at SS near release 1.2's +54.9 ps against +35 ps.
