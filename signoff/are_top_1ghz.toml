@@ -1,7 +1,7 @@
 # Galveston-ARE sign-off configuration of the 1 GHz speed grade: release 1.2's RTL (ECO 1 included), laid out
 # anew at a 1.0 ns core period in release 1.1's outline, pins and M9 straps, with spare cells in its base
 
-include = ["signoff/are_top_1ghz.limits.toml", "signoff/are_top.1ghz.toml", "signoff/are_top.common.toml"]
+include = ["signoff/are_top_1ghz.limits.toml", "signoff/are_top.1ghz.toml", "signoff/are_top.common.toml", "signoff/are_top.feeds.toml"]
 design = "grade/design.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # Galveston-ARE sign-off configuration of functional ECO 1 (saturating ABORTS and LATE counters), made on the
 # routed database of release 1.1
 
-include = ["signoff/are_top.limits.toml", "signoff/are_top.850mhz.toml", "signoff/are_top.common.toml"]
+include = ["signoff/are_top.limits.toml", "signoff/are_top.850mhz.toml", "signoff/are_top.common.toml", "signoff/are_top.feeds.toml"]
 name = "are_top-eco1"
 design = "eco/design.json"
 patience = 4

@@ -2,7 +2,7 @@
 # each ingress buffer in two 256x128 SRAMs, laid out anew at 850 MHz in release 1.1's outline, pins and M9 straps,
 # with spare cells in its base
 
-include = ["signoff/are_top_sram128.limits.toml", "signoff/are_top.common.toml"]
+include = ["signoff/are_top_sram128.limits.toml", "signoff/are_top.common.toml", "signoff/are_top.feeds.toml"]
 design = "sram128/design.json"
 patience = 4
 
