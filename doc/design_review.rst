@@ -1005,3 +1005,106 @@ cell count right. Eight findings came back, below with what became of them.
      - minor
      - The section states the departure and its reason.
      - the specification
+
+Release 1.6, the derivative in a narrower outline
+-------------------------------------------------
+
+Release 1.6 adds ``are_top_narrow``, release 1.2 in an outline of
+275.51 x 204.12 um (see the specification's section "Derivative in a
+narrower outline"). The requirements and the first version of that section
+were read by a reviewer who had no part in it. The reviewer worked the
+outline arithmetic, the column widths, the hop's repeaters in the strips
+beside the output macros, the M6 tracks and the band at mid-die, the pin
+pitch on both edges (at least 4.3 M5 tracks a pin), the read cycle's sum,
+the spare grid and the estimate of cells, area and power, and found them
+right. Nine findings came back, below with what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The outline departs from the main block's rule twice: its aspect
+       ratio is 1.35, not 1.5, and it starts at 58.03% utilization, not
+       52%, which would need a core of 59,983 um2 against the slot's
+       56,248 um2. The plan names only the first.
+     - major
+     - The section names both as departures that the slot forces, with
+       the reason. The slot, and with it the outline goal of the
+       derivative's locked limits, comes from the switch; the derivative's
+       floorplan check holds its own aspect ratio and 58% utilization.
+     - floorplan check (utilization, aspect), sign-off's goal
+       ``die_area_um2``
+   * - N2
+     - The plan's 56% and 62% are cells and macros over the core, not the
+       cells' share of the area that the macros leave, which rises from
+       24.1% to 29.8%; the core is 10.2% smaller, not 10.3%.
+     - minor
+     - The figures are corrected.
+     - the specification
+   * - N3
+     - Squeezing the center column raises the vertical demand per um by
+       1.41 (M3, M5, M7), not the horizontal one, and the plan gives no
+       density or global-route figure.
+     - minor
+     - The directions are corrected, and the section gives release 1.2's
+       center density (33.0%, run h3), the derivative's (47.6%, run
+       ``n2``) and its global route, which ended with no overflow.
+     - global route of every run, sign-off's routing check
+   * - N4
+     - The hop's end pieces keep their lengths (52 and 54 um), so the hop
+       is about 265 um, and three repeaters would leave 80 um pieces, not
+       90 um, which still read about 83 ps.
+     - minor
+     - The figures are corrected; four repeaters stay.
+     - sign-off's electrical check (data transition)
+   * - N5
+     - The read cycle's wire row is scaled from release 1.0's 387 ps,
+       where release 1.2 reads 430 ps, and 330 ps follows from no ratio
+       given.
+     - minor
+     - The row is release 1.2's 430 ps scaled by the farthest lane's
+       distance (341 ps), and the section gives the slack if the row did
+       not shrink (262 ps).
+     - sign-off's slack check
+   * - N6
+     - The 256x128 step raised VDD's drop by 8.8%, not a twentieth, and the
+       estimate leaves out 11% more power per area.
+     - minor
+     - The estimate is about 1.7% per rail, with the derivation.
+     - sign-off's IR check
+   * - N7
+     - The core would hold 10 VDD straps on M9, not 11, which leaves the
+       east 24.09 um fed with VDD from one side.
+     - minor
+     - None. The strap positions in the section are die coordinates, and
+       the derivative's abstract of run ``n2`` has 11 VDD straps (the last
+       at x = 269.94 to 271.54 um, 3.97 um from the die's east edge) and
+       11 VSS straps. The section now says that the positions are die
+       coordinates.
+     - the abstract (``make narrow-handoff``), sign-off's IR check
+   * - N8
+     - Moving the four upper macros' gates to their pins lengthens their
+       enables by 117 to 178 um, which could use up release 1.2's +80.8 ps
+       of enable slack, and a far gate could lose its climb on the trunk.
+     - minor
+     - Kept, with the figures of run ``n2``: the moved gates' enables kept
+       69.3 to 97.9 ps of setup at SS on the own check's extraction, and
+       every macro's clock led the latest register by 23 to 55 ps. The
+       grade's repeater halfway would have left 89 um pieces of clock wire
+       on the 178 um case.
+     - sign-off's slack and clock checks, own clock transition check
+   * - N9
+     - The kit is 15 gates and two ties, 17 cells, not 17 cells and two
+       ties, and the 256x128 derivative's rule for registers on a macro's
+       halo is dropped.
+     - minor
+     - The count is corrected. The rule is not taken: it was made for
+       the halves' seams, which this floorplan does not have, and every
+       kind was within 22.1 um of every register in run ``n2``.
+     - own spare check on the placed and the routed base

@@ -1572,18 +1572,24 @@ The die keeps release 1.1's height, 204.12 um, and its margins (3.24 um at
 the sides, 2.16 um at the top and bottom). Its core is the widest whole
 number of 0.054 um sites (the macros' x grid as well) that leaves the die
 within the slot: 4,982 sites, 269.028 um, for a die of 275.508 x 204.12 um
-(56,236.7 um2, against the goal of at most 56,247.7 um2). The outline's
-aspect ratio is therefore 1.35, not the 1.5 of the main block: the slot
-fixes the width and the height must stay release 1.2's, so that the
-derivative abuts release 1.2's copies in a row with its pass-through pins
-level with theirs.
+(56,236.7 um2, against the goal of at most 56,247.7 um2).
 
-The synthesized netlist of ECO 1's sources counts 6,038.2 um2 of cells
-(flops at their scan twins' area) and 25,153.0 um2 of macros, 58.03% of
-the core of 53,751.8 um2, against 52% for release 1.1 (run ``n1``). That is
-the derivative's starting utilization. With the same cells in 10.3% less
-core, the placed standard cells and their repairs fill about 62% of the
-area that the macros leave, against about 56%.
+The derivative departs from the main block's outline rule in two ways,
+both forced by the slot. Its aspect ratio is 1.35, not 1.5, because the
+slot fixes the width and the height must stay release 1.2's, so that the
+derivative abuts release 1.2's copies in a row with its pass-through pins
+level with theirs (at 1.5 and 275.56 um the die would be 183.7 um tall).
+And it starts at 58.03% utilization, not 52%. The synthesized netlist of
+ECO 1's sources counts 6,038.2 um2 of cells (flops at their scan twins'
+area) and 25,153.0 um2 of macros, 58.03% of the core of 53,751.8 um2 (run
+``n1``); 52% would need a core of 59,983 um2, more than the whole slot. The
+derivative's floorplan check holds its own figures, the aspect ratio of its
+outline and 58% within half a point.
+
+The core is 10.2% smaller than release 1.1's and the macros keep their
+area, so the area that they leave falls from 34,727 to 28,599 um2, and the
+placed standard cells' share of it rises from 24.1% to about 29.8% (cells
+and macros over the core: 56.0% against about 62.7%).
 
 Floorplan
 ~~~~~~~~~
@@ -1626,11 +1632,17 @@ of both quads enter the center column at mid-height on M6 in the 40 um
 band that the pass-through bus leaves free, as in release 1.1, and cross
 one macro column each.
 
-Routing demand in the center column: release 1.2 routed with no overflow
-and some room in the center column (its layout picture shows unplaced rows
-there). The derivative puts the same nets in 71% of the width, so the
-horizontal demand per um there rises by up to 1.41 and the vertical demand
-stays about the same per um. Global routing of the first run is the judge.
+Routing demand in the center column: the derivative puts the same nets in
+71% of the width and the same height. The same nets cross a horizontal cut
+that is 1.41 times shorter, so the vertical demand per um of width rises
+by 1.41 (1.43 over the rows after the halos), on M3, M5 and M7, where M5
+also carries the straps every 5.4 um and M7 the clock trunk. The
+horizontal demand per um of height stays about the same. Release 1.2's
+center column holds 5,585 um2 of standard cells on 16,948 um2 of rows
+(33.0%, run h3). The derivative's second layout holds 5,147 um2 on
+10,820 um2 (47.6%, run ``n2``), and its global route ended with no
+overflow, the last edges over their adjusted capacity at the east quad's
+select region, each with free tracks.
 
 Pins
 ~~~~
@@ -1654,18 +1666,21 @@ and M9 carry power only.
 Pass-through hop
 ~~~~~~~~~~~~~~~~
 
-The hop crosses 268 um from stage to stage in place of 296 um. Its bits
+The hop crosses about 265 um from stage to stage in place of 296 um. Its bits
 keep their M6 tracks from pin to pin (the same 1,803 free tracks and the
 same keep-offs: 0.23 um of stack and 0.62 um more on each side of every M8
 strap, and the 40 um band at mid-die), since the tracks are the pins'
 heights. The repeaters stay where every bit's row is free of macros: the
 middle of each quad channel (x = 57.87 and 217.17 um) and 2.16 um outside
-each output macro (x = 105.46 and 169.59 um). The pieces are then about 54,
-48, 64, 48 and 55 um long, against 52, 63, 64, 63 and 54 um; the middle
-piece across the egress and the output macros is unchanged. Three repeaters
-would leave a piece of about 90 um, which release 1.1's runs read over the
-80 ps limit at sign-off, and an odd count would invert the bit, so the hop
-keeps four LVT INVx6 and its INVx8 driver. The latency stays two register
+each output macro (x = 105.46 and 169.59 um). The pieces are then about 52,
+48, 64, 48 and 54 um long, against 52, 63, 64, 63 and 54 um. The end pieces
+keep their lengths, since each stage and its quad keep their places from
+their edge, and the middle piece across the egress and the output macros is
+unchanged. Three repeaters (at the channels and the die's middle) would
+leave pieces of 80 um, which read about 83 ps at SS on release 1.1's
+measured split of an INVx6 piece into stage and wire, over the 80 ps limit,
+and an odd count would invert the bit, so the hop keeps four LVT INVx6 and
+its INVx8 driver. The latency stays two register
 stages.
 
 Power grid
@@ -1674,19 +1689,21 @@ Power grid
 The grid is release 1.1's: M1 and M2 rails, M5 straps every 5.4 um, M8
 straps every 12.5 um, and M9 straps of 1.6 um at a 25 um pitch for each
 rail, counted from the core's west edge, so VDD straps stand at x = 19.94 +
-25k um and VSS straps at x = 7.44 + 25k um as in release 1.2. The narrower
-core keeps 11 straps of each rail in place of 12, and the top's grid keeps
-its pattern over the slot.
+25k um and VSS straps at x = 7.44 + 25k um in die coordinates, as in
+release 1.2. The narrower core keeps 11 straps of each rail in place of 12
+(VDD up to x = 269.94 um, 3.97 um from the east edge of the die, VSS up to
+257.44 um), and the top's grid keeps its pattern over the slot.
 
 Static IR estimate: the block's power is about the same (52.3 mW) in 10%
 less area, and the combiner and lanes, the densest current, sit in a column
 1.41 times narrower. Release 1.2 read 1.36% VDD and 1.43% VSS. The
 derivative with 256x128 SRAMs put the same logic in a column 1.27 times
-narrower and read 1.48% and 1.50%, so the drop rose by a twentieth for that
-step, well under the ratio of widths, because most of the drop lies in the
-M9 and M8 straps between the feed points, which do not change. Scaled the
-same way, the derivative should read about 1.6% per rail against the 2%
-limit.
+narrower in the same area and read 1.48% and 1.50%, 8.8% and 4.9% more,
+well under the ratio of widths, because most of the drop lies in the M9 and
+M8 straps between the feed points. Scaling those rises by the derivative's
+step in width (0.41 against 0.27) gives about 1.54% on each rail, and the
+power per area, 1.11 times release 1.2's, brings that to about 1.7% per
+rail against the 2% limit.
 
 Clock tree
 ~~~~~~~~~~
@@ -1701,6 +1718,9 @@ macros are 4.1 um wide, so placement left the gates of the four upper
 ingress macros 117 to 178 um from their clock pins, whose buffers read up
 to 91.6 ps; each of those gates drives its macro alone, so it now stands
 beside the buffer at the macro's pin, and the trunk reaches it there. The
+gate's enable then travels that far instead, and its setup at SS kept 69.3
+to 97.9 ps in run ``n2``, where every macro's clock still led the latest
+register by 23 to 55 ps. The
 trunk's balance may slow a node only while its estimated transition stays
 within 30 ps (the 1 GHz grade's figure), and a trunk branch longer than
 80 um takes a repeater. The trunk's share on M6 and M7 is held to 95% at
@@ -1712,23 +1732,26 @@ Read cycle at SS
 
 The read path runs from an ingress macro's clock through the first select
 level in the quad channel to the lanes' operand registers. The west quad's
-channel now stands 79 um from the center column's middle, against 95 um, and
-the farthest lane about 117 um from it, against 148 um. The budget, from
-release 1.0's built figures with the wire scaled by length:
+channel now stands 79.7 um from the center column's middle, against 95 um,
+and the farthest lane about 117 um from it, against 148 um. The budget takes
+release 1.2's 430 ps for the wire to the lanes and the second level (the
+section "Timing budget at 1,000 ps") and scales it by the farthest lane's
+distance, 117.4 over 148.1:
 
 ========================================================  =======
 Read cycle at the slow corner, ps                         planned
 ========================================================  =======
 SRAM clock to output, 218 x 1.10 x 1.07                   257
 first level of the select, in the quad's channel          115
-wire to the lanes with repeaters, and the second level    330
+wire to the lanes with repeaters, and the second level    341
 operand register setup                                    30
 clock skew, macro late against register early             47
 uncertainty                                               35
-total against 1176.5                                      814
+total against 1176.5                                      825
 ========================================================  =======
 
-The cycle keeps about 360 ps, so the select carries no register stage.
+The cycle keeps about 350 ps (262 ps if the wire row kept release 1.2's
+430 ps), so the select carries no register stage.
 The macros have a typical view only, derated by 1.10 for the slow corner
 and 1.07 for aging, so every figure that rests on them is an estimate.
 
@@ -1737,13 +1760,16 @@ Spare cells
 
 The derivative is a new base, so it carries the spare cells of the 1 GHz
 grade's method (section "Spare cells and metal-only ECO 2"): the same kit
-of 17 cells and two ties a cluster, the 30 um grid and the 25 um reach,
+of 15 gates and two ties (17 cells) a cluster, the 30 um grid and the 25 um reach,
 Manhattan from cell centre to cell centre, with a cluster added for every
 register beyond the reach less a 3 um margin. The kit's reach rests on each
 kind's drive within a 60 ps transition at SS, which does not depend on the
 period, and at 850 MHz a path has 176 ps more than at 1 GHz. The core of
 269.0 x 199.8 um takes a grid of 9 x 7 clusters before the added ones, so
-about 75 clusters, 1,280 cells and 142 um2.
+about 75 clusters, 1,280 cells and 142 um2. The 256x128 derivative's rule
+that counts a register left on a macro's halo at the halo's edge is not
+needed here: the quads' channels and the pass-through columns are release
+1.1's, and every kind was within 22.1 um of every register in run ``n2``.
 
 Estimate
 ~~~~~~~~
