@@ -771,6 +771,26 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells)
      - ``sram128.rst``, ``signoff-r7-summary.txt``
+   * - n1
+     - on 2d1d77a, uncommitted
+     - the narrow derivative with release 1.1's settings, to the ECO round, which stopped on the clock transition (91.6 ps at a macro clock buffer, 7 pins over 40 ps)
+     - +50.2 (ECO round)
+     - 0
+     - +10.0 (ECO round)
+     - 0
+     - 0
+     -
+     - ``narrow.rst``
+   * - n2
+     - 33d53b1
+     - macro gates beside their pins, trunk balance at 30 ps, trunk branches over 80 um repeated; to GDS, own checks and whole sign-off: every check passed but the IR (feed points of the wide outline) and the record, IR then passed alone with the derivative's feed points (02f66c1)
+     - +53.0
+     - 0
+     - +7.5 FF, +22.2 SS
+     - 0
+     - 0
+     - 8,650.7 (60,901 cells)
+     - ``narrow.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h4, the closing run of release 1.5), with rows for ``are_top``,
