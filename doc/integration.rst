@@ -216,6 +216,68 @@ shift  SS      +756.7       +31.9
 shift  FF      +888.8       +11.9
 =====  ======  ===========  ==========
 
+Release 1.6: the derivative in a narrower outline
+-------------------------------------------------
+
+Release 1.6 adds ``are_top_narrow``, release 1.2 laid out anew for the
+switch's denser row of port groups, whose slot is 275.56 x 204.12 um (see
+the specification's section "Derivative in a narrower outline"). ``make
+handoff`` writes its views into ``build/handoff_narrow`` beside the others.
+It has release 1.2's ports, registers, function, bench and throughput at
+850 MHz, ECO 1's saturating counters included, and the rule that
+``TIMEOUT`` is 2 or more.
+
+What the switch top sees change:
+
+================  ============================================================
+Item              The derivative against release 1.2
+================  ============================================================
+Outline           275.508 x 204.12 um (56,236.7 um2) in place of
+                  306.18 x 204.12 um, so the row's pitch shrinks by 30.672 um
+South pins        the child links in child order on M5 as before, each child
+                  in an eighth of the shorter edge: x = 14.70 to 260.27 um
+                  against 18.06 to 288.49 um
+North pins        on M5 in the same order and the same shares of the edge:
+                  AHB-Lite at x = 74.41 to 99.18 um (82.76 to 110.22), clocks
+                  and resets 92.17 to 107.44 um (103.21 to 119.34), parent
+                  125.29 to 150.83 um (122.51 to 166.19), scan 170.89 to
+                  214.86 um (189.90 to 238.76)
+M9 straps         the same width (1.6 um), pitch (25 um a rail) and offset
+                  from the west edge, so VDD at x = 19.94 + 25k um and VSS at
+                  7.44 + 25k um; 11 of each in place of 12
+GDS, netlist,     a new layout of release 1.2's RTL with 1,309 spare and tie
+SPEF              cells in 77 clusters; the same ports and scan chains
+Liberty, SDC      the derivative's own, at 850 MHz, with release 1.2's port
+                  budgets
+================  ============================================================
+
+What the top keeps: the height, the pass-through pins (shapes, layer M6,
+heights and order) on the west and east edges, so that the derivative abuts
+release 1.2's copies and its own in a row and the pass-through latency stays
+exactly two core cycles, the edges of every other pin, the layers (signals on
+M1 to M7, M8 and M9 power only), the strap pattern from the west edge, the
+clocks, resets and port budgets. The top's feed points on the M9 straps fall
+every 50 um on each of the 22 straps.
+
+The views were written and checked as release 1.2's are (below). In run
+h5 the pass-through latency of two abutted copies of the derivative's
+netlist was two cycles in 398 and 396 cycles, and the abutment check passed
+for two copies of the derivative (576 pin pairs on one layer and height)
+and for a row of release 1.2, the derivative and release 1.2 again. Its
+sign-off configuration plants a fault that moves ``pass_in[300]`` of the
+derivative's abstract up by two M6 tracks, and the row's check then fails
+with one height mismatch. OpenSTA on the views read the following (ps), and
+sign-off +53.0 ps of setup at SS and +7.5 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +50.7        +23.0
+func   FF      +280.4       +10.1
+shift  SS      +833.5       +28.4
+shift  FF      +921.4       +10.3
+=====  ======  ===========  ==========
+
 Views
 -----
 

@@ -6,12 +6,16 @@ release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
-and a 1 GHz grade. Release 1.5, the current one, adds the derivative with
-256x128 ingress SRAMs, and is given in the README.
+and a 1 GHz grade, and release 1.5 adds the derivative with 256x128 ingress
+SRAMs. Release 1.6, which adds the derivative in a narrower outline, is
+given in the README.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.5      2ddebda  r7           h4 (e5ddc5f)  release 1.4 and the derivative with 256x128
+                                               ingress SRAMs (below and
+                                               ``runs/sram128.rst``)
 1.4      0cb4f8a  r6           h3 (d4c6f0f)  release 1.2 and the 1 GHz grade with spare
                                                cells and metal-only ECO 2 (below and
                                                ``runs/eco-2.rst``)
@@ -137,6 +141,73 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4, unchanged, and the derivative
+``are_top_sram128``: release 1.2 with each child's 256x256 buffer in two
+``fakeram_256x128`` halves, one for bits 127:0 and one for bits 255:128 on
+the same clock, enable, address and write, laid out anew at 850 MHz with
+spare cells in its base. It has release 1.2's function, ports, registers,
+bench and throughput, and drops into release 1.2's place in the switch top
+with the same outline, pins and M9 straps (the specification's section
+"Derivative with 256x128 ingress SRAMs", and the run record
+`The derivative with 256x128 SRAMs <../runs/sram128.rst>`__).
+
+Release 1.5 is commit 2ddebda. Its release run r7 gave "SIGNOFF PASS
+are_top: 29 passed", "SIGNOFF PASS are_top-eco1: 31 passed", "SIGNOFF PASS
+are_top_1ghz: 29 passed", "SIGNOFF PASS are_top_1ghz-eco2: 31 passed" and
+"SIGNOFF PASS are_top_sram128: 30 passed", with the lock and the record
+passing in each, the faults of ECO 2 and of the derivative caught and every
+own and hand-off check passing, in 125 minutes. It built the five layouts
+of the closing run h4 byte for byte, and the four of release 1.4 are those
+of run h3. The check lines are in ``runs/signoff-h4-summary.txt`` and
+``runs/signoff-r7-summary.txt``, and the derivative's cell report in
+``runs/cells-h4-sram128.rst``.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+h4    e5ddc5f  closing, ``--record``  SIGNOFF PASS, 28, 30, 28, 30 and 29 passed
+r7    2ddebda  release                SIGNOFF PASS, 29, 31, 29, 31 and 30 passed
+====  =======  =====================  ====================================================
+
+The derivative's figures at release 1.5 (run h4), against its limits:
+
+==========================================  ===================  ==========================
+Target                                      Limit                Derivative with 256x128
+                                                                 SRAMs
+==========================================  ===================  ==========================
+Setup slack at SS, ``func`` and ``shift``   +35 ps and 0         +62.6 and +764.0 ps
+Hold slack at FF and SS                     0                    +3.5 and +18.8 ps (own
+                                                                 check +7.9 and +22.1 ps)
+FF hold endpoints under 5 ps                reported             0 (11 under 10 ps)
+Core skew, own check SS and FF              80 ps                67.5 and 42.0 ps (32.8 ps
+                                                                 by sign-off)
+Clock transition, SS and FF                 40 ps                39.0 and 28.7 ps
+Clock trunk on M6 and M7                    95%                  97.46% and 98.43%
+SLVT share                                  28%                  3.98%
+Static IR drop, VDD and VSS                 2%                   1.48% and 1.50%
+Data transition                             80 ps                71.8 ps
+Placed standard cells (own cell report)     61,500               61,412
+Cell area (``cell_area_um2``)               8,900 um2            8,839.2 um2
+Power at the workload (``power_mw``)        54.0 mW              53.67 mW, each half at
+                                                                 1.5 mW (54.05 mW with
+                                                                 release 1.1's macro
+                                                                 addition)
+Spare cells (own spare check)               every kind within    1,394 in 82 clusters,
+                                            25 um of every       every kind within 22.8 um
+                                            register
+Wire length                                 reported             743,452 um
+==========================================  ===================  ==========================
+
+Its open items at release 1.5 stand: the power figure rests on the macro
+addition, the clock transition (39.0 of 40 ps) and the placed cells (61,412
+of 61,500) have thin margins, 994 hold cells pad the halves' write data
+because the macros' gates climb the trunk unevenly, sign-off's FF hold
+(+3.5 ps) is under 5 ps while the own check counts no endpoint there, and
+the split first select level was not timed as a class of its own.
 
 Release 1.4
 -----------

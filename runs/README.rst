@@ -791,12 +791,24 @@ command's. Each record explains its run.
      - 0
      - 8,650.7 (60,901 cells)
      - ``narrow.rst``
+   * - h5
+     - d3e8250
+     - release 1.6: GDS of release 1.1, of ECO 1, of the 1 GHz grade's base with spares, of ECO 2 and of both derivatives, the six whole sign-offs with ``--record``, hand-off of release 1.2, of the grade from ECO 2 and of both derivatives, clean clone beside the project: SIGNOFF PASS for all six, the five released layouts as run h4's, the narrow derivative's as run n2's
+     - +54.9 (850 MHz), +16.9 (1 GHz), +62.6 (256x128), +53.0 (narrow)
+     - 0
+     - +7.5, +7.9, +3.5, +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
+     - ``narrow.rst``, ``signoff-h5-summary.txt``, ``cells-h5-narrow.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
-h4, the closing run of release 1.5), with rows for ``are_top``,
-``are_top-eco1``, ``are_top_1ghz``, ``are_top_1ghz-eco2`` and
-``are_top_sram128``, and later runs are compared with it. The
+h5, the closing run of release 1.6), with rows for ``are_top``,
+``are_top-eco1``, ``are_top_1ghz``, ``are_top_1ghz-eco2``,
+``are_top_sram128`` and ``are_top_narrow``, and later runs are compared
+with it. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
 ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4,
 h1 (the ECO's layout), h2 (the 1 GHz grade's layout), h3 (the grade's
-base with spares) and h4 (the derivative).
+base with spares), h4 (the derivative with 256x128 SRAMs) and h5 (the
+derivative in the narrower outline).

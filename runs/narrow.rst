@@ -9,7 +9,9 @@ narrower outline"). Its sources and design description are ECO 1's, so its
 bench, coverage and mutants are those of ECO 1's configuration. ``make
 narrow-layout`` builds it under ``build/narrow`` with the settings of
 ``flow/grade_narrow.tcl``. Runs ``n1`` and ``n2`` built it in the working
-tree; the figures below are from their logs and reports.
+tree, and the closing run ``h5`` built it from a clean checkout at commit
+d3e8250 with the same layout, DEF byte for byte (sha256 077d39ef...). The
+figures below are from their logs and reports.
 
 Lock
 ----
@@ -156,6 +158,22 @@ through all 24 chains, four-state reset of the RTL and the netlist, and the
 spare check (every kind within 22.06 um of every register, 10,247
 flip-flops).
 
-Not run on run ``n2``: the hand-off views, whose IR report needs the whole
-sign-off run's grid analysis, and the record, which only a run with
-``--record`` writes.
+Closing run (h5)
+----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone beside the
+project at commit d3e8250 built the derivative from synthesis to GDS beside
+the other five layouts, and its whole sign-off, with the derivative's feed
+points, gave::
+
+   SIGNOFF PASS are_top_narrow: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures are run ``n2``'s, IR included (1.408% VDD, 1.581% VSS). The
+planted fault was caught (``pass_pin_moved``: "the command exited with 1
+and printed 'CHECK abutment_height_mismatches 1 0 FAIL'"), the own checks
+and the cell report passed (60,901 placed cells, ``cells-h5-narrow.rst``),
+and so did the hand-off checks on the derivative's views: the pass-through
+latency of two abutted copies (two cycles, in 398 and 396 cycles), the
+abutment of two copies and of a row of release 1.2, the derivative and
+release 1.2 again (576 pin pairs each, on one layer and height), the views'
+constraints, and the trunk report. The whole run took 128 minutes.

@@ -71,6 +71,24 @@ are_top_1ghz-eco2,synth_cells,36495
 are_top_1ghz-eco2,throughput_excess_cycles,-232
 are_top_1ghz-eco2,timed_endpoints,48608
 are_top_1ghz-eco2,wire_length_um,739999
+are_top_narrow,bench_cycles,33221
+are_top_narrow,bench_lanes,8
+are_top_narrow,bench_result_cycles,32739
+are_top_narrow,bench_result_rows,4096
+are_top_narrow,cell_area_um2,8650.74
+are_top_narrow,core_area_um2,53751.8
+are_top_narrow,die_area_um2,56236.7
+are_top_narrow,excepted_endpoints,540
+are_top_narrow,exceptions,14
+are_top_narrow,hold_slack_ns,0.007483
+are_top_narrow,max_delays_ns,1
+are_top_narrow,period_ns,1.1765
+are_top_narrow,power_mw,52.1149
+are_top_narrow,setup_slack_ns,0.052962
+are_top_narrow,synth_cells,36826
+are_top_narrow,throughput_excess_cycles,-232
+are_top_narrow,timed_endpoints,48634
+are_top_narrow,wire_length_um,722404
 are_top_sram128,bench_cycles,33221
 are_top_sram128,bench_lanes,8
 are_top_sram128,bench_result_cycles,32739

@@ -10,82 +10,85 @@ of the port group crosses the block through two register stages. The block is
 `are_top`, one flat level on ASAP7, with an AHB-Lite register file at
 250 MHz, closed for the long-life grade (slow corner at 0.63 V and 100 C with
 aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz,
-and in a derivative at 850 MHz whose ingress buffers are 256x128 SRAMs.
+and in two derivatives at 850 MHz, one whose ingress buffers are 256x128
+SRAMs and one in a narrower outline.
 
 ![Routed are_top of release 1.2 (run h2), 306 x 204 um: the eight ingress SRAMs in two quads with their channels, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges with the hop's repeater columns between them, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top.png)
 
 ![Routed are_top_sram128 (run h4), the same outline: sixteen 256x128 halves, each child's two facing a channel of their own, a quad's two columns back to back across the seam that holds the hop's repeaters, and the output SRAMs and center column as in release 1.2](doc/images/are_top_sram128.png)
 
-## Release 1.5
+![Routed are_top_narrow (run h5, whose layout is run n2's), 276 x 204 um: release 1.2's quads and pass-through columns, and a center column 30.7 um narrower with the output SRAMs at its north end](doc/images/are_top_narrow.png)
 
-Release 1.5 is release 1.4 with the derivative `are_top_sram128`. Release
-1.2 at 850 MHz and the 1 GHz grade with spare cells and ECO 2 are release
-1.4's, unchanged. Release 1.2 is release 1.1 with functional ECO 1, which
-makes the `ABORTS` and `LATE` counters stop at 0xFFFF. The grade is release
-1.2's RTL at a 1.0 ns core period in release 1.1's outline, with spare
-cells in its base and metal-only ECO 2, which makes a `TIMEOUT` of 1 act
-as 2. The derivative is release 1.2 with each child's 256x256 buffer in two
-`fakeram_256x128` halves, one for bits 127:0 and one for bits 255:128 on
-the same clock, enable, address and write, laid out anew at 850 MHz with
-spare cells in its base. It has release 1.2's function, ports, registers,
-bench and throughput, and drops into release 1.2's place in the switch top
-with the same outline, pins and M9 straps (the specification's section
-"Derivative with 256x128 ingress SRAMs"). Release 1.4 and the earlier
-releases are in the [Release history](doc/releases.rst).
+## Release 1.6
 
-The closing run h4, `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout beside the project at commit e5ddc5f, gave "SIGNOFF PASS are_top:
+Release 1.6 is release 1.5 with the derivative `are_top_narrow`. Release
+1.2 at 850 MHz, the 1 GHz grade with spare cells and ECO 2, and the
+derivative `are_top_sram128` are release 1.5's, unchanged. Release 1.2 is
+release 1.1 with functional ECO 1, which makes the `ABORTS` and `LATE`
+counters stop at 0xFFFF. The grade is release 1.2's RTL at a 1.0 ns core
+period in release 1.1's outline, with spare cells in its base and
+metal-only ECO 2, which makes a `TIMEOUT` of 1 act as 2. The derivative
+`are_top_sram128` is release 1.2 with each child's 256x256 buffer in two
+`fakeram_256x128` halves, in release 1.2's outline. The derivative
+`are_top_narrow` is release 1.2, ECO 1 included, laid out anew at 850 MHz
+in an outline of 275.508 x 204.12 um for the switch's narrower slot, with
+spare cells in its base. It keeps release 1.2's height, pass-through pins
+and M9 strap pattern, so that it abuts release 1.2's copies in a row, and
+its child links, parent port, AHB-Lite, scan, clocks and resets move along
+the shorter south and north edges (the specification's section "Derivative
+in a narrower outline"). Release 1.5 and the earlier releases are in the
+[Release history](doc/releases.rst).
+
+The closing run h5, `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout beside the project at commit d3e8250, gave "SIGNOFF PASS are_top:
 28 passed" for release 1.1's configuration, whose layout is the start of
 ECO 1, "SIGNOFF PASS are_top-eco1: 30 passed" for release 1.2, "SIGNOFF
 PASS are_top_1ghz: 28 passed" for the grade's base with spares, "SIGNOFF
-PASS are_top_1ghz-eco2: 30 passed" for ECO 2 and "SIGNOFF PASS
-are_top_sram128: 29 passed" for the derivative, with every own check and
-every hand-off check passing, and wrote `runs/signoff.csv` with rows for
-the five (`runs/signoff-h4-summary.txt`). It took 112 minutes. The four
-layouts of release 1.4 are run h3's byte for byte (DEF sha256 503f2623...,
-dffa7912..., 76161400... and d6aadae0...), and the derivative's abstract is
-release 1.2's byte for byte, obstructions included. The release run r7,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the
-project at commit 2ddebda, which records run h4, built the five layouts of
-run h4 byte for byte and gave "SIGNOFF PASS are_top: 29 passed", "SIGNOFF
-PASS are_top-eco1: 31 passed", "SIGNOFF PASS are_top_1ghz: 29 passed",
-"SIGNOFF PASS are_top_1ghz-eco2: 31 passed" and "SIGNOFF PASS
-are_top_sram128: 30 passed", with the lock and the record passing in each,
-the faults of ECO 2 and of the derivative caught and every own and hand-off
-check passing (`runs/signoff-r7-summary.txt`). Release 1.5 is commit
-2ddebda.
+PASS are_top_1ghz-eco2: 30 passed" for ECO 2, "SIGNOFF PASS
+are_top_sram128: 29 passed" and "SIGNOFF PASS are_top_narrow: 29 passed"
+for the derivatives, with every own check and every hand-off check passing,
+and wrote `runs/signoff.csv` with rows for the six
+(`runs/signoff-h5-summary.txt`). It took 128 minutes. The five layouts of
+release 1.5 are run h4's byte for byte (DEF sha256 503f2623...,
+dffa7912..., 76161400..., d6aadae0... and f60e49a2...), and the narrow
+derivative's is run n2's (077d39ef...). Release 1.6 is to be the commit
+that records run h5; its release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout beside the project at that
+commit, had not ended when this README was written, so release 1.5 (commit
+2ddebda) stays the released state until that run passes.
 
-| Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) |
-|---|---|---|---|---|
-| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +16.9 ps func, +785.1 ps shift | +62.6 ps func, +764.0 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty; the grade's and the derivative's goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +7.9 ps FF, +16.6 ps SS (SS with the aging derate) | +3.5 ps FF, +18.8 ps SS (SS with the aging derate) |
-| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) | 0 (11 under 10 ps); the own check reads +7.9 ps at FF |
-| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 62.9 ps SS, 39.4 ps FF by the own check, 39.5 ps by sign-off | 67.5 ps SS, 42.0 ps FF by the own check, 32.8 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.0 ps SS, 29.5 ps FF | 39.0 ps SS, 28.7 ps FF |
-| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.41% core_clk, 99.05% fab_clk | 97.46% core_clk, 98.43% fab_clk |
-| SLVT share of cells | 28% | 5.78% | 4.86% | 3.98% |
-| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.59% VDD, 1.69% VSS | 1.48% VDD, 1.50% VSS, each half at 1.5 mW |
-| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 |
-| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
-| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) | the same outline, pins and M9 straps; the abstract is release 1.2's byte for byte |
-| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on ECO 2's netlist) | 2 (bench, and the gate-level check of two abutted copies) |
-| Data transition | 80 ps | worst 75.0 ps at SS | worst 72.3 ps at SS, a pass-through hop repeater | worst 71.8 ps at SS, a pass-through hop repeater |
-| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivative | 58,165 | 62,154, spares and ties included | 61,412, spares and ties included |
-| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivative | 8,377.1 um2 | 8,907.7 um2, spares and ties included | 8,839.2 um2, spares and ties included |
-| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivative, 63.5 mW for the grade | 52.27 mW | 62.62 mW | 53.67 mW (54.05 mW with release 1.1's macro addition, see the open items) |
-| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 gates and 146 tie cells in 73 clusters (138.4 um2, 2.0% of the placed cells), every kind within 22.4 um, 1,093 gates free after ECO 2 | 1,230 gates and 164 tie cells in 82 clusters (155.4 um2, 2.3% of the placed cells), every kind within 22.8 um |
-| ECO changes (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized`, `nets_rerouted`) | ECO 2: 0, 0, 0, 0 and 150 | ECO 1: 40 added, 0 moved, 93 nets (run h1) | 0, 0, 0, 0 and 6 nets, on M1 to M4 and V1 to V3 only | - |
-| Wire length | reported | 726,442 um | 739,999 um | 743,452 um |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches |
-| DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS |
+| Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) | Derivative in the narrower outline (run h5) |
+|---|---|---|---|---|---|
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +16.9 ps func, +785.1 ps shift | +62.6 ps func, +764.0 ps shift | +53.0 ps func, +779.7 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; the grade's and the derivatives' goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +7.9 ps FF, +16.6 ps SS (SS with the aging derate) | +3.5 ps FF, +18.8 ps SS (SS with the aging derate) | +7.5 ps FF, +22.2 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) | 0 (11 under 10 ps); the own check reads +7.9 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF |
+| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 62.9 ps SS, 39.4 ps FF by the own check, 39.5 ps by sign-off | 67.5 ps SS, 42.0 ps FF by the own check, 32.8 ps by sign-off | 54.0 ps SS, 39.5 ps FF by the own check, 31.4 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.0 ps SS, 29.5 ps FF | 39.0 ps SS, 28.7 ps FF | 37.3 ps SS, 29.0 ps FF |
+| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.41% core_clk, 99.05% fab_clk | 97.46% core_clk, 98.43% fab_clk | 96.95% core_clk, 98.47% fab_clk |
+| SLVT share of cells | 28% | 5.78% | 4.86% | 3.98% | 4.74% |
+| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.59% VDD, 1.69% VSS | 1.48% VDD, 1.50% VSS, each half at 1.5 mW | 1.41% VDD, 1.58% VSS |
+| Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 | -232 |
+| Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
+| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed; the narrow derivative at most 56,247.7 um2 at the same height | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) | the same outline, pins and M9 straps; the abstract is release 1.2's byte for byte | 275.508 x 204.12 um (56,236.7 um2); release 1.2's pass-through pins and M9 strap pattern, the other pins along the shorter edges |
+| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on ECO 2's netlist) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies); abuts release 1.2 in a row |
+| Data transition | 80 ps | worst 75.0 ps at SS | worst 72.3 ps at SS, a pass-through hop repeater | worst 71.8 ps at SS, a pass-through hop repeater | worst 73.4 ps at SS, a repair buffer |
+| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 58,165 | 62,154, spares and ties included | 61,412, spares and ties included | 60,901, spares and ties included |
+| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,377.1 um2 | 8,907.7 um2, spares and ties included | 8,839.2 um2, spares and ties included | 8,650.7 um2, spares and ties included |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.27 mW | 62.62 mW | 53.67 mW (54.05 mW with release 1.1's macro addition, see the open items) | 52.11 mW, with release 1.1's macro addition |
+| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 gates and 146 tie cells in 73 clusters (138.4 um2, 2.0% of the placed cells), every kind within 22.4 um, 1,093 gates free after ECO 2 | 1,230 gates and 164 tie cells in 82 clusters (155.4 um2, 2.3% of the placed cells), every kind within 22.8 um | 1,155 gates and 154 tie cells in 77 clusters (145.95 um2, 2.15% of the placed cells), every kind within 22.1 um |
+| ECO changes (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized`, `nets_rerouted`) | ECO 2: 0, 0, 0, 0 and 150 | ECO 1: 40 added, 0 moved, 93 nets (run h1) | 0, 0, 0, 0 and 6 nets, on M1 to M4 and V1 to V3 only | - | - |
+| Wire length | reported | 726,442 um | 739,999 um | 743,452 um | 722,404 um |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (ECO 1's configuration's, on the same sources) |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches (ECO 1's configuration's) |
+| DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS | PASS |
 
-The figures are those of the closing run h4 (commit e5ddc5f); those of
-release 1.2 and the grade are release 1.4's. The commits after 2ddebda
-change records and documents only. The derivative's cell report is in
-`runs/cells-h4-sram128.rst`, and its run record, with every attempt and a
-table of release 1.2 against the derivative, in `runs/sram128.rst`; the
-grade's are in `runs/cells-h3-1ghz.rst` and `runs/eco-2.rst`.
+The figures of the three columns of release 1.5 are those of run h4
+(commit e5ddc5f), its closing run, and run h5 built those layouts again
+byte for byte; the last column's are run h5's. The derivatives' cell
+reports are in `runs/cells-h4-sram128.rst` and `runs/cells-h5-narrow.rst`,
+and their run records, with every attempt and a table against release 1.2,
+in `runs/sram128.rst` and `runs/narrow.rst`; the grade's are in
+`runs/cells-h3-1ghz.rst` and `runs/eco-2.rst`.
 
 The block is one flat level, so the sign-off timing is the flat timing. The
 figures that rest on the SRAM macros are estimates, since the macros have a
@@ -155,8 +158,45 @@ figure per macro kind (see the specification's power sections).
   sram128-handoff` writes its views into `build/handoff_sram128`. The run
   record (`runs/sram128.rst`) gives every run and its cause.
 
+## The derivative in a narrower outline
+
+- The derivative's sources and design description are ECO 1's (`make
+  eco-src`, `eco/design.json`), so its RTL, bench, coverage and mutants
+  are release 1.2's.
+- `signoff/are_top_narrow.toml` is its sign-off configuration. It
+  includes the derivative's locked limits (release 1.1's with the outline
+  goal of at most 56,247.7 um2) and the settings that every configuration
+  shares, and has release 1.1's modes and macro power, its own feed points
+  on its 11 M9 straps of each rail, and the derivative's goals. Its planted
+  fault moves `pass_in[300]` of its abstract up by two M6 tracks, which the
+  abutment check against release 1.2's abstract must find.
+- `flow/grade_narrow.tcl` holds the settings in which its layout differs
+  from release 1.1's: the core, the widest whole number of sites whose die
+  fits 275.56 um, the clock tree's macro gates beside their macros' pins,
+  the trunk balance at 30 ps and repeaters on trunk branches over 80 um, and
+  the spare cells of the grade's method. Its pins are placed as release
+  1.1's were, and the floorplan check compares its pass-through pins with
+  release 1.1's floorplan.
+- `make narrow-layout` builds it under `build/narrow`, `make narrow-place`
+  stops after placement with its timing by class, and `make narrow-handoff`
+  writes its views into `build/handoff_narrow` and checks the abutment of
+  two copies and of a row of release 1.2, the derivative and release 1.2.
+  The run record (`runs/narrow.rst`) gives every run and its cause.
+
 ## Open items
 
+- The narrow derivative's placed cells, 60,901, leave 599 of the cap of
+  61,500. Its tree lets a macro's gate climb the trunk only while the next
+  net up stays within the balance's 30 ps, so seven of its ten macros
+  stayed at their gate's level and 1,295 hold cells pad the macros' inputs
+  (release 1.2: 917), 250 of them in the input SRAM wrappers (53).
+- The narrow derivative's departures from the main block's outline rule
+  (an aspect ratio of 1.35 and a starting utilization of 58.03%) are forced
+  by the switch's slot and held by its own floorplan check (design review
+  row N1).
+- The narrow derivative's bench, coverage and mutants are those of ECO 1's
+  configuration, on the same sources and design description, and are not
+  run again in its landing checks; its whole sign-off runs them.
 - The derivative's power is 53.67 mW with each ingress half counted at the
   specification's 1.5 mW. One addition per macro kind serves both 256x128
   kinds, so the output macros count 1.479 mW each. With release 1.1's
@@ -233,13 +273,18 @@ checks, its flow through detailed placement with the equivalence check of
 that netlist, its early sign-off, its floorplan check and the spare check
 of its placed base with that check's fault, and ECO 2's patched model tests
 and its configuration's lock, design, bench, coverage and mutants on its
-patched copy. Last come the derivative's lock, design, bench, coverage and
-mutants on its patched copy, its flow through detailed placement with the
-equivalence check of that netlist, its early sign-off, its floorplan check
-and the spare check of its placed base. The grade's bench, coverage and
-mutants are those of ECO 1's configuration, whose RTL and bench files the
-grade shares, at 850 MHz. The groups run two at a time. It took 16 minutes
-at commit 6734974 on this machine, with other runs beside it.
+patched copy. Then come the 256x128 derivative's lock, design, bench,
+coverage and mutants on its patched copy, its flow through detailed
+placement with the equivalence check of that netlist, its early sign-off,
+its floorplan check and the spare check of its placed base, and last the
+narrow derivative's lock and design checks and the same flow and checks.
+The SLVT check's fault also runs the floorplan check on its swapped layout,
+which must fail on the SLVT share alone. The grade's and the narrow
+derivative's bench, coverage and mutants are those of ECO 1's
+configuration, whose RTL and bench files they share, at 850 MHz. The groups
+run two at a time. It took 15.5 minutes (932 s) at commit 71437de on this
+machine, from a clean clone with an empty home folder, with other runs
+beside it.
 
 `make signoff` rebuilds release 1.1 from a clean checkout to GDS and runs
 its own checks (clock transition, skew, hold margin, trunk layers, SLVT
@@ -253,24 +298,32 @@ synthesis to GDS and runs its own checks (the spare check among them), its
 whole sign-off and its cell report (which fails above 66,000), then ECO 2
 (its patched copy and synthesis, its stage on the grade's routed base, the
 same own checks, its whole sign-off and cell report). Beside both it builds
-the derivative from its patched copy and synthesis to GDS and runs its own
-checks (the spare check among them), its whole sign-off and its cell
-report (which fails above 61,500). After the three chains come the grade's
-hand-off views from ECO 2's layout and the derivative's, each compared
-with release 1.2's abstract. Every step runs even when one misses, and a
-miss fails the target. `SIGNOFF_FLAGS=--record` writes the runs' figures to
+the two derivatives, with 256x128 SRAMs from its patched copy and in the
+narrower outline from ECO 1's sources, from synthesis to GDS and runs their
+own checks (the spare check among them). When both chains have ended, the
+derivatives' whole sign-offs and cell reports (which fail above 61,500)
+run beside the grade's hand-off views from ECO 2's layout, which are
+compared with release 1.2's abstract, since a third sign-off run beside two
+others ran out of the machine's 47 GB. The narrow derivative's abstract is
+written ahead of its sign-off run, whose planted fault moves one of its
+pins. The derivatives' hand-off views come last, the 256x128 one's
+compared with release 1.2's abstract and the narrow one's abutted with
+it. Every step runs even when one misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
-Run h4 took 112 minutes and run r7 125 minutes.
+Run h5 took 128 minutes.
 
 `make handoff` writes the views of ECO 1's layout for the switch top into
 `build/handoff`, those of the 1 GHz grade, from ECO 2's layout, into
-`build/handoff_1ghz` and those of the derivative into
-`build/handoff_sram128`, and runs the pass-through latency and abutment
-checks on each, the comparison of release 1.2's abstract with release
-1.1's and those of the grade's and the derivative's with release 1.2's (see
-the [Integration notes](doc/integration.rst)). `make picture`,
+`build/handoff_1ghz` and those of the derivatives into
+`build/handoff_sram128` and `build/handoff_narrow`, and runs the
+pass-through latency and abutment checks on each, the comparison of
+release 1.2's abstract with release 1.1's and those of the grade's and the
+256x128 derivative's with release 1.2's, and the abutment of a row of
+release 1.2, the narrow derivative and release 1.2 (see the
+[Integration notes](doc/integration.rst)). `make picture`,
 `make picture-eco`, `make picture-grade`, `make picture-spares`,
-`make picture-eco2` and `make picture-sram128` draw the pictures of the
+`make picture-eco2`, `make picture-sram128` and `make picture-narrow` draw
+the pictures of the
 README and of the run records. Outside CI, `make model` runs the model
 checks of the round rules and of the judging pipeline and `make proofs`
 the mutant proof. `make cases` regenerates the reference model's test
@@ -295,6 +348,6 @@ the ECO's sources and the ASAP7 platform of OpenROAD-flow-scripts under
 - [Galveston-ARE interface](doc/interface.rst): ports, registers and every outcome visible at them
 - [Design review](doc/design_review.rst): the review findings and the runs that cover them
 - [Integration notes](doc/integration.rst): what the switch top needs to know
-- [Release history](doc/releases.rst): releases 1.0 to 1.4
+- [Release history](doc/releases.rst): releases 1.0 to 1.5
 - [Runs](runs/README.rst): the table of runs and a record of each run that decided something
 - [Tools](tools/README.rst): which tool runs each step, and their versions
