@@ -1,14 +1,14 @@
 Release history
 ===============
 
-Six releases of ``are_top`` have been signed off. Each is a commit whose
+Seven releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
 and a 1 GHz grade, and release 1.5 adds the derivative with 256x128 ingress
-SRAMs. Release 1.6, which adds the derivative in a narrower outline, is
-given in the README.
+SRAMs. Release 1.6, the current one, adds the derivative in a narrower
+outline, and is given in the README.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content

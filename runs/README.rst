@@ -801,6 +801,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
      - ``narrow.rst``, ``signoff-h5-summary.txt``, ``cells-h5-narrow.rst``
+   * - r8
+     - 50ab110
+     - release 1.6: the same six layouts, sign-offs and hand-offs as run h5 with ``--release``, clean clone beside the project: SIGNOFF PASS for all six, layouts as run h5's
+     - +54.9 (850 MHz), +16.9 (1 GHz), +62.6 (256x128), +53.0 (narrow)
+     - 0
+     - +7.5, +7.9, +3.5, +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
+     - ``narrow.rst``, ``signoff-r8-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h5, the closing run of release 1.6), with rows for ``are_top``,

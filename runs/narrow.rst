@@ -177,3 +177,9 @@ latency of two abutted copies (two cycles, in 398 and 396 cycles), the
 abutment of two copies and of a row of release 1.2, the derivative and
 release 1.2 again (576 pin pairs each, on one layer and height), the views'
 constraints, and the trunk report. The whole run took 128 minutes.
+
+The release run ``r8``, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean clone beside the project at commit 50ab110, which records run
+``h5``, built the same six layouts byte for byte and gave "SIGNOFF PASS
+are_top_narrow: 30 passed" with the lock and the record passing, in 130
+minutes (``signoff-r8-summary.txt``).

@@ -51,11 +51,16 @@ and wrote `runs/signoff.csv` with rows for the six
 (`runs/signoff-h5-summary.txt`). It took 128 minutes. The five layouts of
 release 1.5 are run h4's byte for byte (DEF sha256 503f2623...,
 dffa7912..., 76161400..., d6aadae0... and f60e49a2...), and the narrow
-derivative's is run n2's (077d39ef...). Release 1.6 is to be the commit
-that records run h5; its release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout beside the project at that
-commit, had not ended when this README was written, so release 1.5 (commit
-2ddebda) stays the released state until that run passes.
+derivative's is run n2's (077d39ef...). The release run r8, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout beside the project at
+commit 50ab110, which records run h5, built the six layouts of run h5 byte
+for byte and gave "SIGNOFF PASS are_top: 29 passed", "SIGNOFF PASS are_top-eco1:
+31 passed", "SIGNOFF PASS are_top_1ghz: 29 passed", "SIGNOFF PASS
+are_top_1ghz-eco2: 31 passed", "SIGNOFF PASS are_top_sram128: 30 passed" and
+"SIGNOFF PASS are_top_narrow: 30 passed", with the lock and the record passing
+in each, the faults of ECO 2 and of both derivatives caught and every own
+and hand-off check passing, in 130 minutes (`runs/signoff-r8-summary.txt`).
+Release 1.6 is commit 50ab110.
 
 | Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) | Derivative in the narrower outline (run h5) |
 |---|---|---|---|---|---|
@@ -84,7 +89,8 @@ commit, had not ended when this README was written, so release 1.5 (commit
 
 The figures of the three columns of release 1.5 are those of run h4
 (commit e5ddc5f), its closing run, and run h5 built those layouts again
-byte for byte; the last column's are run h5's. The derivatives' cell
+byte for byte; the last column's are run h5's. The commits after 50ab110
+change records and documents only. The derivatives' cell
 reports are in `runs/cells-h4-sram128.rst` and `runs/cells-h5-narrow.rst`,
 and their run records, with every attempt and a table against release 1.2,
 in `runs/sram128.rst` and `runs/narrow.rst`; the grade's are in
@@ -197,26 +203,26 @@ figure per macro kind (see the specification's power sections).
 - The narrow derivative's bench, coverage and mutants are those of ECO 1's
   configuration, on the same sources and design description, and are not
   run again in its landing checks; its whole sign-off runs them.
-- The derivative's power is 53.67 mW with each ingress half counted at the
+- The 256x128 derivative's power is 53.67 mW with each ingress half counted at the
   specification's 1.5 mW. One addition per macro kind serves both 256x128
   kinds, so the output macros count 1.479 mW each. With release 1.1's
   addition, which keeps every macro at 1.5 mW or more, the same layout
   reads 54.05 mW, over the goal of 54.0 (design review row D3).
-- The derivative's worst clock pin reads 39.0 ps at SS against 40 ps, at
+- The 256x128 derivative's worst clock pin reads 39.0 ps at SS against 40 ps, at
   a register of child 6's ingress unit, and it places 61,412 standard cells
   against the cap of 61,500. Its clock tree climbs the macros' gates less
   evenly than release 1.2's, so 994 hold cells pad the halves' write data
   (release 1.2: 55), and the count moves with small changes of placement
   (runs d7 and d8).
-- The derivative's hold at FF reads +3.5 ps at sign-off and +7.9 ps on the
+- The 256x128 derivative's hold at FF reads +3.5 ps at sign-off and +7.9 ps on the
   own check's extraction, which counts no endpoint under 5 ps; the count
   of FF endpoints under 5 ps is the own check's.
-- The derivative's first level of the bank select splits each bit between
+- The 256x128 derivative's first level of the bank select splits each bit between
   a quad's two channels, so the outer channel's partial word crosses a
   column of halves on M5 and M6; the read cycle keeps its margin (+62.6 ps
   of setup at SS over all paths), but the split was not timed as a class
   of its own.
-- The derivative's bench, coverage and mutants run on its patched copy
+- The 256x128 derivative's bench, coverage and mutants run on its patched copy
   with release 1.2's bench unchanged; the mutant survivor is release 1.2's,
   in a file that the derivative does not change.
 - The 1 GHz grade's tightest setup paths run from `child_flit_valid` into
@@ -310,7 +316,7 @@ pins. The derivatives' hand-off views come last, the 256x128 one's
 compared with release 1.2's abstract and the narrow one's abutted with
 it. Every step runs even when one misses, and a miss fails the target. `SIGNOFF_FLAGS=--record` writes the runs' figures to
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` applies the release bars.
-Run h5 took 128 minutes.
+Run h5 took 128 minutes and run r8 130 minutes.
 
 `make handoff` writes the views of ECO 1's layout for the switch top into
 `build/handoff`, those of the 1 GHz grade, from ECO 2's layout, into
