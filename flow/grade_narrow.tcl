@@ -28,20 +28,4 @@ set trunk_reach 80.0
 # Spare cells
 # The 1 GHz grade's kit, grid and reach (the specification's section on spare cells), which hold at 850 MHz too,
 # since every kind drives at least 7.9 fF within a 60 ps transition at SS, whatever the clock.
-set spare_kit {
-  inv INVx2_ASAP7_75t_L 2
-  buf BUFx2_ASAP7_75t_L 1
-  nand2 NAND2x2_ASAP7_75t_L 1
-  nor2 NOR2x2_ASAP7_75t_L 2
-  nor3 NOR3x2_ASAP7_75t_L 1
-  and2 AND2x2_ASAP7_75t_L 1
-  or2 OR2x2_ASAP7_75t_L 2
-  ao21 AO21x2_ASAP7_75t_L 2
-  oa21 OA21x2_ASAP7_75t_L 1
-  xor2 XOR2x2_ASAP7_75t_L 2
-}
-set spare_tie_low_cell TIELOx1_ASAP7_75t_R
-set spare_tie_high_cell TIEHIx1_ASAP7_75t_R
-set spare_pitch 30.0
-set spare_reach 25.0
-set spare_reach_margin 3.0
+source [file join [file dirname [info script]] spare_kit.tcl]

@@ -64,7 +64,7 @@ eco2-stage: $(ECO2_FLOW_DIR)/final.gds
 eco2_key = mkdir -p $(@D) && { cat $(filter-out flow-stamp,$^); echo '$(1)'; } | sha256sum > $@.$$$$ && \
   if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv $@.$$$$ $@; fi
 ECO2_STAGE_FILES := flow/eco2.tcl tools/route_first.tcl flow/common.tcl flow/settings.tcl flow/grade_1ghz.tcl \
-  tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl $(CONSTRAINTS)
+  flow/spare_kit.tcl tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl $(CONSTRAINTS)
 
 $(ECO2_FLOW_DIR)/keys/eco2.key: $(ECO2_BASE_DIR)/11_eco.odb $(ECO2_STAGE_FILES) flow-stamp
 	@$(call eco2_key,$(ROUTE_THREADS) $(GRADE_PERIOD))

@@ -28,8 +28,10 @@ DESIGN_TOP := $(call design_key,top)
 DESIGN_FILES := $(call design_key,files)
 
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_TOP).v
+# A grade's settings file and the spare kit that each grade's file sources
+GRADE_SETTINGS = $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl flow/spare_kit.tcl)
 FLOW_SCRIPTS = flow/common.tcl flow/settings.tcl tools/net_layers.tcl tools/extraction_rules.tcl tools/repair.tcl \
-  $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl)
+  $(GRADE_SETTINGS)
 CONSTRAINTS = constraints/func.sdc constraints/shift.sdc constraints/derate.tcl
 flow_env = FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) DESIGN_TOP=$(DESIGN_TOP) SYNTH_NETLIST=$(SYNTH_NETLIST) \
   FLOW_THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(grade_env)
@@ -66,7 +68,7 @@ flow-layout: flow-gds
 flow-stamp:
 
 # Synthesis
-$(SYNTH_DIR)/synth.key: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl $(if $(FLOW_GRADE),flow/grade_$(FLOW_GRADE).tcl) \
+$(SYNTH_DIR)/synth.key: $(DESIGN_FILES) $(DESIGN_JSON) tools/synth.tcl flow/settings.tcl $(GRADE_SETTINGS) \
   $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^),$(DESIGN_TOP) $(DESIGN_FILES))
 
