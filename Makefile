@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 include tools/tools.mk
 include make/flow.mk
 include make/checks.mk
+include make/configuration.mk
 include make/eco.mk
 include make/grade.mk
 include make/eco2.mk

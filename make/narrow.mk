@@ -20,56 +20,20 @@ narrow_make = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(N
   CHECKS_DIR=$(NARROW_CHECKS_DIR) CELL_LIMIT=$(NARROW_CELL_LIMIT) CELL_POWER=$(NARROW_SIGNOFF)/power/instances.tsv \
   HANDOFF_DIR=$(NARROW_HANDOFF_DIR) HANDOFF_SOURCE=$(NARROW_DIR)/flow HANDOFF_SIGNOFF=$(NARROW_SIGNOFF)
 
-.PHONY: narrow-synth narrow-place narrow-layout narrow-ci narrow-signoff-ci narrow-checks narrow-cell-report \
-  narrow-handoff narrow-signoff narrow-prepare narrow-run
+# The derivative's targets (make/configuration.mk). Its landing checks are the lock and design description and the
+# placed base's spare cells; its bench, coverage and mutants are those of ECO 1's configuration (make
+# eco-signoff-ci), whose design description it shares. Its views go to their own folder: two copies abut
+# (check-abutment), and so does a row of release 1.2, the derivative and release 1.2 again. The sign-off run's
+# fault pass_pin_moved moves a pin of the derivative's abstract and shows the row's check failing, so the
+# abstract is made before the run.
+NARROW_SOURCES := eco-src
+NARROW_PINS := $(NARROW_PIN_REFERENCE)
+NARROW_CI_SIGNOFF := lock,design
+NARROW_CI_OUT := $(BUILD)/signoff_narrow_ci
+NARROW_CI_CHECKS := check-spares-placed
+NARROW_HANDOFF_LAYOUT := narrow-layout
+NARROW_HANDOFF_CHECKS := check-abutment-release
+NARROW_RUN_FIRST := $(NARROW_HANDOFF_DIR)/are_top.lef
+NARROW_THEN :=
 
-narrow-synth: eco-src
-	$(narrow_make) flow-synth
-
-# Placement and its timing by class of path, where the derivative is judged before routing
-narrow-place: eco-src $(NARROW_PIN_REFERENCE)
-	$(narrow_make) flow-detail flow-timing flow-check
-
-narrow-layout: eco-src $(NARROW_PIN_REFERENCE)
-	$(narrow_make) flow-layout
-
-# Landing checks: the lock and design description, the flow through global placement with its equivalence proof,
-# the early sign-off, the floorplan check, and the placed base's spare cells. The derivative's bench, coverage and
-# mutants are those of ECO 1's configuration (make eco-signoff-ci), whose design description it shares.
-narrow-ci: narrow-signoff-ci $(NARROW_PIN_REFERENCE)
-	$(narrow_make) flow-ci check-spares-placed
-
-narrow-signoff-ci: eco-src
-	signoff run $(NARROW_CONFIG) --only lock,design --out $(BUILD)/signoff_narrow_ci
-
-narrow-checks: narrow-layout
-	$(narrow_make) -k checks check-spares
-
-narrow-cell-report: narrow-layout
-	$(narrow_make) cell-report
-
-# The derivative's views in their own folder: two copies abut (check-abutment), and so does a row of release
-# 1.2, the derivative and release 1.2 again. The sign-off run's fault pass_pin_moved shows the row's check failing.
-narrow-handoff: narrow-layout $(RELEASE_LEF)
-	$(narrow_make) -k handoff-views check-abutment-release
-
-# The layout and own checks, then the sign-off run and cell report; a miss fails the target after all ran
-narrow-signoff:
-	status=0; \
-	$(MAKE) narrow-prepare || status=1; \
-	$(MAKE) narrow-run || status=1; \
-	exit $$status
-
-narrow-prepare:
-	status=0; \
-	$(MAKE) narrow-layout || status=1; \
-	$(MAKE) -k narrow-checks || status=1; \
-	exit $$status
-
-# The sign-off run's fault moves a pin of the derivative's abstract, so the abstract comes first.
-narrow-run:
-	status=0; \
-	$(narrow_make) $(NARROW_HANDOFF_DIR)/are_top.lef || status=1; \
-	signoff run $(NARROW_CONFIG) $(SIGNOFF_FLAGS) --out $(NARROW_SIGNOFF) || status=1; \
-	$(MAKE) narrow-cell-report || status=1; \
-	exit $$status
+$(eval $(call configuration_targets,narrow,NARROW))

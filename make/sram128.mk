@@ -37,54 +37,17 @@ sram128_make = $(MAKE) --no-print-directory DESIGN_JSON=$(SRAM128_JSON) SYNTH_DI
   CHECKS_DIR=$(SRAM128_CHECKS_DIR) CELL_LIMIT=$(SRAM128_CELL_LIMIT) CELL_POWER=$(SRAM128_SIGNOFF)/power/instances.tsv \
   HANDOFF_DIR=$(SRAM128_HANDOFF_DIR) HANDOFF_SOURCE=$(SRAM128_DIR)/flow HANDOFF_SIGNOFF=$(SRAM128_SIGNOFF)
 
-.PHONY: sram128-synth sram128-place sram128-layout sram128-ci sram128-signoff-ci sram128-checks sram128-cell-report \
-  sram128-handoff sram128-signoff
+# The derivative's targets (make/configuration.mk). Its landing checks are the lock, design, bench, coverage and
+# mutants of its sources and the placed base's spare cells; its views go to their own folder, with its abstract
+# against release 1.2's.
+SRAM128_SOURCES := sram128-src
+SRAM128_PINS := $(GRADE_PIN_SOURCE)
+SRAM128_CI_SIGNOFF := lock,design,bench,coverage,mutants
+SRAM128_CI_OUT := $(BUILD)/signoff_sram128_ci
+SRAM128_CI_CHECKS := check-spares-placed
+SRAM128_HANDOFF_LAYOUT := sram128-layout
+SRAM128_HANDOFF_CHECKS := check-lef-outline
+SRAM128_RUN_FIRST :=
+SRAM128_THEN :=
 
-sram128-synth: sram128-src
-	$(sram128_make) flow-synth
-
-# Placement and its timing by class of path, where the derivative is judged before routing
-sram128-place: sram128-src $(GRADE_PIN_SOURCE)
-	$(sram128_make) flow-detail flow-timing flow-check
-
-sram128-layout: sram128-src $(GRADE_PIN_SOURCE)
-	$(sram128_make) flow-layout
-
-# Landing checks: the lock, design, bench, coverage and mutants of the derivative's sources, the flow through
-# global placement with its equivalence proof, the early sign-off, the floorplan check, and the placed base's
-# spare cells
-sram128-ci: sram128-signoff-ci $(GRADE_PIN_SOURCE)
-	$(sram128_make) flow-ci check-spares-placed
-
-sram128-signoff-ci: sram128-src
-	signoff run $(SRAM128_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_sram128_ci
-
-sram128-checks: sram128-layout
-	$(sram128_make) -k checks check-spares
-
-sram128-cell-report: sram128-layout
-	$(sram128_make) cell-report
-
-# The derivative's views in their own folder, and its abstract against release 1.2's
-sram128-handoff: sram128-layout $(RELEASE_LEF)
-	$(sram128_make) -k handoff-views check-lef-outline
-
-# The layout and own checks, then the sign-off run and cell report; a miss fails the target after all ran
-.PHONY: sram128-prepare sram128-run
-sram128-signoff:
-	status=0; \
-	$(MAKE) sram128-prepare || status=1; \
-	$(MAKE) sram128-run || status=1; \
-	exit $$status
-
-sram128-prepare:
-	status=0; \
-	$(MAKE) sram128-layout || status=1; \
-	$(MAKE) -k sram128-checks || status=1; \
-	exit $$status
-
-sram128-run:
-	status=0; \
-	signoff run $(SRAM128_CONFIG) $(SIGNOFF_FLAGS) --out $(SRAM128_SIGNOFF) || status=1; \
-	$(MAKE) sram128-cell-report || status=1; \
-	exit $$status
+$(eval $(call configuration_targets,sram128,SRAM128))
