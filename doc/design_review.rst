@@ -7,7 +7,14 @@ documents. Each row gives the failing case that was shown, its severity, the
 fix that the specification now carries, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument (see ``tb/README.rst``).
 Rows M1 to M3 come from the model check of the round rules (see "Model check
-of the round rules" in :doc:`spec`).
+of the round rules" in :doc:`spec`). Every id names one row: R for the first
+review, S for the second, M for the model check, L for the closure, N for
+release 1.1's two rounds, E for functional ECO 1, G for the 1 GHz grade, C
+for the spare cells and ECO 2, D for the derivative with 256x128 ingress
+SRAMs and W for the derivative in a narrower outline. Release 1.4's rows
+were named S1 to S8 and release 1.6's N1 to N9 until release 1.7, when they
+took the letters C and W so that no id names two rows; commit messages
+written before then use the old names.
 
 First review
 ------------
@@ -842,7 +849,7 @@ holds, since the frozen clock tree allows no new sink in metal.
      - Severity
      - Fix
      - Covered by
-   * - S1
+   * - C1
      - ECO 2's route laid 35 nets anew that the change did not touch, 29
        of them pieces of the pass-through hop, with M6, M7, V5 and V6 wires
        among them (run ``e1``), so the change did not stay on the layers
@@ -855,7 +862,7 @@ holds, since the frozen clock tree allows no new sink in metal.
        M1 to M4 and V1 to V3.
      - sign-off's frozen check of ECO 2, with every layer from V4 up held
        (closing run h3)
-   * - S2
+   * - C2
      - The interface document still said that a ``TIMEOUT`` of 1 can abort
        a round with an empty missing mask, so a bench written from it
        expects the wrong edge for the grade after ECO 2.
@@ -863,7 +870,7 @@ holds, since the frozen clock tree allows no new sink in metal.
      - The interface document gives the grade's rule from release 1.4 and
        keeps 2 or more for 850 MHz.
      - bench run ``test=timeout_one +period_ns=1.0``
-   * - S3
+   * - C3
      - The reach covers only the spare's output. An x1 source gate reaches
        80 ps at about 5 fF, so it drives a NOR3x2 input only about 10 um
        away and an XOR2x2 input about 18 um away, less than 25 um.
@@ -872,7 +879,7 @@ holds, since the frozen clock tree allows no new sink in metal.
        the cluster's buffer or an input-light kind first where the source
        stands farther off. The ECO stage stops on any slew miss.
      - ECO 2's stage and sign-off's electrical check (closing run h3)
-   * - S4
+   * - C4
      - Two spares in series cost about 188 ps, not under 180 ps, since the
        slow corner's derate on data cells is 1.05 times 1.07, and the
        ingress units' control paths have only 30 to 250 ps of slack.
@@ -881,28 +888,28 @@ holds, since the frozen clock tree allows no new sink in metal.
        about 150 ps for two), and the specification states the slack of the
        paths that fixes touch by class.
      - the specification, sign-off's slack check (closing run h3)
-   * - S5
+   * - C5
      - Clock gates were left out of the reach without a word. The tree
        stage clones them after the spares are placed, and one clone stood
        25.06 um from the nearest NOR3 (run ``v2``).
      - minor
      - The specification says that the reach counts flip-flops and why.
      - own spare check
-   * - S6
+   * - C6
      - With one XOR2 and one OR2 per cluster, ECO 2 left 4 registers with
        no free XOR2 within 25 um (25.38 um at worst) and 3 with no free OR2.
      - minor
      - Inverters, NOR2, OR2, AO21 and XOR2 come in pairs, and the spare
        check runs on ECO 2's layout too.
      - own spare check on ECO 2's layout (closing run h3)
-   * - S7
+   * - C7
      - The plan's counts were wrong: 14 cells a cluster made 1,050 cells in
        run ``v2``, not 1,125, and one cluster stood in the west quad's
        channel, not in the center column.
      - minor
      - The counts and the table come from the run that stands (``v4``).
      - the specification
-   * - S8
+   * - C8
      - The ECO stage took a spare as free by its inputs alone, so a spare
        used as a constant with its input left on the tie net could be
        taken again.
@@ -1028,7 +1035,7 @@ right. Nine findings came back, below with what became of them.
      - Severity
      - Fix
      - Covered by
-   * - N1
+   * - W1
      - The outline departs from the main block's rule twice: its aspect
        ratio is 1.35, not 1.5, and it starts at 58.03% utilization, not
        52%, which would need a core of 59,983 um2 against the slot's
@@ -1040,14 +1047,14 @@ right. Nine findings came back, below with what became of them.
        floorplan check holds its own aspect ratio and 58% utilization.
      - floorplan check (utilization, aspect), sign-off's goal
        ``die_area_um2``
-   * - N2
+   * - W2
      - The plan's 56% and 62% are cells and macros over the core, not the
        cells' share of the area that the macros leave, which rises from
        24.1% to 29.8%; the core is 10.2% smaller, not 10.3%.
      - minor
      - The figures are corrected.
      - the specification
-   * - N3
+   * - W3
      - Squeezing the center column raises the vertical demand per um by
        1.41 (M3, M5, M7), not the horizontal one, and the plan gives no
        density or global-route figure.
@@ -1056,14 +1063,14 @@ right. Nine findings came back, below with what became of them.
        center density (33.0%, run h3), the derivative's (47.6%, run
        ``n2``) and its global route, which ended with no overflow.
      - global route of every run, sign-off's routing check
-   * - N4
+   * - W4
      - The hop's end pieces keep their lengths (52 and 54 um), so the hop
        is about 265 um, and three repeaters would leave 80 um pieces, not
        90 um, which still read about 83 ps.
      - minor
      - The figures are corrected; four repeaters stay.
      - sign-off's electrical check (data transition)
-   * - N5
+   * - W5
      - The read cycle's wire row is scaled from release 1.0's 387 ps,
        where release 1.2 reads 430 ps, and 330 ps follows from no ratio
        given.
@@ -1072,13 +1079,13 @@ right. Nine findings came back, below with what became of them.
        distance (341 ps), and the section gives the slack if the row did
        not shrink (262 ps).
      - sign-off's slack check
-   * - N6
+   * - W6
      - The 256x128 step raised VDD's drop by 8.8%, not a twentieth, and the
        estimate leaves out 11% more power per area.
      - minor
      - The estimate is about 1.7% per rail, with the derivation.
      - sign-off's IR check
-   * - N7
+   * - W7
      - The core would hold 10 VDD straps on M9, not 11, which leaves the
        east 24.09 um fed with VDD from one side.
      - minor
@@ -1088,7 +1095,7 @@ right. Nine findings came back, below with what became of them.
        11 VSS straps. The section now says that the positions are die
        coordinates.
      - the abstract (``make narrow-handoff``), sign-off's IR check
-   * - N8
+   * - W8
      - Moving the four upper macros' gates to their pins lengthens their
        enables by 117 to 178 um, which could use up release 1.2's +80.8 ps
        of enable slack, and a far gate could lose its climb on the trunk.
@@ -1099,7 +1106,7 @@ right. Nine findings came back, below with what became of them.
        grade's repeater halfway would have left 89 um pieces of clock wire
        on the 178 um case.
      - sign-off's slack and clock checks, own clock transition check
-   * - N9
+   * - W9
      - The kit is 15 gates and two ties, 17 cells, not 17 cells and two
        ties, and the 256x128 derivative's rule for registers on a macro's
        halo is dropped.

@@ -25,7 +25,7 @@ the spares were placed, stood 25.06 um from the nearest NOR3. Clock gates
 left the reach, since their enable logic stands among their registers
 (run ``v3``, 73 clusters, +21.5 ps).
 
-The review of the plan (the design review's rows S1 to S8) then found that
+The review of the plan (the design review's rows C1 to C8) then found that
 two RVT spares in series cost about 188 ps with the slow corner's derate,
 more than some control paths of the ingress units have, and that one XOR2
 and one OR2 a cluster left registers beyond reach once ECO 2 had taken
