@@ -57,8 +57,9 @@ rebuilt, levels, faults and record not applicable (the clone stood outside
 the project's parent folder, so the lock had nothing to compare; the limits
 file is the locked one, as run f3 and the release run compared). Every own
 check passed and so did the hand-off with its two integration checks.
-The summary lines are in ``signoff-f6-summary.txt`` and the figures in
-``signoff.csv``.
+The summary lines are in ``signoff-f6-summary.txt``, less the lock check's
+own line, which named the folder where it looked for the locked limits, and
+the figures in ``signoff.csv``.
 
 ===============================  ============  ============
 Figure                           f2 (45232c0)  f6 (040b1ff)
