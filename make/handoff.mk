@@ -208,12 +208,18 @@ fault-lef-outline: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF) scripts/check_abutm
 	if ( $(call lef_outline_compare,$(MOVED_LEF),$(RELEASE_LEF),$(MOVED_OUTLINE_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
 	grep -q '^CHECK lef_lines_changed_outside_obstructions [1-9][0-9]* 0 FAIL$$' $(MOVED_OUTLINE_LOG)
 
-# The README's layout picture, drawn by OpenROAD's viewer from the final DEF
+# Release 1.2's routed block, drawn by OpenROAD's viewer from the final DEF: the configurations page's picture,
+# 1000 pixels across the die, and the README's, 750 across the die and about 800 with the viewer's margin
 PICTURE_PNG ?= doc/images/are_top.png
+README_PICTURE_PNG ?= doc/images/are_top_small.png
+README_PICTURE_PIXELS ?= 750
 PICTURE_LOG ?= $(BUILD)/picture.log
 
 picture: $(HANDOFF_SOURCE)/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(HANDOFF_SOURCE)/final.def PICTURE_PNG=$(PICTURE_PNG) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(HANDOFF_SOURCE)/final.def PICTURE_PNG=$(README_PICTURE_PNG) \
+	  PICTURE_PIXELS=$(README_PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 
 # The 1 GHz grade's layout, drawn the same way

@@ -36,7 +36,8 @@ if {[info exists ::env(PICTURE_MARK)]} {
   }
 }
 
-# About 1000 pixels across the die, or across the given area (x0 y0 x1 y1 in um)
+# About 1000 pixels across the die, or PICTURE_PIXELS, or as many across the given area (x0 y0 x1 y1 in um)
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 1000}]
 if {[info exists ::env(PICTURE_AREA)]} {
   set area $::env(PICTURE_AREA)
   set width [expr {[lindex $area 2] - [lindex $area 0]}]
@@ -45,5 +46,5 @@ if {[info exists ::env(PICTURE_AREA)]} {
   set die [[ord::get_db_block] getDieArea]
   set width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
-save_image -resolution [expr {$width / 1000.0}] {*}$options $::env(PICTURE_PNG)
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(PICTURE_PNG)
 exit
