@@ -7,12 +7,16 @@ beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
 and a 1 GHz grade, and release 1.5 adds the derivative with 256x128 ingress
-SRAMs. Release 1.6, the current one, adds the derivative in a narrower
-outline, and is given in the README.
+SRAMs, and release 1.6 the derivative in a narrower outline. Release 1.7
+changes documents, records and the way the flow's settings and make targets
+are written, and no layout; its release run had not ended when this page
+was written, so release 1.6 is the current release until that run passes.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.6      50ab110  r8           h5 (d3e8250)  release 1.5 and the derivative in a narrower
+                                               outline (below and ``runs/narrow.rst``)
 1.5      2ddebda  r7           h4 (e5ddc5f)  release 1.4 and the derivative with 256x128
                                                ingress SRAMs (below and
                                                ``runs/sram128.rst``)
@@ -141,6 +145,119 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with the hand-off in the form that chip
+integration reads first, and no layout changed:
+
+- The README is in its short form: what the design is, one small picture of
+  release 1.2's routed block (``make picture``), the table of targets
+  against measured results, the make targets of each configuration, what is
+  closed and what is open, and the pointer to the tools. The descriptions of
+  the grade and the derivatives, with their pictures, are on the page
+  :doc:`configurations`, and the narrative of release 1.6 is above.
+- Every id of the design review names one row: release 1.4's rows are C1
+  to C8 (they were S1 to S8, and the second review's five rows are S1 to S5), and
+  release 1.6's are W1 to W9 (they were N1 to N9, as were nine of release
+  1.1's).
+- The spare kit, its tie cells, grid and reach are written once, in
+  ``flow/spare_kit.tcl``, which the settings of the 1 GHz grade and both
+  derivatives source where each wrote them out before. The targets of the
+  grade and the two derivatives come from one pattern,
+  ``make/configuration.mk``, under their old names.
+- Run f6's sign-off summary leaves out the lock check's line, which named a
+  folder outside the project; the record says that the lock check had
+  nothing to compare in that run.
+
+In the working tree, run a1 built the layouts of the grade, ECO 2 and both
+derivatives with the new settings and make files: their DEF, netlists,
+SPEF and every other file of their flow and synthesis folders came out as
+release 1.6's release run r8 wrote them (162 files, sha256 compared), and so
+did the hand-off views. The release run had not ended when this page was
+written.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5, unchanged, and the derivative
+``are_top_narrow``: release 1.2, ECO 1 included, laid out anew at 850 MHz
+in an outline of 275.508 x 204.12 um for the switch's narrower slot, with
+spare cells in its base. It keeps release 1.2's height, pass-through pins
+and M9 strap pattern, so that it abuts release 1.2's copies in a row, and
+its child links, parent port, AHB-Lite, scan, clocks and resets move along
+the shorter south and north edges (the specification's section "Derivative
+in a narrower outline", and the run record
+`The derivative in a narrower outline <../runs/narrow.rst>`__).
+
+Release 1.6 is commit 50ab110. The closing run h5, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout beside the project at commit
+d3e8250, gave "SIGNOFF PASS are_top: 28 passed" for release 1.1's
+configuration, whose layout is the start of ECO 1, "SIGNOFF PASS
+are_top-eco1: 30 passed" for release 1.2, "SIGNOFF PASS are_top_1ghz: 28
+passed" for the grade's base with spares, "SIGNOFF PASS are_top_1ghz-eco2:
+30 passed" for ECO 2, "SIGNOFF PASS are_top_sram128: 29 passed" and
+"SIGNOFF PASS are_top_narrow: 29 passed" for the derivatives, with every own
+check and every hand-off check passing, and wrote ``runs/signoff.csv`` with
+rows for the six, in 128 minutes. The five layouts of release 1.5 are run
+h4's byte for byte (DEF sha256 503f2623..., dffa7912..., 76161400...,
+d6aadae0... and f60e49a2...), and the narrow derivative's is run n2's
+(077d39ef...). The release run r8, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout beside the project at commit 50ab110, built the six
+layouts of run h5 byte for byte and gave "SIGNOFF PASS are_top: 29 passed",
+"SIGNOFF PASS are_top-eco1: 31 passed", "SIGNOFF PASS are_top_1ghz: 29
+passed", "SIGNOFF PASS are_top_1ghz-eco2: 31 passed", "SIGNOFF PASS
+are_top_sram128: 30 passed" and "SIGNOFF PASS are_top_narrow: 30 passed",
+with the lock and the record passing in each, the faults of ECO 2 and of
+both derivatives caught and every own and hand-off check passing, in 130
+minutes. The check lines are in ``runs/signoff-h5-summary.txt`` and
+``runs/signoff-r8-summary.txt``, and the derivative's cell report in
+``runs/cells-h5-narrow.rst``.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+h5    d3e8250  closing, ``--record``  SIGNOFF PASS, 28, 30, 28, 30, 29 and 29 passed
+r8    50ab110  release                SIGNOFF PASS, 29, 31, 29, 31, 30 and 30 passed
+====  =======  =====================  ====================================================
+
+The derivative's figures at release 1.6 (run h5), against its limits:
+
+==========================================  ===================  ==========================
+Target                                      Limit                Derivative in the
+                                                                 narrower outline
+==========================================  ===================  ==========================
+Outline                                     at most 56,247.7     275.508 x 204.12 um
+                                            um2 at 204.12 um     (56,236.7 um2)
+Setup slack at SS, ``func`` and ``shift``   +35 ps and 0         +53.0 and +779.7 ps
+Hold slack at FF and SS                     0                    +7.5 and +22.2 ps (own
+                                                                 check +10.1 and +23.0 ps)
+FF hold endpoints under 5 ps                reported             0 (0 under 10 ps)
+Core skew, own check SS and FF              80 ps                54.0 and 39.5 ps (31.4 ps
+                                                                 by sign-off)
+Clock transition, SS and FF                 40 ps                37.3 and 29.0 ps
+Clock trunk on M6 and M7                    95%                  96.95% and 98.47%
+SLVT share                                  28%                  4.74%
+Static IR drop, VDD and VSS                 2%                   1.41% and 1.58%
+Data transition                             80 ps                73.4 ps
+Placed standard cells (own cell report)     61,500               60,901
+Cell area (``cell_area_um2``)               8,900 um2            8,650.7 um2
+Power at the workload (``power_mw``)        54.0 mW              52.11 mW, with release
+                                                                 1.1's macro addition
+Spare cells (own spare check)               every kind within    1,309 in 77 clusters,
+                                            25 um of every       every kind within 22.1 um
+                                            register
+Wire length                                 reported             722,404 um
+==========================================  ===================  ==========================
+
+Its open items at release 1.6: 599 placed cells are left under the cap;
+seven of its ten macros did not climb the trunk, since the climb keeps the
+balance's 30 ps, so 1,295 hold cells pad the macros' inputs (release 1.2:
+917); its outline departs from the main block's rule (aspect 1.35, start at
+58.03%), forced by the slot (design review row W1); and its bench, coverage
+and mutants are ECO 1's configuration's, which its landing checks do not
+run again.
 
 Release 1.5
 -----------

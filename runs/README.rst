@@ -811,6 +811,16 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
      - ``narrow.rst``, ``signoff-r8-summary.txt``
+   * - a1
+     - c84610e, working tree
+     - release 1.7's settings and make files (spare kit in one file, one target pattern): layouts of the 1 GHz grade's base, ECO 2 and both derivatives from synthesis, then ``make handoff``: the 162 files of their flow and synthesis folders and the 86 hand-off views (LEF, netlists, SPEF, Liberty, SDC) as run r8's byte for byte; the IR reports were not made, since the working folder held no sign-off run of these layouts
+     - as run r8
+     - 0
+     - as run r8
+     - 0
+     - 0
+     - as run r8
+     - the release history, release 1.7
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h5, the closing run of release 1.6), with rows for ``are_top``,
