@@ -278,6 +278,19 @@ shift  SS      +833.5       +28.4
 shift  FF      +921.4       +10.3
 =====  ======  ===========  ==========
 
+Release 1.7
+-----------
+
+Release 1.7 changes no view. The netlists, abstracts, SPEF, Liberty and SDC
+of all four hand-off folders (release 1.2, the 1 GHz grade from ECO 2 and
+the two derivatives) are release 1.6's byte for byte (run a1 in the working
+tree, 86 files compared with release 1.6's release run), and so are the six
+layouts' DEF. A GDS file differs from one run to the next only in the time
+stamps of its library and cell headers, which the merge writes: a second
+merge of the grade's DEF differed from the first in those 269 records
+alone. Release 1.6's closing and release runs, too, wrote GDS files of
+different checksums from the same DEF (their headers were not compared).
+
 Views
 -----
 
