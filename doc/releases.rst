@@ -1,20 +1,22 @@
 Release history
 ===============
 
-Seven releases of ``are_top`` have been signed off. Each is a commit whose
+Eight releases of ``are_top`` have been signed off. Each is a commit whose
 release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 beside the project, gave SIGNOFF PASS with the lock and the record passing,
 and whose own checks and integration checks passed in the same run. From
 release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
 and a 1 GHz grade, and release 1.5 adds the derivative with 256x128 ingress
-SRAMs, and release 1.6 the derivative in a narrower outline. Release 1.7
-changes documents, records and the way the flow's settings and make targets
-are written, and no layout; its release run had not ended when this page
-was written, so release 1.6 is the current release until that run passes.
+SRAMs, and release 1.6 the derivative in a narrower outline. Release 1.7,
+the current one, changes documents, records and the way the flow's settings
+and make targets are written, and no layout.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.7      477d58d  r9           none (h5's    release 1.6's layouts and views with the
+                               record)         short README and the settings written once
+                                               (below)
 1.6      50ab110  r8           h5 (d3e8250)  release 1.5 and the derivative in a narrower
                                                outline (below and ``runs/narrow.rst``)
 1.5      2ddebda  r7           h4 (e5ddc5f)  release 1.4 and the derivative with 256x128
@@ -175,8 +177,31 @@ In the working tree, run a1 built the layouts of the grade, ECO 2 and both
 derivatives with the new settings and make files: their DEF, netlists,
 SPEF and every other file of their flow and synthesis folders came out as
 release 1.6's release run r8 wrote them (162 files, sha256 compared), and so
-did the hand-off views. The release run had not ended when this page was
-written.
+did the hand-off views.
+
+Release 1.7 is commit 477d58d. Its figures and record are release 1.6's, so
+no closing run came first: the release run checked its figures against
+``runs/signoff.csv`` of run h5. The release run r9, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the project at that
+commit, gave "SIGNOFF PASS are_top: 29 passed", "SIGNOFF PASS are_top-eco1:
+31 passed", "SIGNOFF PASS are_top_1ghz: 29 passed", "SIGNOFF PASS
+are_top_1ghz-eco2: 31 passed", "SIGNOFF PASS are_top_sram128: 30 passed" and
+"SIGNOFF PASS are_top_narrow: 30 passed", with the lock and the record
+passing in each, the faults of ECO 2 and of both derivatives caught and
+every own and hand-off check passing, in 130 minutes
+(``runs/signoff-r9-summary.txt``). Its six layouts are release 1.6's byte
+for byte (DEF sha256 503f2623..., dffa7912..., 76161400..., d6aadae0...,
+f60e49a2... and 077d39ef...), and 337 files of its flow, synthesis and hand-
+off folders, 86 of them hand-off views, are those of run r8 by sha256; the
+GDS files, whose headers carry the merge's time stamps, were not compared by
+checksum.
+
+====  =======  =====================  ====================================================
+Run   Commit   Kind                   Verdict
+====  =======  =====================  ====================================================
+a1    c84610e  working tree           layouts and hand-off views as run r8's
+r9    477d58d  release                SIGNOFF PASS, 29, 31, 29, 31, 30 and 30 passed
+====  =======  =====================  ====================================================
 
 Release 1.6
 -----------

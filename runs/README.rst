@@ -821,6 +821,16 @@ command's. Each record explains its run.
      - 0
      - as run r8
      - the release history, release 1.7
+   * - r9
+     - 477d58d
+     - release 1.7: ``make signoff SIGNOFF_FLAGS=--release``, clean clone beside the project, the six layouts, sign-offs and hand-offs with release 1.7's settings and make files: SIGNOFF PASS for all six (29, 31, 29, 31, 30 and 30 passed), the six DEF as run h5's and 337 flow, synthesis and hand-off files as run r8's by sha256
+     - +54.9 (850 MHz), +16.9 (1 GHz), +62.6 (256x128), +53.0 (narrow)
+     - 0
+     - +7.5, +7.9, +3.5, +7.5
+     - 0
+     - 0
+     - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
+     - ``signoff-r9-summary.txt``, the release history, release 1.7
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 h5, the closing run of release 1.6), with rows for ``are_top``,

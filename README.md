@@ -15,10 +15,10 @@ SRAMs and one in a narrower outline.
 
 ![Routed are_top of release 1.2 (run h2's layout, which every later run built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
 
-Release 1.6 (commit 50ab110) is signed off: its release run r8 gave SIGNOFF
-PASS in all six configurations. Release 1.7 changes documents and the way
-the settings are written, and no layout; its release run had not ended when
-this README was written, so release 1.6 stays the released state until then.
+Release 1.7 (commit 477d58d) is signed off: its release run r9 gave SIGNOFF
+PASS in all six configurations (29, 31, 29, 31, 30 and 30 checks passed) and
+built release 1.6's six layouts byte for byte. It changed documents and the
+way the settings are written, and no layout (`runs/signoff-r9-summary.txt`).
 The configurations, with their files and pictures, are described in
 [Configurations](doc/configurations.rst), and every release with its runs,
 commits and checksums in the [Release history](doc/releases.rst).
@@ -63,9 +63,9 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 15.5 minutes (932 s) at commit 71437de. `make signoff` rebuilds all
+It took 10 minutes (600 s) at commit 477d58d. `make signoff` rebuilds all
 six configurations from a clean checkout to GDS with their own checks,
-sign-off runs, cell reports and hand-off views (run r8: 130 minutes);
+sign-off runs, cell reports and hand-off views (run r9: 130 minutes);
 `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the
 release bars. [Configurations](doc/configurations.rst) says what each runs.
 
