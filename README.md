@@ -51,7 +51,7 @@ commits and checksums in the [Release history](doc/releases.rst).
 | DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS | PASS |
 
 The first three columns are run h4's (commit e5ddc5f), the last run h5's
-(commit d3e8250); runs h5 and r8 built those layouts byte for byte, and no
+(commit d3e8250); runs h5, r8 and r9 built those layouts byte for byte, and no
 later commit changed one. The block is one flat level; the figures that rest
 on the SRAM macros are estimates (a typical timing view only, and power as
 the Liberty's plus a fixed figure per kind, the specification's section
