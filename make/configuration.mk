@@ -9,6 +9,7 @@
 #   PREFIX_CONFIG          its sign-off configuration
 #   PREFIX_CI_SIGNOFF      the sign-off checks of its landing run, written to PREFIX_CI_OUT
 #   PREFIX_CI_CHECKS       the own checks of its landing run after its flow
+#   PREFIX_CHECKS          the own checks of its layout beside those of every layout (check-spares)
 #   PREFIX_HANDOFF_LAYOUT  the target of the layout whose hand-off views it writes
 #   PREFIX_HANDOFF_CHECKS  the checks of those views
 #   PREFIX_RUN_FIRST       a target of NAME_make that its sign-off run reads, made first (may be empty)
@@ -41,7 +42,7 @@ $(1)-signoff-ci: $$($(2)_SOURCES)
 	signoff run $$($(2)_CONFIG) --only $$($(2)_CI_SIGNOFF) --out $$($(2)_CI_OUT)
 
 $(1)-checks: $(1)-layout
-	$$($(1)_make) -k checks check-spares
+	$$($(1)_make) -k checks $$($(2)_CHECKS)
 
 $(1)-cell-report: $(1)-layout
 	$$($(1)_make) cell-report

@@ -136,6 +136,8 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/keys/final.key
 $(FLOW_DIR)/11_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/keys/eco.key
 	$(flow_env) $(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/11_eco.log)
+# The final database, DEF and netlist come out of the stage that writes each layout's last database
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/keys/gds.key
 	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --platform $(PLATFORM_DIR) \
 	  --macros "$(call design_key,macros)" --out $@ > $(FLOW_DIR)/logs/final_gds.log 2>&1

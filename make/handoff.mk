@@ -1,9 +1,9 @@
 # Views of the routed block for the switch top, and the checks of its pass-through
 
-# The views of release 1.2 come from the ECO's layout, and its IR report from the ECO's sign-off run.
+# The views of the 850 MHz block come from the layout of are_top-base2, and its IR report from that sign-off run.
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_SOURCE ?= $(ECO_FLOW_DIR)
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF)
+HANDOFF_SOURCE ?= $(BASE2_DIR)/flow
+HANDOFF_SIGNOFF ?= $(BASE2_SIGNOFF)
 HANDOFF_LAYOUT = $(HANDOFF_SOURCE)/final.odb
 HANDOFF_CORNERS := SS FF
 HANDOFF_MODES := func shift
@@ -21,14 +21,14 @@ HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,are_top.gds are_top.lef are_top.v de
   $(foreach view,$(HANDOFF_VIEWS),are_top_$(view).sdc are_top_$(view).lib))
 HANDOFF_TIMING = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_REPORTS)/timing_$(view).rpt)
 
-.PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-abutment-release check-lef-unchanged \
-  check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged fault-lef-outline picture \
-  picture-eco picture-grade picture-spares picture-eco2 picture-sram128 picture-narrow
+.PHONY: handoff handoff-release handoff-views handoff-ir handoff-faults check-pass-latency check-abutment check-abutment-release check-lef-base \
+  check-lef-outline fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-base fault-lef-outline picture \
+  picture-grade picture-spares picture-sram128 picture-narrow
 
 # The IR report reads the grid analysis of the sign-off run, so make signoff builds the views after that run.
 handoff: handoff-release grade-handoff sram128-handoff narrow-handoff
 
-handoff-release: handoff-views check-lef-unchanged
+handoff-release: base2-handoff
 
 handoff-views: $(HANDOFF_FILES) $(HANDOFF_TIMING) $(HANDOFF_REPORTS)/trunk_layers.log check-pass-latency \
   check-abutment handoff-ir
@@ -122,12 +122,12 @@ abutment_check = mkdir -p $(dir $(2)) && { python3 scripts/check_abutment.py $(1
 check-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py
 	$(call abutment_check,$<,$(HANDOFF_LOGS)/abutment.log)
 
-# A row of release 1.2's abstract, this one and release 1.2's again
+# A row of the 850 MHz block's abstract, this one and the 850 MHz block's again
 check-abutment-release: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF) scripts/check_abutment.py
 	$(call abutment_check,$(RELEASE_LEF) $< $(RELEASE_LEF),$(HANDOFF_LOGS)/abutment_release.log)
 
-# The abstract against release 1.1's, written the same way from the base's layout: an ECO leaves the pins,
-# the outline and the blockages as they were, so the two files must be the same byte for byte.
+# The abstract against release 1.1's, written the same way from release 1.1's layout: a new layout keeps the
+# header, outline and every pin, the M9 straps among them, byte for byte, and only the obstructions may differ.
 BASE_LEF_DIR = $(HANDOFF_DIR)/base
 BASE_LEF = $(BASE_LEF_DIR)/are_top.lef
 
@@ -136,16 +136,7 @@ $(BASE_LEF): $(FLOW_DIR)/final.odb flow/handoff.tcl $(HANDOFF_SESSION)
 	$(flow_env) HANDOFF_DIR=$(BASE_LEF_DIR) HANDOFF_VIEW=abstract HANDOFF_CORNER=SS \
 	  $(call layout,flow/handoff.tcl,$(BASE_LEF_DIR)/logs/abstract.log)
 
-# $(call lef_compare,LEF,BASE,LOG)
-lef_compare = mkdir -p $(dir $(3)) && { sha256sum $(1) $(2); diff $(2) $(1) | head -20; \
-  lines=$$(diff $(2) $(1) | grep -c '^[<>]'); verdict=$$([ $$lines -eq 0 ] && echo PASS || echo FAIL); \
-  echo "CHECK lef_lines_changed $$lines 0 $$verdict"; [ $$verdict = PASS ]; } > $(3) 2>&1; status=$$?; \
-  grep -h '^CHECK' $(3); exit $$status
-
-check-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF)
-	$(call lef_compare,$<,$(BASE_LEF),$(HANDOFF_REPORTS)/lef_unchanged.log)
-
-# A speed grade's abstract against release 1.2's: the header, outline and every pin, the M9 straps of VDD and
+# A speed grade's abstract against the 850 MHz block's: the header, outline and every pin, the M9 straps of VDD and
 # VSS among them, must be the same byte for byte, and only the obstructions may differ.
 RELEASE_LEF ?= $(BUILD)/handoff/are_top.lef
 
@@ -161,8 +152,11 @@ lef_outline_compare = mkdir -p $(dir $(3)) && { sha256sum $(1) $(2); \
 check-lef-outline: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF)
 	$(call lef_outline_compare,$<,$(RELEASE_LEF),$(HANDOFF_REPORTS)/lef_outline.log)
 
+check-lef-base: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF)
+	$(call lef_outline_compare,$<,$(BASE_LEF),$(HANDOFF_REPORTS)/lef_base.log)
+
 # The checks on damaged copies of their inputs
-handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-unchanged
+handoff-faults: fault-handoff-sdc fault-pass-latency fault-abutment fault-lef-base
 
 UNMATCHED_DIR = $(HANDOFF_FAULTS)/unmatched
 
@@ -192,13 +186,13 @@ fault-abutment: $(HANDOFF_DIR)/are_top.lef scripts/check_abutment.py scripts/che
 	$(call expect_miss,$(call abutment_check,$(MOVED_LEF),$(MOVED_LOG)),$(MOVED_LOG))
 	grep -q '^CHECK abutment_height_mismatches 1 0 FAIL$$' $(MOVED_LOG)
 
-MOVED_LEF_LOG = $(HANDOFF_FAULTS)/lef_unchanged.log
+MOVED_BASE_LOG = $(HANDOFF_FAULTS)/lef_base.log
 
-fault-lef-unchanged: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF) scripts/check_abutment_moved_pin.py
+fault-lef-base: $(HANDOFF_DIR)/are_top.lef $(BASE_LEF) scripts/check_abutment_moved_pin.py
 	mkdir -p $(HANDOFF_FAULTS)
 	python3 scripts/check_abutment_moved_pin.py $< $(MOVED_LEF)
-	if ( $(call lef_compare,$(MOVED_LEF),$(BASE_LEF),$(MOVED_LEF_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
-	grep -q '^CHECK lef_lines_changed [1-9][0-9]* 0 FAIL$$' $(MOVED_LEF_LOG)
+	if ( $(call lef_outline_compare,$(MOVED_LEF),$(BASE_LEF),$(MOVED_BASE_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
+	grep -q '^CHECK lef_lines_changed_outside_obstructions [1-9][0-9]* 0 FAIL$$' $(MOVED_BASE_LOG)
 
 MOVED_OUTLINE_LOG = $(HANDOFF_FAULTS)/lef_outline.log
 
@@ -208,7 +202,7 @@ fault-lef-outline: $(HANDOFF_DIR)/are_top.lef $(RELEASE_LEF) scripts/check_abutm
 	if ( $(call lef_outline_compare,$(MOVED_LEF),$(RELEASE_LEF),$(MOVED_OUTLINE_LOG)) ); then echo "the moved pin was not found" >&2; exit 1; fi
 	grep -q '^CHECK lef_lines_changed_outside_obstructions [1-9][0-9]* 0 FAIL$$' $(MOVED_OUTLINE_LOG)
 
-# Release 1.2's routed block, drawn by OpenROAD's viewer from the final DEF: the configurations page's picture,
+# The 850 MHz block's routed layout (are_top-base2), drawn by OpenROAD's viewer from the final DEF: the configurations page's picture,
 # 1000 pixels across the die, and the README's, 750 across the die and about 800 with the viewer's margin
 PICTURE_PNG ?= doc/images/are_top.png
 README_PICTURE_PNG ?= doc/images/are_top_small.png
@@ -241,14 +235,6 @@ NARROW_PICTURE_PNG ?= doc/images/are_top_narrow.png
 picture-narrow: $(NARROW_DIR)/flow/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(NARROW_DIR)/flow/final.def PICTURE_PNG=$(NARROW_PICTURE_PNG) \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
-# The ECO's cells, marked, among the status registers that they feed
-ECO_PICTURE_PNG ?= doc/images/eco1_cells.png
-ECO_PICTURE_AREA ?= 122 52 148 94
-
-picture-eco: $(ECO_FLOW_DIR)/final.def scripts/layout_picture.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FLOW_DIR)/final.def PICTURE_PNG=$(ECO_PICTURE_PNG) \
-	  PICTURE_MARK='eco1_*' PICTURE_AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
 
 # The grade's spare cells, marked, over its whole layout
 SPARES_PICTURE_PNG ?= doc/images/are_top_1ghz_spares.png
@@ -257,14 +243,3 @@ picture-spares: $(GRADE_DIR)/flow/final.def scripts/layout_picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(GRADE_DIR)/flow/final.def PICTURE_PNG=$(SPARES_PICTURE_PNG) \
 	  PICTURE_MARK='spare_*' PICTURE_AREA='0 0 306.18 204.12' QT_QPA_PLATFORM=offscreen openroad -gui -no_splash \
 	  scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1
-
-# ECO 2's spares in a second colour among the other spares of their cluster, in an area of 16 x 12 um
-ECO2_PICTURE_PNG ?= doc/images/eco2_cells.png
-
-picture-eco2: $(ECO2_FLOW_DIR)/final.def $(ECO2_FLOW_DIR)/reports/eco2_cells.txt scripts/layout_picture.tcl
-	used=$$(awk 'NR > 1 { print $$1 }' $(ECO2_FLOW_DIR)/reports/eco2_cells.txt); \
-	area=$$(awk 'NR > 1 { x += $$3; y += $$4; n++ } END { printf "%.1f %.1f %.1f %.1f", x/n - 8, y/n - 6, x/n + 8, y/n + 6 }' \
-	  $(ECO2_FLOW_DIR)/reports/eco2_cells.txt); \
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO2_FLOW_DIR)/final.def PICTURE_PNG=$(ECO2_PICTURE_PNG) \
-	  PICTURE_MARK="spare_* $$used" PICTURE_AREA="$$area" QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash scripts/layout_picture.tcl > $(PICTURE_LOG) 2>&1

@@ -1,6 +1,6 @@
-# The derivative are_top_narrow: release 1.2 (ECO 1 included) at 850 MHz, laid out anew as a base with spare cells
-# in an outline of release 1.1's height that fits the switch's narrower slot, with release 1.1's pass-through pins
-# and M9 strap pattern
+# The derivative are_top_narrow: release 1.2 (ECO 1 included) with the mend of release 1.8 at 850 MHz, laid out
+# anew as a base with spare cells in an outline of release 1.1's height that fits the switch's narrower slot,
+# with release 1.1's pass-through pins and M9 strap pattern
 
 NARROW_DIR ?= $(BUILD)/narrow
 NARROW_CONFIG := signoff/are_top_narrow.toml
@@ -21,8 +21,8 @@ narrow_make = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(N
   HANDOFF_DIR=$(NARROW_HANDOFF_DIR) HANDOFF_SOURCE=$(NARROW_DIR)/flow HANDOFF_SIGNOFF=$(NARROW_SIGNOFF)
 
 # The derivative's targets (make/configuration.mk). Its landing checks are the lock and design description and the
-# placed base's spare cells; its bench, coverage and mutants are those of ECO 1's configuration (make
-# eco-signoff-ci), whose design description it shares. Its views go to their own folder: two copies abut
+# placed base's spare cells; its bench, coverage and mutants are those of are_top-base2 (make
+# base2-signoff-ci), whose design description it shares. Its views go to their own folder: two copies abut
 # (check-abutment), and so does a row of release 1.2, the derivative and release 1.2 again. The sign-off run's
 # fault pass_pin_moved moves a pin of the derivative's abstract and shows the row's check failing, so the
 # abstract is made before the run.
@@ -31,6 +31,7 @@ NARROW_PINS := $(NARROW_PIN_REFERENCE)
 NARROW_CI_SIGNOFF := lock,design
 NARROW_CI_OUT := $(BUILD)/signoff_narrow_ci
 NARROW_CI_CHECKS := check-spares-placed
+NARROW_CHECKS := check-spares
 NARROW_HANDOFF_LAYOUT := narrow-layout
 NARROW_HANDOFF_CHECKS := check-abutment-release
 NARROW_RUN_FIRST := $(NARROW_HANDOFF_DIR)/are_top.lef

@@ -1,5 +1,6 @@
-# The derivative are_top_sram128: release 1.2 (ECO 1 included) at 850 MHz with each ingress buffer in two 256x128
-# SRAMs, laid out anew as a base with spare cells in release 1.1's outline, with its pins and M9 straps
+# The derivative are_top_sram128: release 1.2 (ECO 1 included) with the mend of release 1.8 at 850 MHz, with
+# each ingress buffer in two 256x128 SRAMs, laid out anew as a base with spare cells in release 1.1's outline,
+# with its pins and M9 straps
 
 SRAM128_DIR ?= $(BUILD)/sram128
 SRAM128_SRC := $(SRAM128_DIR)/src
@@ -39,12 +40,13 @@ sram128_make = $(MAKE) --no-print-directory DESIGN_JSON=$(SRAM128_JSON) SYNTH_DI
 
 # The derivative's targets (make/configuration.mk). Its landing checks are the lock, design, bench, coverage and
 # mutants of its sources and the placed base's spare cells; its views go to their own folder, with its abstract
-# against release 1.2's.
+# against the 850 MHz block's.
 SRAM128_SOURCES := sram128-src
 SRAM128_PINS := $(GRADE_PIN_SOURCE)
 SRAM128_CI_SIGNOFF := lock,design,bench,coverage,mutants
 SRAM128_CI_OUT := $(BUILD)/signoff_sram128_ci
 SRAM128_CI_CHECKS := check-spares-placed
+SRAM128_CHECKS := check-spares
 SRAM128_HANDOFF_LAYOUT := sram128-layout
 SRAM128_HANDOFF_CHECKS := check-lef-outline
 SRAM128_RUN_FIRST :=

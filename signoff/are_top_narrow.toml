@@ -1,8 +1,8 @@
-# Galveston-ARE sign-off configuration of the derivative are_top_narrow: release 1.2's RTL (ECO 1 included) laid
-# out anew at 850 MHz in an outline of release 1.1's height that is at most 275.56 um wide, with release 1.1's
-# pass-through pins and M9 strap pattern, and spare cells in its base
+# Galveston-ARE sign-off configuration of the derivative are_top_narrow: release 1.2's RTL (ECO 1 included) with
+# the mend of release 1.8, laid out anew at 850 MHz in an outline of release 1.1's height that is at most
+# 275.56 um wide, with release 1.1's pass-through pins and M9 strap pattern, and spare cells in its base
 
-include = ["signoff/are_top_narrow.limits.toml", "signoff/are_top.common.toml"]
+include = ["signoff/are_top_narrow.limits.toml", "signoff/are_top.common.toml", "signoff/are_top.mend.toml"]
 design = "eco/design.json"
 patience = 4
 

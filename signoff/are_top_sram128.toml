@@ -1,8 +1,8 @@
 # Galveston-ARE sign-off configuration of the derivative are_top_sram128: release 1.2's RTL (ECO 1 included) with
-# each ingress buffer in two 256x128 SRAMs, laid out anew at 850 MHz in release 1.1's outline, pins and M9 straps,
-# with spare cells in its base
+# the mend of release 1.8 and each ingress buffer in two 256x128 SRAMs, laid out anew at 850 MHz in release 1.1's
+# outline, pins and M9 straps, with spare cells in its base
 
-include = ["signoff/are_top_sram128.limits.toml", "signoff/are_top.common.toml", "signoff/are_top.feeds.toml"]
+include = ["signoff/are_top_sram128.limits.toml", "signoff/are_top.common.toml", "signoff/are_top.mend.toml", "signoff/are_top.feeds.toml"]
 design = "sram128/design.json"
 patience = 4
 
