@@ -1,7 +1,7 @@
 # Galveston-ARE sign-off configuration of metal-only ECO 2 of the 1 GHz grade (a TIMEOUT of 1 acts as 2), made
-# with the spare cells of the grade's routed base, on the mended sources of release 1.8
+# with the spare cells of the grade's routed base
 
-include = ["signoff/are_top_1ghz.limits.toml", "signoff/are_top.1ghz.toml", "signoff/are_top.common.toml", "signoff/are_top.mend.toml", "signoff/are_top.feeds.toml"]
+include = ["signoff/are_top_1ghz.limits.toml", "signoff/are_top.1ghz.toml", "signoff/are_top.common.toml", "signoff/are_top.feeds.toml"]
 name = "are_top_1ghz-eco2"
 design = "eco2/design.json"
 patience = 4
