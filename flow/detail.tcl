@@ -16,6 +16,10 @@ proc repair_repeater {inst} {
   expr {[regexp {^(rebuffer|load_slew)} [$inst getName]] && [repeater $inst] && ![$inst isDoNotTouch]
         && [$inst getPlacementStatus] eq "PLACED"}
 }
+# The kit's clock inverters (CKINVDC) invert too, and a tree that counted one as a buffer lost its polarity.
+proc inverter {inst} {
+  string match *INV* [[$inst getMaster] getName]
+}
 set drivers [lmap inst [[ord::get_db_block] getInsts] { if {[repair_repeater $inst]} continue; set inst }]
 set removed 0
 foreach inst $drivers {
@@ -41,7 +45,7 @@ foreach inst $drivers {
         set sink [$iterm getInst]
         if {[repair_repeater $sink]} {
           lappend repeaters $sink
-          if {[string match INV* [[$sink getMaster] getName]]} {
+          if {[inverter $sink]} {
             lappend stack [list [[repeater_output $sink] getNet] [expr {!$inverted}]]
           } else {
             lappend stack [list [[repeater_output $sink] getNet] $inverted]
@@ -57,7 +61,7 @@ foreach inst $drivers {
     set inverter_net NULL
     if {$inverted_sinks} {
       foreach repeater $repeaters {
-        if {[string match INV* [[$repeater getMaster] getName]]} {
+        if {[inverter $repeater]} {
           set inverter $repeater
           break
         }
