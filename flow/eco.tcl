@@ -45,6 +45,44 @@ proc misses {} {
   list $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
 }
 
+# Clock gate enables behind buffer chains
+# Slew repair strings buffers along a wire, so that a clock gate's enable can sit behind several in series. Where
+# the settings ask for it (eco_enable_stars), every buffer of such a chain takes its input from the chain's root
+# in the first round, so that each enable passes one buffer.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc enable_stars {} {
+  set moved {}
+  foreach inst [$::block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm ENA] getNet]
+    if {$net eq "NULL"} continue
+    set chain {}
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [repeater $driver] && [string match BUF* [[$driver getMaster] getName]]
+           && ![$driver isDoNotTouch]} {
+      lappend chain $driver
+      set net [[repeater_input $driver] getNet]
+      set driver [net_driver $net]
+    }
+    foreach buffer [lrange $chain 0 end-1] {
+      set input [repeater_input $buffer]
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+        lappend moved $buffer
+      }
+    }
+  }
+  return $moved
+}
+
 # Rounds
 # Each round extracts the routed wires, repairs with margins for the sign-off extraction and reroutes what it
 # changed. A round that changes no cell ends the loop, so that an ECO with nothing to mend writes the design as
@@ -60,6 +98,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
+  set rewired {}
+  if {$round == 1 && [info exists eco_enable_stars] && $eco_enable_stars} {
+    set rewired [enable_stars]
+    puts "eco: round 1, [llength $rewired] enable buffers moved to their chain's root"
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_setup $eco_setup_margin
   # As in the earlier stages, the delay cells of hold repair leave some nets over the slew limit, so both
@@ -88,6 +131,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         lappend locked $inst
       }
     } else {
+      lappend changed $inst
+    }
+  }
+  foreach inst $rewired {
+    if {$inst ni $changed} {
       lappend changed $inst
     }
   }

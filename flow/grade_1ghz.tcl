@@ -27,6 +27,12 @@ set macro_clock_reach 60.0
 # by a cell at the pin, ahead of the repairs, so that these find nothing to pad on a port's net.
 set port_hold_margin 20
 
+# The child links' valid inputs reached the input clock gates' enables 8.6 ps short in the ECO round of run b1
+# (sign-off: 9.9 ps), the last part of each link's input gate at the end of four slew repair buffers in series
+# (88 ps), which setup repair did not change. The ECO round gives every buffer of such a chain the chain's root
+# as its input.
+set eco_enable_stars 1
+
 # Spare cells
 # The kit, its tie cells, grid and reach (the specification's section on spare cells), written once for every
 # base that has spares
