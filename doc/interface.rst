@@ -64,8 +64,8 @@ the child's link (other cycles may pass between them, flits of other rows
 may not). Rows of one slot go in ascending order, 0 to 31, and the next round
 of that slot starts at row 0. Halves that do not pair are dropped at once with
 the child's error bit set: a high half with no low half before it, and a low
-half followed by another low half or by a high half of another slot or row,
-in which case both flits are dropped.
+half followed either by another low half or by a high half of another slot or
+row, and in both cases both flits are dropped.
 
 Credits. The engine gives a child four credits after it is armed and enabled,
 and one credit for each flit that leaves its buffer. Credits are given one
@@ -79,11 +79,12 @@ child's row register empty. The row is judged in the cycle after edge
 ``n+1``. If it is accepted and the combiner does not read that child's SRAM
 in that cycle, its write completes at edge ``n+2``, and that edge is the one
 at which the row counts as accepted (for the timer and for readiness). Each
-cycle in which the combiner reads that SRAM delays the write by one cycle. The
-two credits of a written or dropped row appear on ``child_credit`` in the two
-cycles that follow the edge at which the row left the buffer, or later if
-earlier credits are still being given. A dropped lone half gives its credit
-back the same way.
+cycle in which the combiner reads that SRAM delays the write by one cycle. A
+held row is judged as if its high half had been taken at the edge at which its
+slot's 32nd result row or abort marker is accepted. The two credits of a
+written or dropped row appear on ``child_credit`` in the two cycles that
+follow the edge at which the row left the buffer, or later if earlier credits
+are still being given. A dropped lone half gives its credit back the same way.
 
 Supported rate. With four credits and this loop a link carries at most about
 four fifths of its peak rate, which is more than the quarter that a full
@@ -95,9 +96,9 @@ Parent port
 
 A transfer happens at each rising edge of ``core_clk`` at which
 ``parent_valid`` and ``parent_ready`` are both high. While ``parent_valid`` is
-high and the transfer has not happened, ``parent_data``, ``parent_slot``,
-``parent_row`` and ``parent_abort`` hold their values. ``parent_valid`` is low
-while the core is in reset and during the first cycle after it.
+high and the transfer has not happened, ``parent_valid`` stays high and
+``parent_data``, ``parent_slot``, ``parent_row`` and ``parent_abort`` hold
+their values, except at a core reset.
 
 A result row has ``parent_abort`` = 0, the slot and row in ``parent_slot`` and
 ``parent_row``, and the 256-bit result in ``parent_data``. An abort marker has
@@ -131,11 +132,11 @@ read as zero, ignore writes and answer OKAY.
 While the fabric side is in reset, a selected transfer gets a two-cycle ERROR
 response: first ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
 ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1. A write in that state changes
-nothing. Precisely, if ``fab_rst_n`` is first sampled low at edge ``e0`` and
-first sampled high again at edge ``e1``, transfers selected at edges
-``e0+2`` to ``e1+1`` get ERROR, and a transfer selected at ``e1+2`` is served
-normally. A transfer selected at ``e0+1`` or earlier completes normally, but a
-write of it may be lost to the reset.
+nothing. Precisely, if ``fab_rst_n`` is first sampled low at ``fab_clk``
+edge ``e0`` and first sampled high again at ``fab_clk`` edge ``e1``, transfers
+selected at edges ``e0+2`` to ``e1+1`` get ERROR, and a transfer selected at
+``e1+2`` is served normally. A transfer selected at ``e0+1`` or earlier
+completes normally, but a write of it may be lost to the reset.
 
 Registers
 ~~~~~~~~~
@@ -155,8 +156,8 @@ Offset   Name            Type  Fields
 0x018    ``ERRORS``      RO    [7:0] sticky protocol error of child ``c``
 0x01C    ``ABORTS``      RO    [15:0] rounds aborted, stops at 0xFFFF
 0x020    ``LATE``        RO    [15:0] late rows dropped, stops at 0xFFFF
-0x024    ``LAST_ABORT``  RO    [7:0] missing mask, [10:8] slot (the highest of one cycle's
-                               aborts), [16] an abort has happened
+0x024    ``LAST_ABORT``  RO    [7:0] missing mask and [10:8] slot of the highest of one
+                               cycle's aborts, [16] an abort has happened
 0x028    ``SLOTS``       RO    [3s+2:3s] state of slot ``s``: 0 IDLE, 1 FILL, 2 READY,
                                3 COMBINE, 4 DRAIN, 5 ABORT
 =======  ==============  ====  ==============================================================
@@ -167,8 +168,10 @@ until ``CTRL`` is first written.
 
 ``STATUS[0]``, ``STATUS[1]``, ``STATUS[15:8]``, ``ERRORS``, ``ABORTS``,
 ``LATE``, ``LAST_ABORT`` and ``SLOTS`` are a snapshot of the core that is at
-most 100 core cycles plus one fabric cycle old when read. After a fabric reset
-they read zero until the first snapshot arrives. ``CFG_VALID`` is the fabric
+most 100 core cycles plus one fabric cycle old when read. A core reset zeroes
+all of them, and ``SLOTS`` then reads every slot IDLE. After a fabric reset
+they read zero until the first snapshot arrives, at most 100 core cycles after
+the ``fab_clk`` edge ``e1+2`` of that reset. ``CFG_VALID`` is the fabric
 side's own bit.
 
 ``ABORTS`` counts the rounds that time out and ``LATE`` the late rows that
@@ -181,8 +184,9 @@ For example, ``ABORTS`` at 0xFFFC with five aborts in one cycle goes to
 reads 0x0001.
 
 A write of ``CTRL``, ``MASK``, ``TIMEOUT`` or ``CLEAR`` takes effect in the
-core within 100 core cycles after its data phase, once the configuration is
-valid. Both bounds of 100 core cycles hold for a fabric clock from a quarter
+core within 100 core cycles after its data phase, as seen at the ports (for
+example the first credit after ``CTRL.ENABLE`` = 1), once the configuration
+is valid. Both bounds of 100 core cycles hold for a fabric clock from a quarter
 of the core clock up to 250 MHz at 850 MHz, and from about 130 MHz up to
 250 MHz with the 1 GHz grade. ``TIMEOUT`` and every other count of the core
 are in core cycles, so their time follows the grade's clock. Writes of ``CLEAR`` are commands. Bits written before the next
@@ -265,7 +269,11 @@ Minimum reset lengths and restart
 ``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles and
 ``fab_rst_n`` for at least 4 ``fab_clk`` cycles, with both clocks running. At
 power-up both are asserted together and released only after both have been
-low for 4 ``fab_clk`` cycles.
+low for 4 ``fab_clk`` cycles. If ``core_rst_n`` is first sampled low at
+``core_clk`` edge ``e0`` and high again at edge ``e1``, ``child_credit`` and
+``parent_valid`` are low from edge ``e0+3`` to edge ``e1+2``, a parent
+transfer at edge ``e0+2`` or earlier is a normal one, and every flit taken up
+to edge ``e1+1`` is discarded.
 After a core reset the engine is disarmed. It arms when a configuration word
 with ENABLE = 0 reaches it, and ``STATUS.ARMED`` then reads 1. The restart
 sequence is: write ``CTRL`` = 0, wait for ``STATUS.ARMED`` = 1, restart the

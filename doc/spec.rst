@@ -53,8 +53,8 @@ Halves that do not pair up are dropped at once, with the child's error bit
 set, whatever the state of their slot:
 
 * a high half with no low half waiting,
-* a low half that is followed by another low half, or by a high half of
-  another slot or row (both flits of the mismatch are dropped).
+* a low half that is followed either by another low half or by a high half
+  of another slot or row, and in both cases both flits are dropped.
 
 The tracker is not told of a lone half. The row is simply missing, and the
 child's next row of that slot is then out of order (see below).
@@ -165,10 +165,14 @@ round number, so a longer loss can look like a repeat, and the engine cannot
 tell them apart.
 
 Holding costs no data. A child that runs one round ahead waits until its slot
-has drained, which takes at most 32k cycles for each slot queued ahead of it
-(k members) plus any stall of the parent. Rows of a child that has only just
-been added to the mask wait until the slot's current round is over, so a mask
-change during traffic loses no row.
+has drained, which takes at most 32k cycles for its own slot and for each slot
+released before it (k members each), plus 14 cycles and any stall of the
+parent. One-member slots can stretch this wait, because their combining writes
+a result row in every cycle and egress reads wait for result writes. If a
+one-member slot is combined during the wait, add 32 cycles for every slot
+combined during it. Rows of a child that has only just been added to the mask
+wait until the slot's current round is over, so a mask change during traffic
+loses no row.
 
 Dropped, late and held rows never restart the timer, so a child that keeps
 sending without delivering still times out.
@@ -252,8 +256,9 @@ With a full group of eight members and eight lanes, a slot takes 256 cycles of
 combining, so one result row leaves every 8 cycles, and in general one every
 ``64/LANES`` cycles. Results of a group of four rows leave in four consecutive
 cycles, so over a workload of ``N`` rows the first and last result rows are
-``8N - 28`` cycles apart when nothing stalls. The throughput goal is
-``result_cycles x lanes <= 64 x result_rows``, which leaves 28 cycles of
+``8N - 29`` cycles apart (from the edge of the first transfer to that of the
+last) when nothing stalls. The throughput goal is
+``result_cycles x lanes <= 64 x result_rows``, which leaves 29 cycles of
 slack for the whole workload, so the combiner must never wait between slots
 while a slot is READY.
 
@@ -303,9 +308,13 @@ The limit must exceed the longest wait of a good system, measured on it, with
 a margin, as the reference document "Deadlock, Livelock and Hang Detection"
 argues (Rule 4). In a good system a round's timer waits for the slowest
 member's next row, and that row may itself wait behind a hold. With a parent
-that accepts within ``P`` cycles, a limit of ``8 x 256 + 32 P`` cycles plus
-the link's own worst gap covers every hold in a full group. We recommend at
-least 4096 cycles with a parent that is never stalled for long.
+that accepts within ``P`` cycles, a limit of ``8 x 32 x max(8, P) + 32 P``
+cycles plus the link's own worst gap covers every hold in a full group. Up to
+seven slots can wait in the output SRAMs ahead of the one that a held row
+waits for, and these eight slots leave at one row per 8 cycles, or per ``P``
+cycles when the parent is the slower, so for ``P`` of 8 or less the limit is
+``8 x 256 + 32 P``. We recommend at least 4096 cycles with a parent that
+accepts every offer within 8 cycles.
 
 
 Rules for the children
