@@ -149,8 +149,8 @@ Offset   Name            Type  Fields
 0x008    ``MASK``        RW    [7:0] child mask, bit ``c`` for child ``c``
 0x00C    ``TIMEOUT``     RW    [23:0] time-out limit in core cycles, 0 for none (1 acts as 2
                                in the 1 GHz grade from release 1.4)
-0x010    ``CLEAR``       WO    [7:0] children to forget in every slot, [8] clear the status
-                               record. Reads as 0.
+0x010    ``CLEAR``       WO    [7:0] children to bring back in the slots where they are
+                               lost, [8] clear the status record. Reads as 0.
 0x014    ``STATUS``      RO    [0] ARMED, [1] ENABLED (armed and enabled), [2] CFG_VALID,
                                [15:8] LOST (child lost in some slot)
 0x018    ``ERRORS``      RO    [7:0] sticky protocol error of child ``c``
@@ -217,7 +217,15 @@ in its mask, and ``ABORTS``, ``LAST_ABORT`` and the late and lost state change
 as :doc:`spec` describes under "Time-out and abort". The rows of a child that
 is one round ahead, and of a child that has only just been added to the mask,
 are held (their credits come back late) and then judged in the slot's next
-round.
+round, whatever ``MASK`` or ``CLEAR`` writes meanwhile.
+
+A lost child stays lost, and every round of its slot aborts with it missing,
+until a write of ``CLEAR[c]`` reaches the core. The clear acts only in the
+slots where child ``c`` is lost, and leaves its state in every other slot as
+it is. After the write the child sends nothing of those slots for 100 core
+cycles, and then starts each of them at row 0 of a round that opens after
+that. In a slot whose round was open, its rows wait until that round has
+aborted, with the child in its missing mask, and go into the next one.
 
 ``TIMEOUT`` = 1 is shorter than the engine's own latency: a round can then
 abort at the edge before it becomes READY, with an empty missing mask. At
@@ -249,17 +257,22 @@ A drop or a held row at the expiry edge          The slot aborts. The dropped ro
                                                  first.
 A write of ``MASK`` or ``TIMEOUT`` near a        The round takes either the old or the new value.
 slot's opening                                   Within the 100-cycle window the choice is free.
-A write of ``CLEAR[c]`` and a row of child       The clear wins in the cycle that it reaches the
-``c`` in the same core cycle                     core. Seen from the bus the order is free.
+A write of ``CLEAR[c]`` and a row of child       In a slot where child ``c`` is lost, the clear
+``c`` in the same core cycle                     wins in the cycle that it reaches the core, and
+                                                 that cycle's update by the row is lost. In the
+                                                 other slots the clear changes nothing. Seen
+                                                 from the bus the order is free.
 A write of ``CLEAR[8]`` and aborts or late       The clear wins in the cycle that it reaches the
 drops in the same core cycle                     core, and that cycle's events are not counted.
                                                  Seen from the bus the order is free.
 Two children open one slot in one cycle          Both rows are accepted, and the round opens once.
 A held row and the slot returning to IDLE        The row is judged in the first cycle in which
                                                  the slot is IDLE.
+A held row and a write of ``MASK`` or            The row stays held, unjudged, until its slot is
+``CLEAR``                                        IDLE.
 AHB read after a write of the same register      Returns the written value.
-Core reset and a flit, credit or parent          The core reset wins: flits are discarded,
-transfer in the same cycle                       credits and ``parent_valid`` are low.
+Core reset and a flit, credit or parent          The core reset wins, from the edges that
+transfer in the same cycle                       "Minimum reset lengths and restart" gives.
 ===============================================  ================================================
 
 

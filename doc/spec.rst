@@ -120,7 +120,9 @@ Judging a row
 
 The ingress judges the row in its row register against the tracker in every
 cycle until the row is written, dropped or held, and the first case that
-applies decides. ``r`` is the row's number and ``p`` the child's position.
+applies decides. A row that case 6 or 7 holds is not judged again until its
+slot is IDLE, whatever a change of the mask or a clear does to the open round
+meanwhile, and it is judged in the first cycle in which the slot is IDLE. ``r`` is the row's number and ``p`` the child's position.
 "Previous row" means ``p - 1``, or 31 when ``p`` is 0. "Current mask" is the
 child mask of the configuration now in force, "round mask" is the mask that
 the slot latched when it opened.
@@ -399,12 +401,28 @@ the round opened.
 
 ``CLEAR`` carries two commands. The fabric side collects the bits written
 into it until the next configuration word is loaded for the crossing, sends
-them once in that word, and then clears them, so each write acts once even
-across a reset of either side. Writing ones into ``CLEAR[7:0]`` forgets
-those children in every slot (position 0, no late, bad or lost). Writing
-``CLEAR[8]`` zeroes the error bits, the late and abort counters and the
-last-abort record. A clear takes effect before any row update of the same
-cycle.
+them once in that word, and then clears them, so each write acts once. A word
+that reaches the core while the core is in reset is dropped with its clears,
+which the reset has done already. Writing ``CLEAR[8]`` zeroes the error bits,
+the late and abort counters and the last-abort record.
+
+Writing ones into ``CLEAR[7:0]`` brings those children back in the slots
+where they are lost. Where a child is not lost, the engine still knows its
+place in the slot's rounds, also when it is late or complete, and the clear
+changes nothing there, so that the child's next rows are matched to the right
+round. In each slot where the child is lost, it is no longer lost, and
+
+* in a round in FILL of which it is a member, it is set to position 32 and
+  bad, so that the round cannot complete with it and its next rows are held
+  until the slot is IDLE,
+* anywhere else it goes to position 0, not late or bad.
+
+A cleared child must send nothing of those slots until the clear has reached
+the core (within 100 core cycles of the write), and then start each of them
+at row 0 of a round that opens after that. In a slot that was in FILL, this is
+the round after the open one, which aborts with the child missing. In a slot
+where it acts, a clear wins over a row update of the same cycle, which is
+lost. Elsewhere that update takes effect.
 
 Status crosses back the same way, as a snapshot of the core's counters and
 flags that is renewed at least every 100 core cycles, so a read shows the state of
@@ -446,14 +464,15 @@ behind it.
 Reset                    Effect
 =======================  ====================================================
 ``core_rst_n`` alone     Clears the ingress buffers, the tracker, the
-                         combiner, the egress, the core side of both
-                         crossings and the core's copy of the configuration.
-                         No credit is given and ``parent_valid`` is low while
-                         it lasts, and flits that arrive are discarded. The
-                         engine is not armed afterwards. The fabric side runs
-                         on, and the pass-through keeps passing data.
-``fab_rst_n`` alone      Clears the registers of the AHB slave and the fabric
-                         side of both crossings. The configuration becomes
+                         combiner, the egress and the core's copy of the
+                         configuration. No credit is given and
+                         ``parent_valid`` is low while it lasts, and flits
+                         that arrive are discarded. The engine is not armed
+                         afterwards. Both crossings' handshakes run on, the
+                         fabric side runs on, and the pass-through keeps
+                         passing data.
+``fab_rst_n`` alone      Clears the registers of the AHB slave and both sides
+                         of both crossings' handshakes. The configuration becomes
                          invalid, so nothing is sent to the core, which keeps
                          its copy and goes on with the traffic. While it lasts
                          every selected transfer gets a two-cycle ERROR
@@ -486,16 +505,32 @@ Each reset must stay low for at least 4 cycles of its own clock. The reset
 synchronizer needs two edges to pass the assertion, one more if its first
 stage samples the falling pin as it changes, and one edge of asserted internal
 reset clears every register in the domain, since all resets are synchronous and
-every clock gate is open during reset. Neither reset has to clear anything in
-the other domain. The crossings recover by themselves: each side's handshake
-state is reset with its own domain, the held data registers have no reset and
-keep the last word, and a transfer that one reset cut short is simply repeated
-with the next word.
+every clock gate is open during reset.
+
+The crossings' handshakes are reset by the fabric reset alone, on both sides:
+the core side has its own synchronizer of ``fab_rst_n`` on the core clock.
+A handshake whose two sides were reset apart would leave the other side's
+request or acknowledge standing, and the held word could then change while a
+capture of it is pending, or a stale acknowledge end a transfer that was
+never taken. A core reset therefore leaves both handshakes running. The
+status crossing goes on carrying snapshots, now of the core's reset values,
+and the core's copy of the configuration ignores the words that it captures
+while in reset and takes the next one. At a fabric reset, which lasts at
+least 4 fabric cycles, the core side enters reset within three core edges of
+the pin and the fabric side within three fabric edges, so the two resets
+overlap, and neither side loads a word while in reset. The held data
+registers have no reset and change only at a load, so a capture always takes
+a word that has stood still since its request was first sampled. A transfer
+that the reset cut short is repeated with the next word. The crossings'
+timing constraint rests on this. It bounds every path between the clocks by
+1.0 ns with clock latency ignored, which is enough because a word is loaded
+at the edge at which its request rises and is captured only after two edges
+of the other clock have seen that request.
 
 The clocks must run during a reset. At power-up both resets are asserted
 together, and neither is released before both have been low for 4 fabric
-cycles, so that each domain's side of the crossings is cleared before the
-other side starts to read it.
+cycles, so that the fabric reset has cleared both sides of the crossings
+before either starts to read the other.
 
 
 Pass-through
@@ -1789,3 +1824,39 @@ some trunk repeaters, and its horizontal wires are shorter. The estimate is
 about 59,500 cells against the cap of 61,500, about 8,530 um2 against
 8,900 um2, and about 52.3 mW against 54.0 mW with release 1.1's macro
 power, with setup at SS near release 1.2's +54.9 ps against +35 ps.
+
+
+Layouts of the mended sources
+-----------------------------
+
+Release 1.8 mends three faults of the sources that every delivered
+configuration shares: a held row that a change of the mask or a clear let
+into the open round, a clear that put the engine out of step with a child
+whose place it knew, and the crossings' handshakes after a reset of one side
+(sections "Judging a row", "Configuration and status" and "Minimum reset
+lengths"). The mend adds registers, a held flag in each ingress and the two
+stages of the core-side synchronizer of ``fab_rst_n``, and the spare kit has
+no flip-flop (section "Spare kit"). So no metal change can carry it, and
+every delivered configuration is laid out anew from the mended sources:
+
+====================================  ==========================  ===============================
+Configuration                         Sources                     Layout
+====================================  ==========================  ===============================
+850 MHz block (``are_top-base2``)     ECO 1's copy with the mend  release 1.1's settings, pins
+                                                                  and straps, no spare cells
+1 GHz grade (``are_top_1ghz``)        ECO 2's copy, which holds   the grade's settings and spare
+                                      ECO 1, ECO 2 and the mend   cells
+Derivative with 256x128 SRAMs         the derivative's copy with  the derivative's settings and
+                                      the mend                    spare cells
+Derivative in a narrower outline      ECO 1's copy with the mend  the derivative's settings and
+                                                                  spare cells
+====================================  ==========================  ===============================
+
+ECO 1's change is in every copy and ECO 2's in the grade's, so the layout
+stages that made releases 1.2 to 1.7 from release 1.1's and the grade's
+routed databases are no longer built. Release 1.1's layout is still built
+and signed off, since every other configuration takes its pins from its
+floorplan and the 850 MHz block's abstract is compared with its abstract.
+The 850 MHz block has no spare cells, as release 1.2 had none, and with ECO
+1's change and the mend its synthesis has 37,025 cells against release
+1.1's 36,451 (run b1).
