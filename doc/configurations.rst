@@ -1,31 +1,46 @@
 Configurations
 ==============
 
-``are_top`` is built and signed off in six configurations: release 1.1's
-layout at 850 MHz, functional ECO 1 on it (release 1.2), the 1 GHz grade's
-base with spare cells, metal-only ECO 2 on that base, and two derivatives at
-850 MHz, one whose ingress buffers are 256x128 SRAMs and one in a narrower
-outline. This page says where each one's files are, how its layout differs
-from release 1.1's and what ``make ci`` and ``make signoff`` run. The
-figures are in the README's table of targets, and each configuration's run
-record gives every attempt and its cause.
+``are_top`` is built and signed off in five configurations: release 1.1's
+layout at 850 MHz, and the four that are delivered, all laid out anew from
+the mended sources of release 1.8: the 850 MHz block, the 1 GHz grade with
+spare cells, and two derivatives at 850 MHz, one whose ingress buffers are
+256x128 SRAMs and one in a narrower outline. This page says where each
+one's files are, how its layout differs from release 1.1's and what ``make
+ci`` and ``make signoff`` run. The figures are in the README's table of
+targets, and each configuration's run record gives every attempt and its
+cause.
 
-Release 1.2 at 850 MHz
+Sources
+-------
+
+Every delivered configuration is built from a copy of the sources that make
+patches under ``build/``:
+
+- ``make eco-src`` copies release 1.1's RTL, bench, model and test cases
+  (``rtl/``, ``tb/``, ``model/``, ``tests/cases``) to ``build/eco1/src`` and
+  applies ECO 1's patches (``eco/``: saturating ``ABORTS`` and ``LATE``) and
+  then the mend's (``mend/``: held rows, ``CLEAR`` and the crossings'
+  resets). ``eco/design.json`` describes that copy.
+- ``make eco2-src`` copies that copy to ``build/eco2/src`` and applies ECO
+  2's patches (``eco2/``: a ``TIMEOUT`` of 1 acts as 2 in the 1 GHz grade)
+  and ``mend/eco2_tb.patch``. ``eco2/design.json`` describes it, with the
+  core clock at 1.0 ns.
+- ``make sram128-src`` copies ECO 1's copy to ``build/sram128/src`` and
+  applies the derivative's wrapper patch.
+
+``MEND_FAULT=mend/fault_held.patch`` (or ``fault_clear.patch``,
+``fault_cross.patch``) takes one of the mend's fixes out of ECO 1's copy
+again, for the sign-off's planted faults. The mend's record is
+``runs/mend.rst``.
+
+Release 1.1 at 850 MHz
 ----------------------
-
-.. figure:: images/are_top.png
-   :width: 100%
-
-   Routed ``are_top`` of release 1.2 (run h2), 306 x 204 um: the eight
-   ingress SRAMs in two quads with their channels, the output SRAMs at the
-   north of the center column, the pass-through columns at the west and
-   east edges with the hop's repeater columns between them, and the clock
-   trunk on M6 (cyan) and M7 (pink).
 
 - ``design.json`` is the design description of release 1.1, whose RTL is
   under ``rtl/`` and whose bench is under ``tb/``.
-  ``signoff/are_top.toml`` signs off release 1.1's layout, which is the
-  start of ECO 1. It includes the locked limits
+  ``signoff/are_top.toml`` signs off release 1.1's layout, whose floorplan
+  gives every other configuration its pins. It includes the locked limits
   (``signoff/are_top.limits.toml``), the settings that every configuration
   shares (``signoff/are_top.common.toml``), release 1.1's modes, macro power
   and goals (``signoff/are_top.850mhz.toml``) and the feed points of the
@@ -33,29 +48,49 @@ Release 1.2 at 850 MHz
 - The flow's settings are ``flow/settings.tcl`` and its stages the other
   scripts of ``flow/``; ``make flow-layout`` builds the layout under
   ``build/flow``.
-- ECO 1's patches and design description are in ``eco/``. ``make eco-src``
-  applies them to a copy of the sources under ``build/eco1/src``, ``make
-  eco-layout`` runs the stage ``flow/eco1.tcl`` on release 1.1's routed
-  database into ``build/eco1``, and ``signoff/are_top_eco1.toml`` signs it
-  off. The run record is ``runs/eco-1.rst``.
-- ``make handoff-release`` writes release 1.2's views into
-  ``build/handoff`` and compares its abstract with release 1.1's (see the
-  integration notes).
+- ECO 1's layout stage on this layout (``flow/eco1.tcl``,
+  ``signoff/are_top_eco1.toml``, ``runs/eco-1.rst``) made release 1.2 up
+  to release 1.7 (commit 477d58d) and is no longer built.
 
-The 1 GHz grade and ECO 2
--------------------------
+The 850 MHz block
+-----------------
+
+.. figure:: images/are_top.png
+   :width: 100%
+
+   Routed ``are_top-base2`` of release 1.8 (run b1), 306 x 204 um: the
+   eight ingress SRAMs in two quads with their channels, the output SRAMs
+   at the north of the center column, the pass-through columns at the west
+   and east edges with the hop's repeater columns between them, and the
+   clock trunk on M6 (cyan) and M7 (pink).
+
+- ``are_top-base2`` lays out ECO 1's copy with the mend at 850 MHz with
+  release 1.1's settings, and takes every pin from release 1.1's floorplan.
+  It has no spare cells, as release 1.2 had none.
+- ``signoff/are_top_base2.toml`` signs it off with release 1.1's includes
+  and ``signoff/are_top.mend.toml``, which every mended configuration
+  includes (the reset crossing of ``fab_rst_n`` into the core), and plants
+  the mend's three faults.
+- ``make base2-layout`` builds it under ``build/base2``, and ``make
+  handoff-release`` (the same as ``make base2-handoff``) writes its views
+  into ``build/handoff`` and compares its abstract with release 1.1's
+  outside the obstructions (see the integration notes).
+
+The 1 GHz grade
+---------------
 
 .. figure:: images/are_top_1ghz_spares.png
    :width: 100%
 
-   Routed base of the 1 GHz grade (run h3's layout, which every later run
-   built again byte for byte) in release 1.1's outline, pins and M9 straps,
-   with its spare cells marked (``make picture-spares``).
+   Routed 1 GHz grade of release 1.8 (run b1) in release 1.1's outline,
+   pins and M9 straps, with its spare cells marked (``make
+   picture-spares``).
 
-- ``grade/design.json`` is the grade's design description: ECO 1's patched
-  RTL and bench (the copy that ``make eco-src`` makes), the core clock at
-  1.0 ns and the bench at ``+period_ns=1.0``, with the crossing run at a
-  fabric ratio of 7 in place of 4.
+- ``eco2/design.json`` is the grade's design description: ECO 2's copy
+  (ECO 1, ECO 2's change and the mend), the core clock at 1.0 ns and the
+  bench at ``+period_ns=1.0``, with the crossing run at a fabric ratio of 7
+  in place of 4 and ECO 2's ``timeout_one`` run in place of the second
+  random seed.
 - ``signoff/are_top_1ghz.toml`` is its sign-off configuration. It includes
   the grade's locked limits and the settings that every configuration
   shares, and has its own modes (the functional constraints take the period
@@ -73,19 +108,15 @@ The 1 GHz grade and ECO 2
   ``make check-spares`` (part of the own checks of every base with spares)
   reports them by kind and fails on a missing kind or a register farther
   than 25 um from a free spare of each kind.
-- ``make grade-layout`` builds the base under ``build/grade1ghz``, ``make
-  grade-place`` stops after placement with its timing by class, and the run
-  record (``runs/grade-1ghz.rst``) gives every trial and its cause.
-- ECO 2's patches and design description are in ``eco2/``, and ``make
-  eco2-src`` applies them to a copy of ECO 1's patched sources under
-  ``build/eco2/src``. ``make eco2-layout`` runs the stage ``flow/eco2.tcl``
-  on the grade's routed base into ``build/eco2``, and
-  ``signoff/are_top_1ghz_eco2.toml`` signs it off with the grade's
-  settings, a ``[frozen]`` table and the ECO's goals. ``make
-  grade-handoff`` writes the grade's views from ECO 2's layout into
-  ``build/handoff_1ghz`` and compares its abstract with release 1.2's. The
-  run record (``runs/eco-2.rst``) gives the spares' placement, the ECO's
-  nets and layers and every attempt.
+- ``make grade-layout`` builds it under ``build/grade1ghz``, ``make
+  grade-place`` stops after placement with its timing by class, and ``make
+  grade-handoff`` writes its views into ``build/handoff_1ghz`` and compares
+  its abstract with the 850 MHz block's. The run record
+  (``runs/grade-1ghz.rst``) gives every trial and its cause.
+- ECO 2's metal-only stage on the grade's routed base (``flow/eco2.tcl``,
+  ``signoff/are_top_1ghz_eco2.toml``, ``runs/eco-2.rst``) made the grade's
+  delivered layout from release 1.4 up to release 1.7 (commit 477d58d) and
+  is no longer built. On the mended base it stopped at once (``runs/mend.rst``).
 
 The derivative with 256x128 ingress SRAMs
 -----------------------------------------
@@ -93,17 +124,18 @@ The derivative with 256x128 ingress SRAMs
 .. figure:: images/are_top_sram128.png
    :width: 100%
 
-   Routed ``are_top_sram128`` (run h4), release 1.1's outline: sixteen
-   256x128 halves, each child's two facing a channel of their own, a quad's
-   two columns back to back across the seam that holds the hop's repeaters,
-   and the output SRAMs and center column as in release 1.2.
+   Routed ``are_top_sram128`` of release 1.8 (run b1), release 1.1's
+   outline: sixteen 256x128 halves, each child's two facing a channel of
+   their own, a quad's two columns back to back across the seam that holds
+   the hop's repeaters, and the output SRAMs and center column as in the
+   850 MHz block.
 
 - ``sram128/`` holds the derivative's design description, which names the
   one macro kind ``fakeram_256x128``, and its RTL patch, which splits the
   ingress wrapper ``are_sram_in`` into ``u_macro_low`` (bits 127:0) and
   ``u_macro_high`` (bits 255:128) on one clock, enable, address and write.
-  ``make sram128-src`` applies it to a copy of ECO 1's patched sources under
-  ``build/sram128/src``. The bench is the locked bench, unchanged, with the
+  ``make sram128-src`` applies it to a copy of ECO 1's patched sources with
+  the mend under ``build/sram128/src``. The bench is that copy's, with the
   kit's 256x128 model. The patch ``sram128/fault_swapped_halves.patch``,
   applied after it, swaps the halves' write data for the configuration's
   planted fault.
@@ -123,7 +155,7 @@ The derivative with 256x128 ingress SRAMs
 - ``make sram128-layout`` builds it under ``build/sram128``, ``make
   sram128-place`` stops after placement with its timing by class, and
   ``make sram128-handoff`` writes its views into ``build/handoff_sram128``
-  and compares its abstract with release 1.2's. The run record
+  and compares its abstract with the 850 MHz block's. The run record
   (``runs/sram128.rst``) gives every run and its cause.
 
 The derivative in a narrower outline
@@ -132,20 +164,20 @@ The derivative in a narrower outline
 .. figure:: images/are_top_narrow.png
    :width: 100%
 
-   Routed ``are_top_narrow`` (run h5, whose layout is run n2's),
-   276 x 204 um: release 1.2's quads and pass-through columns, and a center
-   column 30.7 um narrower with the output SRAMs at its north end.
+   Routed ``are_top_narrow`` of release 1.8 (run b1), 276 x 204 um: the
+   850 MHz block's quads and pass-through columns, and a center column
+   30.7 um narrower with the output SRAMs at its north end.
 
-- The derivative's sources and design description are ECO 1's (``make
-  eco-src``, ``eco/design.json``), so its RTL, bench, coverage and mutants
-  are release 1.2's.
+- The derivative's sources and design description are ECO 1's copy with the
+  mend (``make eco-src``, ``eco/design.json``), so its RTL, bench, coverage
+  and mutants are the 850 MHz block's.
 - ``signoff/are_top_narrow.toml`` is its sign-off configuration. It
   includes the derivative's locked limits (release 1.1's with the outline
   goal of at most 56,247.7 um2) and the settings that every configuration
   shares, and has release 1.1's modes and macro power, its own feed points
   on its 11 M9 straps of each rail, and the derivative's goals. Its planted
   fault moves ``pass_in[300]`` of its abstract up by two M6 tracks, which
-  the abutment check against release 1.2's abstract must find.
+  the abutment check against the 850 MHz block's abstract must find.
 - ``flow/grade_narrow.tcl`` holds the settings in which its layout differs
   from release 1.1's: the core, the widest whole number of sites whose die
   fits 275.56 um, the clock tree's macro gates beside their macros' pins,
@@ -156,38 +188,36 @@ The derivative in a narrower outline
 - ``make narrow-layout`` builds it under ``build/narrow``, ``make
   narrow-place`` stops after placement with its timing by class, and ``make
   narrow-handoff`` writes its views into ``build/handoff_narrow`` and checks
-  the abutment of two copies and of a row of release 1.2, the derivative and
-  release 1.2. The run record (``runs/narrow.rst``) gives every run and its
+  the abutment of two copies and of a row of the 850 MHz block, the
+  derivative and the 850 MHz block. The run record (``runs/narrow.rst``) gives every run and its
   cause.
 
-The make targets of the grade and the two derivatives come from one pattern
+The make targets of the 850 MHz block, the grade and the two derivatives come from one pattern
 (``make/configuration.mk``), so that each has the same targets under its
 own prefix.
 
 What make ci runs
 -----------------
 
-``make ci``, the test command that CI runs on every landing, runs the
-reference model's self-test, the sign-off command's checks of the design
-description, the testbench, its coverage and its mutants, the flow through
-detailed placement with the equivalence check of the placed netlist against
-the RTL, the early sign-off run on the placed design, the floorplan check
-and the own checks that fit the placed design, then the patched model's
-tests and the ECO configuration's lock, design, bench, coverage and mutants
-on the patched copy, the 1 GHz grade's lock and design checks, its flow
-through detailed placement with the equivalence check of that netlist, its
-early sign-off, its floorplan check and the spare check of its placed base
-with that check's fault, and ECO 2's patched model tests and its
-configuration's lock, design, bench, coverage and mutants on its patched
-copy. Then come the 256x128 derivative's lock, design, bench, coverage and
-mutants on its patched copy, its flow through detailed placement with the
-equivalence check of that netlist, its early sign-off, its floorplan check
-and the spare check of its placed base, and last the narrow derivative's
-lock and design checks and the same flow and checks. The SLVT check's fault
-also runs the floorplan check on its swapped layout, which must fail on the
-SLVT share alone. The grade's and the narrow derivative's bench, coverage
-and mutants are those of ECO 1's configuration, whose RTL and bench files
-they share, at 850 MHz. The groups run two at a time.
+``make ci``, the test command that CI runs on every landing, runs two groups
+at a time:
+
+- release 1.1: the reference model's self-test, the sign-off command's
+  checks of the design description, the testbench, its coverage and its
+  mutants, the flow through detailed placement with the equivalence check
+  of the placed netlist against the RTL, the early sign-off run on the
+  placed design, the floorplan check and the own checks that fit the placed
+  design (the SLVT check's fault also runs the floorplan check on its
+  swapped layout, which must fail on the SLVT share alone),
+- the patched model's tests on ECO 1's and ECO 2's copies,
+- for the 850 MHz block, the grade and the 256x128 derivative: the lock,
+  design, bench, coverage and mutants of their sources, the flow through
+  detailed placement with the equivalence check of that netlist, the early
+  sign-off and the floorplan check, with the spare check of the placed base
+  and its fault for the grade and the spare check for the derivative,
+- for the narrow derivative: its lock and design checks and the same flow
+  and checks, since its bench, coverage and mutants are the 850 MHz
+  block's.
 
 What make signoff runs
 ----------------------
@@ -196,34 +226,31 @@ What make signoff runs
 its own checks (clock transition, skew, hold margin, trunk layers, SLVT
 share, floorplan, scan shift through every chain, four-state reset), its
 whole sign-off and the cell report (``make cell-report``, which fails above
-60,000 placed cells), then ECO 1 (the patched copy, its synthesis as the
-reference of the equivalence check, its layout stage, the same own checks,
-its whole sign-off and cell report) and release 1.2's hand-off views.
-Beside that chain it builds the 1 GHz grade's base with its spare cells
-from synthesis to GDS and runs its own checks (the spare check among them),
-its whole sign-off and its cell report (which fails above 66,000), then ECO
-2 (its patched copy and synthesis, its stage on the grade's routed base,
-the same own checks, its whole sign-off and cell report). Beside both it
-builds the two derivatives, with 256x128 SRAMs from its patched copy and in
-the narrower outline from ECO 1's sources, from synthesis to GDS and runs
-their own checks (the spare check among them). When both chains have
-ended, the derivatives' whole sign-offs and cell reports (which fail above
-61,500) run beside the grade's hand-off views from ECO 2's layout, which
-are compared with release 1.2's abstract, since a third sign-off run beside
-two others ran out of the machine's 47 GB. The narrow derivative's abstract
-is written ahead of its sign-off run, whose planted fault moves one of its
-pins. The derivatives' hand-off views come last, the 256x128 one's compared
-with release 1.2's abstract and the narrow one's abutted with it. Every
-step runs even when one misses, and a miss fails the target.
-``SIGNOFF_FLAGS=--record`` writes the runs' figures to
+60,000 placed cells), then the 850 MHz block from synthesis to GDS with the
+same own checks, whole sign-off (the mend's planted faults among them) and
+cell report, and its hand-off views. Beside that chain it builds the 1 GHz
+grade with its spare cells from synthesis to GDS and runs its own checks
+(the spare check among them), its whole sign-off and its cell report (which
+fails above 66,000). Beside both it builds the two derivatives from
+synthesis to GDS and runs their own checks (the spare check among them).
+When both chains have ended, the derivatives' whole sign-offs and cell
+reports (which fail above 61,500) run beside the grade's hand-off views,
+whose abstract is compared with the 850 MHz block's, since a third sign-off
+run beside two others ran out of the machine's 47 GB. The narrow
+derivative's abstract is written ahead of its sign-off run, whose planted
+fault moves one of its pins. The derivatives' hand-off views come last, the
+256x128 one's compared with the 850 MHz block's abstract and the narrow
+one's abutted with it. Every step runs even when one misses, and a miss
+fails the target. ``SIGNOFF_FLAGS=--record`` writes the runs' figures to
 ``runs/signoff.csv``, and ``SIGNOFF_FLAGS=--release`` applies the release
 bars.
 
-``make handoff`` writes the views of ECO 1's layout for the switch top into
-``build/handoff``, those of the 1 GHz grade, from ECO 2's layout, into
+``make handoff`` writes the views of the 850 MHz block for the switch top
+into ``build/handoff``, those of the 1 GHz grade into
 ``build/handoff_1ghz`` and those of the derivatives into
 ``build/handoff_sram128`` and ``build/handoff_narrow``, and runs the
-pass-through latency and abutment checks on each, the comparison of release
-1.2's abstract with release 1.1's and those of the grade's and the 256x128
-derivative's with release 1.2's, and the abutment of a row of release 1.2,
-the narrow derivative and release 1.2 (see :doc:`integration`).
+pass-through latency and abutment checks on each, the comparison of the
+850 MHz block's abstract with release 1.1's and those of the grade's and
+the 256x128 derivative's with the 850 MHz block's, and the abutment of a
+row of the 850 MHz block, the narrow derivative and the 850 MHz block (see
+:doc:`integration`).

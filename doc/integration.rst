@@ -294,14 +294,16 @@ different checksums from the same DEF (their headers were not compared).
 Views
 -----
 
-``make handoff`` builds the views of the block from the final routed database
-of functional ECO 1, and those of the 1 GHz grade from its own into
-``build/handoff_1ghz``. By default it reads ``build/eco1/flow`` and writes
-``build/handoff``, and ``HANDOFF_SOURCE=...`` and ``HANDOFF_DIR=...`` on
-make's command line point it elsewhere (``HANDOFF_SOURCE=build/flow`` writes
-release 1.1's views). Each view is rebuilt when the database or the script
-that writes it changes. Within ``make signoff`` it runs after the ECO's
-sign-off run, so that its IR report reads that run's grid analysis. The views
+``make handoff`` builds the views of the 850 MHz block from the final routed
+database of ``are_top-base2``, and those of the 1 GHz grade and of the
+derivatives from their own into ``build/handoff_1ghz``,
+``build/handoff_sram128`` and ``build/handoff_narrow``. By default it reads
+``build/base2/flow`` and writes ``build/handoff``, and ``HANDOFF_SOURCE=...``
+and ``HANDOFF_DIR=...`` on make's command line point it elsewhere
+(``HANDOFF_SOURCE=build/flow`` writes release 1.1's views). Each view is
+rebuilt when the database or the script that writes it changes. Within
+``make signoff`` it runs after the layout's sign-off run, so that its IR
+report reads that run's grid analysis. The views
 are only as final as the run they come from, and the README says which run
 that is and what is still open. The figures below are from run h1, the
 closing sign-off run of release 1.2.
@@ -390,7 +392,7 @@ Sign-off extracts the layout itself and reads +54.9 ps of setup at SS and
 valid input to a clock gate's enable, so it is a port path, and it reads
 25 ps worse in the hand-off timing than at sign-off for the reason above. ``reports/ir.rpt`` gives the static drop of each rail
 with its ten worst cells, from the grid analysis of the sign-off run
-(``build/signoff_eco1/ir``), together with that run's two logs. It is copied
+(``build/signoff_base2/ir`` for the 850 MHz block), together with that run's two logs. It is copied
 only when the sign-off run read the same DEF. In run h1 the drop is 9.53 mV (1.36%)
 on VDD and 10.00 mV (1.43%) on VSS. ``reports/trunk_layers.log`` is the share
 of each clock trunk on M6 and M7 on the final database, 96.60% for
