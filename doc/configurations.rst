@@ -58,7 +58,8 @@ The 850 MHz block
 .. figure:: images/are_top.png
    :width: 100%
 
-   Routed ``are_top-base2`` of release 1.8 (run b1), 306 x 204 um: the
+   Routed ``are_top-base2`` of release 1.8 (run b1's layout, which run b2
+   built again byte for byte), 306 x 204 um: the
    eight ingress SRAMs in two quads with their channels, the output SRAMs
    at the north of the center column, the pass-through columns at the west
    and east edges with the hop's repeater columns between them, and the
@@ -82,7 +83,8 @@ The 1 GHz grade
 .. figure:: images/are_top_1ghz_spares.png
    :width: 100%
 
-   Routed 1 GHz grade of release 1.8 (run b1) in release 1.1's outline,
+   Routed 1 GHz grade of release 1.8 (run b1's layout, as run b2's) in
+   release 1.1's outline,
    pins and M9 straps, with its spare cells marked (``make
    picture-spares``).
 
@@ -124,7 +126,8 @@ The derivative with 256x128 ingress SRAMs
 .. figure:: images/are_top_sram128.png
    :width: 100%
 
-   Routed ``are_top_sram128`` of release 1.8 (run b1), release 1.1's
+   Routed ``are_top_sram128`` of release 1.8 (run b1's layout, as run
+   b2's), release 1.1's
    outline: sixteen 256x128 halves, each child's two facing a channel of
    their own, a quad's two columns back to back across the seam that holds
    the hop's repeaters, and the output SRAMs and center column as in the
@@ -164,7 +167,8 @@ The derivative in a narrower outline
 .. figure:: images/are_top_narrow.png
    :width: 100%
 
-   Routed ``are_top_narrow`` of release 1.8 (run b1), 276 x 204 um: the
+   Routed ``are_top_narrow`` of release 1.8 (run b1's layout, as run b2's),
+   276 x 204 um: the
    850 MHz block's quads and pass-through columns, and a center column
    30.7 um narrower with the output SRAMs at its north end.
 

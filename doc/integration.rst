@@ -291,6 +291,56 @@ merge of the grade's DEF differed from the first in those 269 records
 alone. Release 1.6's closing and release runs, too, wrote GDS files of
 different checksums from the same DEF (their headers were not compared).
 
+Release 1.8: the mended sources laid out anew
+---------------------------------------------
+
+Release 1.8 lays out every delivered configuration anew from the mended
+sources (the specification's section "Layouts of the mended sources"), so
+every view changes: the GDS, the netlists, the SPEF, the Liberty and the
+abstracts' obstructions. What the switch top sees change:
+
+================  ============================================================
+Item              Release 1.8 against release 1.7
+================  ============================================================
+Function          a row held by case 6 or 7 stays held until its slot is
+                  IDLE; ``CLEAR[c]`` acts only where child ``c`` is lost; a
+                  core reset alone leaves both crossings' handshakes running
+                  (:doc:`interface`)
+``fab_rst_n``     also enters the core domain, through a second reset
+                  synchronizer on ``core_clk``; the top constrains the pin as
+                  before, since the block's bound of 1.0 ns from both reset
+                  pins covers it
+850 MHz block     laid out anew (``are_top-base2``) in place of ECO 1 on
+                  release 1.1's layout; the outline, every pin and the M9
+                  straps as release 1.1's (``check-lef-base``)
+1 GHz grade       laid out anew with ECO 2's change in its base, in place of
+                  ECO 2 on the grade's base; outline, pins and straps as the
+                  850 MHz block's (``check-lef-outline``)
+Derivatives       laid out anew, outlines and pins as release 1.7's
+================  ============================================================
+
+The ports, the registers, the outlines, the pins, the layers, the strap
+patterns, the clocks and the port budgets do not change, and the
+pass-through latency stays exactly two core cycles.
+
+The views of all four were written and checked as before (``make
+handoff`` in run b2): the 850 MHz block's abstract against release 1.1's
+and the grade's and the 256x128 derivative's against the 850 MHz block's
+(0 lines outside the obstructions), the pass-through latency of two abutted
+copies of each netlist (two cycles), and the abutment of a row of the
+850 MHz block, the narrow derivative and the 850 MHz block. OpenSTA on the
+850 MHz block's views read the following (ps), and sign-off +56.9 ps
+of setup at SS and +6.1 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +47.1        +8.8
+func   FF      +262.9       +9.7
+shift  SS      +864.4       +22.0
+shift  FF      +934.5       +9.7
+=====  ======  ===========  ==========
+
 Views
 -----
 

@@ -1,19 +1,28 @@
 Release history
 ===============
 
-Eight releases of ``are_top`` have been signed off. Each is a commit whose
-release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-beside the project, gave SIGNOFF PASS with the lock and the record passing,
-and whose own checks and integration checks passed in the same run. From
-release 1.3 on the block comes in two speed grades, release 1.2 at 850 MHz
-and a 1 GHz grade, and release 1.5 adds the derivative with 256x128 ingress
-SRAMs, and release 1.6 the derivative in a narrower outline. Release 1.7,
-the current one, changes documents, records and the way the flow's settings
-and make targets are written, and no layout.
+Nine releases of ``are_top`` have been signed off. Releases 1.0 to 1.7 are
+each a commit whose release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout beside the project, gave SIGNOFF PASS with the lock
+and the record passing, and whose own checks and integration checks passed
+in the same run. Release 1.8's closing run, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout, signed off four of its five
+configurations, and the 256x128 derivative missed its power and cell area
+goals; it has no release run yet. From release 1.3 on the block comes in two speed grades, 850 MHz
+and 1 GHz, release 1.5 adds the derivative with 256x128 ingress SRAMs, and
+release 1.6 the derivative in a narrower outline. Release 1.7 changes
+documents, records and the way the flow's settings and make targets are
+written, and no layout. Release 1.8, the current one, mends three faults of
+the sources and lays out every delivered configuration anew.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.8      a6fddea  none         b2 (c14e981)  the mend of held rows, ``CLEAR`` and the
+                                               crossings' resets, every delivered
+                                               configuration laid out anew, the 256x128
+                                               derivative not signed off (below and
+                                               ``runs/mend.rst``)
 1.7      477d58d  r9           none (h5's    release 1.6's layouts and views with the
                                record)         short README and the settings written once
                                                (below)
@@ -147,6 +156,82 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.8
+-----------
+
+Release 1.8 mends three faults of the sources that every delivered
+configuration shares, ECO 1's ingress, tracker and crossings
+(``runs/mend.rst``):
+
+- A row held by case 6 or 7 of the judging table was judged again whenever
+  the position or the mask changed, so a ``CLEAR`` of a child one round
+  ahead let its next round into the open one, and a child added to the mask
+  for a moment had its held row dropped with its error bit while the slot
+  was still in FILL. The ingress now keeps such a row held, unjudged, until
+  its slot is IDLE.
+- ``CLEAR[c]`` reset child ``c`` in every slot, also where the engine knew
+  its place (complete in an open round, or late and owing rows), and the
+  engine then summed two rounds. It now acts only where the child is lost.
+- The crossings reset each side of their handshakes with its own domain, so
+  after a core reset alone the status crossing loaded its held word under a
+  pending capture and ran at three times its rate for good. The fabric reset
+  now resets both sides of both handshakes, and the core reset neither.
+
+The mend is a patch set on ECO 1's copy of the sources (``mend/``), with a
+test of the bench for each of the five inputs that showed a fault, tests
+for the two mutants that survived its first draw, and the model's rules.
+It adds registers, which no metal change can carry, so the 850 MHz block
+(``are_top-base2``, release 1.1's settings, pins and straps), the 1 GHz
+grade (from ECO 2's copy, so that ECO 2's change is in its base) and both
+derivatives were laid out anew. ECO 1's and ECO 2's stages are no longer
+built. Two faults of the flow came to light on the new layouts and were
+mended: the detailed placement's stage that takes back repeater trees
+counted a clock inverter (CKINVDC) as a buffer, which inverted two
+registers' data in the 256x128 derivative and which sign-off's equivalence
+check found, and the grade's child link valid inputs missed the input clock
+gates by 9.9 ps behind chains of slew repair buffers, which the grade's ECO
+round now fans out from the chain's root. The documents also gained the
+recommended time-out limit for a parent slower than 8 cycles a row and ten
+clarifications of the interface and specification.
+
+Release 1.8 is commit a6fddea. Its closing run b2, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout beside the project at
+commit c14e981, which a6fddea keeps but for two new tests of the bench, gave
+"SIGNOFF PASS are_top: 28 passed", "SIGNOFF PASS are_top-base2:
+29 passed", "SIGNOFF PASS are_top_1ghz: 29 passed" and
+"SIGNOFF PASS are_top_narrow: 29 passed", with the mend's three
+planted faults caught in the 850 MHz block's run and those of the grade and
+the narrow derivative in theirs, and every own and hand-off check of these
+passing. The 256x128 derivative's run gave "SIGNOFF FAIL are_top_sram128
+(not signed off): 28 passed; failed: goals": its power read
+54.001 mW against at most 54.0 and its cell area 8,926.4 um2 against at most
+8,900, and its cell report counted 62,123 placed cells against its
+cap of 61,500, while its planted fault was caught and every other check
+passed. So the 256x128 derivative of release 1.8 is not signed off. The run
+took 216 minutes, much of it beside CI runs and a sign-off run of
+the working tree; its make was stopped after its first phase and the rest
+was run by hand with the same targets, so that the derivatives' sign-offs
+ran beside the 850 MHz block's (``runs/signoff-b2-summary.txt``). Release
+1.1's layout came out as release 1.7's byte for byte (DEF sha256
+503f2623...), and the working tree's run b1 had built every other layout as
+run b2 did. CI's run ci3 at a6fddea passed with the two new tests, and its
+mutants caught 30 of 30 and 19 of 20 in the 850 MHz block's, the grade's and
+the 256x128 derivative's sources. No run with ``--release`` followed: the
+sign-off command takes it only against a committed record, which run b2
+wrote.
+
+====  ===================  ========================  ==============================================
+Run   Commit               Kind                      Verdict
+====  ===================  ========================  ==============================================
+b1    3a45d7f to 25b2908   working tree              the 850 MHz block SIGNOFF PASS; a fault of the
+                                                     flow in the 256x128 derivative and the grade's
+                                                     setup class found and mended
+b2    c14e981              closing (``--record``)    SIGNOFF PASS in four; the 256x128
+                                                     derivative FAIL on its power and cell
+                                                     area goals
+ci3   a6fddea              CI                        passed; mutants 30 of 30, 19 of 20
+====  ===================  ========================  ==============================================
 
 Release 1.7
 -----------

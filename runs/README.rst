@@ -831,14 +831,36 @@ command's. Each record explains its run.
      - 0
      - 8,377.1 (58,165 cells), 8,907.7 (62,154 cells), 8,839.2 (61,412 cells), 8,650.7 (60,901 cells)
      - ``signoff-r9-summary.txt``, the release history, release 1.7
+   * - b1
+     - 3a45d7f to 25b2908, working tree
+     - release 1.8's mended sources: layouts of release 1.1, the 850 MHz block, the grade and both derivatives; the 850 MHz block's whole sign-off with ``--record``: SIGNOFF PASS (29 passed, the mend's three faults caught, mutants 29 of 30 and 18 of 20); the 256x128 derivative's equivalence check failed on two registers (a clock inverter counted as a buffer in detailed placement, c3a9a30); the grade's sign-off missed setup by 9.9 ps at the child links' input clock gates (fanned out in the ECO round, 25b2908: +2.6 ps); ECO 2's stage on the new base stopped at its first check
+     - +56.9 (850 MHz), -9.9 then +2.6 (1 GHz)
+     -
+     - +6.1 (850 MHz)
+     - 0
+     - 0
+     - 8,488.6 (59,744 cells, 850 MHz)
+     - ``mend.rst``
+   * - b2
+     - c14e981
+     - release 1.8's closing run: ``make signoff SIGNOFF_FLAGS=--record``, clean clone beside the project, release 1.1, the 850 MHz block, the grade and both derivatives from synthesis to GDS with their own checks, sign-offs, cell reports and hand-off views: SIGNOFF PASS for release 1.1, the 850 MHz block, the grade and the narrow derivative (28, 29, 29 and 29 passed, the record not applicable), the mend's three faults caught; SIGNOFF FAIL for the 256x128 derivative on its goals (power 54.001 mW, cell area 8,926.4 um2) and its cell report over the cap (62,123 placed cells); its make was stopped after the first phase and the rest run by hand with the same targets
+     - +56.9 (850 MHz), +2.6 (1 GHz), +49.0 (256x128), +53.2 (narrow)
+     - 0
+     - +6.1, +7.4, +8.1, +5.9
+     - 0
+     - 0
+     - 8,488.6 (59,744 cells), 8,996.7 (63,203 cells), 8,926.4 (62,123 cells), 8,647.0 (60,239 cells)
+     - ``mend.rst``, ``signoff-b2-summary.txt``, ``cells-b2-*.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
-h5, the closing run of release 1.6), with rows for ``are_top``,
-``are_top-eco1``, ``are_top_1ghz``, ``are_top_1ghz-eco2``,
-``are_top_sram128`` and ``are_top_narrow``, and later runs are compared
-with it. The
+b2, the closing run of release 1.8), with rows for ``are_top``,
+``are_top-base2``, ``are_top_1ghz``, ``are_top_sram128`` and
+``are_top_narrow``, and later runs are compared with it. The rows of
+``are_top-eco1`` and ``are_top_1ghz-eco2`` are run h5's, from the ECO
+stages that release 1.8 no longer builds. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and
 ``cells-*.rst`` are the cell reports of runs f6 (``cells-1.0.rst``), g3, g4,
 h1 (the ECO's layout), h2 (the 1 GHz grade's layout), h3 (the grade's
-base with spares), h4 (the derivative with 256x128 SRAMs) and h5 (the
-derivative in the narrower outline).
+base with spares), h4 (the derivative with 256x128 SRAMs), h5 (the
+derivative in the narrower outline) and b2 (release 1.8's four delivered
+layouts).

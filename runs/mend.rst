@@ -1,5 +1,5 @@
 Release 1.8: held rows, CLEAR and the crossings' resets
-======================================================
+=======================================================
 
 Three faults of the sources that every delivered configuration shares (ECO
 1's ingress, tracker and crossings) were found at the ports and in a
@@ -61,26 +61,26 @@ rows follow the RTL.
 Tests
 -----
 
-=================  ==========  ==========================================  ====================  =========
-Test               Input       Checks                                      Before the mend       After
-=================  ==========  ==========================================  ====================  =========
-``held_ahead``     A, slot 2   no credit to child 0 while slot 2 is in     FAIL: credits during  PASS
-                               FILL, both rounds unmixed, no error bit     FILL, rows mixed
-``held_member``    B, slot 5   no credit and no ``ERRORS[2]`` while in     FAIL: ``ERRORS[2]``   PASS
-                               FILL, then the row dropped with             during FILL
-                               ``ERRORS[2]``
-``clear_complete`` C, slot 6   child 0's next round held into the slot's   FAIL: rows mixed      PASS
-                               next round, both results
-``clear_late``     D, slot 3   owed rows dropped as late (``LATE`` 22, no  FAIL: unexpected      PASS
-                               error bit), the next two rounds unmixed     marker, rows mixed
-``status_reset``   E           a core reset alone released in 48           FAIL:                 PASS
-                               successive core cycles after a snapshot     ``a_status_one_
-                               and again after a configuration word,       transfer``, and 176
-                               then a fabric reset alone in 48 cycles,     assertion failures
-                               with the snapshot's reset values and the    when let run on
-                               restart; the crossings' assertions check
-                               the handshakes
-=================  ==========  ==========================================  ====================  =========
+==================  ==========  ==========================================  ====================  =========
+Test                Input       Checks                                      Before the mend       After
+==================  ==========  ==========================================  ====================  =========
+``held_ahead``      A, slot 2   no credit to child 0 while slot 2 is in     FAIL: credits during  PASS
+                                FILL, both rounds unmixed, no error bit     FILL, rows mixed
+``held_member``     B, slot 5   no credit and no ``ERRORS[2]`` while in     FAIL: ``ERRORS[2]``   PASS
+                                FILL, then the row dropped with             during FILL
+                                ``ERRORS[2]``
+``clear_complete``  C, slot 6   child 0's next round held into the slot's   FAIL: rows mixed      PASS
+                                next round, both results
+``clear_late``      D, slot 3   owed rows dropped as late (``LATE`` 22, no  FAIL: unexpected      PASS
+                                error bit), the next two rounds unmixed     marker, rows mixed
+``status_reset``    E           a core reset alone released in 48           FAIL:                 PASS
+                                successive core cycles after a snapshot     ``a_status_one_
+                                and again after a configuration word,       transfer``, and 176
+                                then a fabric reset alone in 48 cycles,     assertion failures
+                                with the snapshot's reset values and the    when let run on
+                                restart; the crossings' assertions check
+                                the handshakes
+==================  ==========  ==========================================  ====================  =========
 
 The first four ran on the copy without the mend (Verilator and the
 simulator of ``tools/``); ``status_reset`` ran on the copy with the mend's
@@ -102,6 +102,28 @@ sequence: the bench's clean-up between tests, the marker-delay and late-row
 parts of the timeout run, the repeats of the protocol run, the end of the
 saturate run, and, in ECO 2's bench, each pass of the ``timeout_one`` run.
 
+Mutants. The sign-off's draw on the mended sources (run b1, are_top-base2)
+caught 29 of 30 and 18 of 20. Besides the position-32 guard of
+``are_ingress``, which ``make proofs`` shows to change no output, two
+survived, and each got a test:
+
+- the clear's lost guard held at 1 for child 3 in slot 7
+  (``are_tracker.sv``), so that ``CLEAR[3]`` acted there as the old rule did.
+  ``clear_keeps_places`` (in the timeout run) leaves every child late at its
+  own position in every slot, the positions rotating from slot to slot,
+  writes ``CLEAR`` = 0x0FF and checks that all the owed rows count as late
+  rows with no error bit and that a full round follows. On the mutant it
+  finds an unexpected marker, ``ERRORS`` 0x08 and ``LATE`` 951 against 960,
+- the status crossing's load held at 1 but for the acknowledge
+  (``are_cdc_status.sv``), so that the held word was loaded in every cycle
+  while its request was up. In a zero-delay simulation this only makes the
+  snapshot newer, and the sign-off's mutant runs drop the assertions.
+  ``snapshot_not_early`` (in the registers run) checks at the ports that no
+  error bit shows in ``ERRORS`` before the first read that the handshake
+  allows: the load at the third core edge after the lone half, two fabric
+  edges of the request's synchronizer and the capture one edge later. Of 64
+  lone halves at every phase of the handshake, 18 show early on the mutant.
+
 Weakness. The crossings' assertions are disabled only by the synchronized
 resets, which start at random in a run from a random state, so the
 ``resets_random`` run fires them within the first 3 ns for some seeds of
@@ -118,3 +140,36 @@ stage on a new base stopped at once: synthesis had joined the slots' limit
 logic with other logic, so the source net of the limit's bit 0 reached more
 than those registers, and the stage refuses to rewire such a net. The grade
 is therefore laid out from ECO 2's sources with the change in its base.
+
+The working tree's run b1 met two faults of the flow on the new layouts:
+
+- The 256x128 derivative's sign-off equivalence check failed on two
+  registers, ``g_child[6].u_ingress.low_data[70]`` and ``write_data[198]``,
+  whose data came out inverted. Global placement had put a CKINVDCx20 in a
+  repeater tree of ``input_data[70]``, and the detailed placement's stage
+  that takes such trees back counted only ``INV*`` cells as inverting, so it
+  dropped one inversion. The stage now counts every ``*INV*`` cell. No other
+  layout had such a repeater, and each came out the same byte for byte.
+- The grade's sign-off missed setup by 9.9 ps (the flow's extraction: 8.6
+  ps) from ``child_flit_valid[6]`` to the last part of the link's input
+  clock gate, which sat behind four slew repair buffers in series (88 ps
+  of the path). Setup repair made no change there, also at a higher price
+  of area (a trial, since taken back). The grade's ECO round now connects
+  every buffer of a clock gate enable's chain to the chain's root in its
+  first round (80 buffers), and the round ended at +6.1 ps.
+
+================================  ==============  ==============
+Grade, ``func`` at SS             run b1, before  run b2
+================================  ==============  ==============
+setup slack at sign-off           -9.9 ps         +2.6 ps
+setup slack, the ECO round's own  -8.6 ps         +6.1 ps
+================================  ==============  ==============
+
+Run b2 built every layout as run b1 had (DEF sha256: release 1.1 503f2623,
+850 MHz block d12afb8f, grade 8326a790, 256x128 3d4634b6, narrow
+d4d3a156). The 256x128 derivative has 62,123 placed cells
+against its cap of 61,500 (release 1.5: 61,412), its cell area reads
+8,926.4 um2 against 8,900 (8,839.2) and its power 54.001 mW against 54.0
+(53.67), so its sign-off run failed on its goals: its repair cells grew by
+about 900, in the tracker, the quad selects and the ingress, a count that
+moves with the layout. That derivative of release 1.8 is not signed off.

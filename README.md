@@ -13,49 +13,57 @@ aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz,
 and in two derivatives at 850 MHz, one whose ingress buffers are 256x128
 SRAMs and one in a narrower outline.
 
-![Routed are_top of release 1.2 (run h2's layout, which every later run built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
+![Routed are_top-base2 of release 1.8 (run b1's layout, which run b2 built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
 
-Release 1.7 (commit 477d58d) is signed off: its release run r9 gave SIGNOFF
-PASS in all six configurations (29, 31, 29, 31, 30 and 30 checks passed) and
-built release 1.6's six layouts byte for byte. It changed documents and the
-way the settings are written, and no layout (`runs/signoff-r9-summary.txt`).
-The configurations, with their files and pictures, are described in
+Release 1.8 (commit a6fddea) mends three faults of the sources that every
+delivered configuration shares: a held row that a change of the mask or a
+clear let into the open round, a `CLEAR` that put the engine out of step
+with a child whose place it knew, and the crossings' handshakes after a
+reset of one side. The mend adds registers, so the four delivered
+configurations are laid out anew: the 850 MHz block (`are_top-base2`), the
+1 GHz grade with ECO 2's change in its base, and the two derivatives. Its
+closing run b2 gave SIGNOFF PASS for release 1.1, the 850 MHz block, the
+grade and the narrow derivative, with the mend's planted faults caught, and
+SIGNOFF FAIL for the 256x128 derivative, whose power (54.001 mW) and cell
+area (8,926.4 um2) are over its goals: that derivative of release 1.8 is not
+signed off (`runs/mend.rst`, `runs/signoff-b2-summary.txt`). No run with `--release`
+has been made of release 1.8 (see the open items). The
+configurations, with their files and pictures, are described in
 [Configurations](doc/configurations.rst), and every release with its runs,
 commits and checksums in the [Release history](doc/releases.rst).
 
 ## Targets and results
 
-| Target | Limit | 850 MHz, release 1.2 (run h4) | 1 GHz grade with ECO 2 (run h4) | Derivative with 256x128 SRAMs (run h4) | Derivative in the narrower outline (run h5) |
+| Target | Limit | 850 MHz block (run b2) | 1 GHz grade (run b2) | Derivative with 256x128 SRAMs (run b2) | Derivative in the narrower outline (run b2) |
 |---|---|---|---|---|---|
-| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +54.9 ps func, +773.1 ps shift | +16.9 ps func, +785.1 ps shift | +62.6 ps func, +764.0 ps shift | +53.0 ps func, +779.7 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty; the grade's and the derivatives' goal 0 | +7.5 ps FF, +18.4 ps SS (SS with the aging derate) | +7.9 ps FF, +16.6 ps SS (SS with the aging derate) | +3.5 ps FF, +18.8 ps SS (SS with the aging derate) | +7.5 ps FF, +22.2 ps SS (SS with the aging derate) |
-| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (170 under 10 ps) | 0 (0 under 10 ps) | 0 (11 under 10 ps); the own check reads +7.9 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF |
-| Core-domain skew | 80 ps | 63.6 ps SS, 44.4 ps FF by the own check (48.8 and 32.8 ps over the registers alone), 44.7 ps by sign-off | 62.9 ps SS, 39.4 ps FF by the own check, 39.5 ps by sign-off | 67.5 ps SS, 42.0 ps FF by the own check, 32.8 ps by sign-off | 54.0 ps SS, 39.5 ps FF by the own check, 31.4 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 35.9 ps SS, 27.6 ps FF | 37.0 ps SS, 29.5 ps FF | 39.0 ps SS, 28.7 ps FF | 37.3 ps SS, 29.0 ps FF |
-| Clock trunk on M6 and M7 | 95% | 96.60% core_clk, 98.32% fab_clk | 97.41% core_clk, 99.05% fab_clk | 97.46% core_clk, 98.43% fab_clk | 96.95% core_clk, 98.47% fab_clk |
-| SLVT share of cells | 28% | 5.78% | 4.86% | 3.98% | 4.74% |
-| Static IR drop per rail | 2% | 1.36% VDD, 1.43% VSS (the block's own, to which the top's share adds) | 1.59% VDD, 1.69% VSS | 1.48% VDD, 1.50% VSS, each half at 1.5 mW | 1.41% VDD, 1.58% VSS |
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +56.9 ps func, +769.8 ps shift | +2.6 ps func, +751.7 ps shift | +49.0 ps func, +762.3 ps shift | +53.2 ps func, +736.7 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; goal 0 | +6.1 ps FF, +9.4 ps SS (SS with the aging derate) | +7.4 ps FF, +19.9 ps SS (SS with the aging derate) | +8.1 ps FF, +15.5 ps SS (SS with the aging derate) | +5.9 ps FF, +14.0 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (82 under 10 ps); the own check reads +8.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (1 under 10 ps); the own check reads +10.0 ps at FF | 0 (167 under 10 ps); the own check reads +7.1 ps at FF |
+| Core-domain skew | 80 ps | 58.4 ps SS, 41.9 ps FF by the own check, 38.0 ps by sign-off | 64.7 ps SS, 38.7 ps FF by the own check, 40.8 ps by sign-off | 72.4 ps SS, 50.2 ps FF by the own check, 41.4 ps by sign-off | 53.2 ps SS, 35.3 ps FF by the own check, 33.0 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 38.0 ps SS, 28.3 ps FF | 36.6 ps SS, 27.7 ps FF | 38.0 ps SS, 27.7 ps FF | 39.1 ps SS, 25.1 ps FF |
+| Clock trunk on M6 and M7 | 95% | 97.67% core_clk, 99.01% fab_clk | 97.39% core_clk, 98.95% fab_clk | 96.89% core_clk, 98.43% fab_clk | 97.47% core_clk, 99.33% fab_clk |
+| SLVT share of cells | 28% | 5.55% | 4.08% | 4.15% | 4.95% |
+| Static IR drop per rail | 2% | 1.32% VDD, 1.35% VSS (the block's own, to which the top's share adds) | 1.61% VDD, 1.64% VSS | 1.34% VDD, 1.52% VSS, each half at 1.5 mW | 1.33% VDD, 1.38% VSS |
 | Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 | -232 |
 | Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
-| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed; the narrow derivative at most 56,247.7 um2 at the same height | release 1.1's | the same outline, pins and M9 straps (`check-lef-outline`: 0 lines outside the obstructions) | the same outline, pins and M9 straps; the abstract is release 1.2's byte for byte | 275.508 x 204.12 um (56,236.7 um2); release 1.2's pass-through pins and M9 strap pattern, the other pins along the shorter edges |
-| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (the same checks on ECO 2's netlist) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies); abuts release 1.2 in a row |
-| Data transition | 80 ps | worst 75.0 ps at SS | worst 72.3 ps at SS, a pass-through hop repeater | worst 71.8 ps at SS, a pass-through hop repeater | worst 73.4 ps at SS, a repair buffer |
-| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 58,165 | 62,154, spares and ties included | 61,412, spares and ties included | 60,901, spares and ties included |
-| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,377.1 um2 | 8,907.7 um2, spares and ties included | 8,839.2 um2, spares and ties included | 8,650.7 um2, spares and ties included |
-| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.27 mW | 62.62 mW | 53.67 mW (54.05 mW with release 1.1's macro addition, see the open items) | 52.11 mW, with release 1.1's macro addition |
-| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 gates and 146 tie cells in 73 clusters (138.4 um2, 2.0% of the placed cells), every kind within 22.4 um, 1,093 gates free after ECO 2 | 1,230 gates and 164 tie cells in 82 clusters (155.4 um2, 2.3% of the placed cells), every kind within 22.8 um | 1,155 gates and 154 tie cells in 77 clusters (145.95 um2, 2.15% of the placed cells), every kind within 22.1 um |
-| ECO changes (`cells_added`, `cells_removed`, `cells_moved`, `cells_resized`, `nets_rerouted`) | ECO 2: 0, 0, 0, 0 and 150 | ECO 1: 40 added, 0 moved, 93 nets (run h1) | 0, 0, 0, 0 and 6 nets, on M1 to M4 and V1 to V3 only | - | - |
-| Wire length | reported | 726,442 um | 739,999 um | 743,452 um | 722,404 um |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (the same survivor) | 30 of 30, 19 of 20 (ECO 1's configuration's, on the same sources) |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches (ECO 1's configuration's) |
+| Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed; the narrow derivative at most 56,247.7 um2 at the same height | release 1.1's outline, pins and M9 straps (`check-lef-base`: 0 lines outside the obstructions) | the same (`check-lef-outline` against the 850 MHz block: 0 lines outside the obstructions) | the same (`check-lef-outline`) | 275.508 x 204.12 um (56,236.7 um2); the 850 MHz block's pass-through pins and M9 strap pattern, the other pins along the shorter edges |
+| Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies); abuts the 850 MHz block in a row |
+| Data transition | 80 ps | worst 73.8 ps at SS, a pass-through hop repeater | worst 78.2 ps at SS, a pass-through hop repeater | worst 74.7 ps at SS, a pass-through hop repeater | worst 75.2 ps at SS, a repair buffer |
+| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 59,744 | 63,203, spares and ties included | 62,123, spares and ties included (over the cap) | 60,239, spares and ties included |
+| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,488.6 um2 | 8,996.7 um2, spares and ties included | 8,926.4 um2, spares and ties included; over the goal (SIGNOFF FAIL) | 8,647.0 um2, spares and ties included |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.56 mW | 63.04 mW | 54.001 mW, each half at 1.5 mW; over the goal (SIGNOFF FAIL) | 52.88 mW, with release 1.1's macro addition |
+| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 spare gates and their tie cells, every kind within 22.2 um | 1,305 spare gates and their tie cells, every kind within 21.5 um | 1,155 spare gates and their tie cells, every kind within 22.8 um |
+| Wire length | reported | 730,153 um | 737,779 um | 753,949 um | 725,155 um |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | the 850 MHz block's, on the same sources |
+| Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches (the 850 MHz block's) |
 | DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS | PASS |
 
-The first three columns are run h4's (commit e5ddc5f), the last run h5's
-(commit d3e8250); runs h5, r8 and r9 built those layouts byte for byte, and no
-later commit changed one. The block is one flat level; the figures that rest
-on the SRAM macros are estimates (a typical timing view only, and power as
-the Liberty's plus a fixed figure per kind, the specification's section
-"Power grid").
+All figures are run b2's (commit c14e981, a clean checkout), but the
+mutants, which come from CI's run at commit a6fddea with the two tests
+that answered run b2's survivors. The block is one flat level; the figures
+that rest on the SRAM macros are estimates (a typical timing view only, and
+power as the Liberty's plus a fixed figure per kind, the specification's
+section "Power grid").
 
 ## Building and checking
 
@@ -63,18 +71,17 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 10 minutes (600 s) at commit 477d58d. `make signoff` rebuilds all
-six configurations from a clean checkout to GDS with their own checks,
-sign-off runs, cell reports and hand-off views (run r9: 130 minutes);
-`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the
-release bars. [Configurations](doc/configurations.rst) says what each runs.
+It took 19 minutes (1,156 s) at commit a6fddea, with the closing run beside it. `make signoff` rebuilds all five configurations from a
+clean checkout to GDS with their own checks, sign-off runs, cell reports and
+hand-off views (run b2: 216 minutes); `SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv`, `--release` applies the release bars.
+[Configurations](doc/configurations.rst) says what each runs.
 
 | Configuration | Layout | Placement only | Landing checks | Hand-off views |
 |---|---|---|---|---|
 | Release 1.1 at 850 MHz | `make flow-layout` | `make flow` | `make flow-ci checks-ci` | - |
-| Release 1.2 (ECO 1) | `make eco-layout` | - | `make eco-signoff-ci` | `make handoff-release` |
-| 1 GHz grade | `make grade-layout` | `make grade-place` | `make grade-ci` | - |
-| ECO 2 on the grade | `make eco2-layout` | - | `make eco2-signoff-ci` | `make grade-handoff` |
+| 850 MHz block (`are_top-base2`) | `make base2-layout` | `make base2-place` | `make base2-ci` | `make handoff-release` |
+| 1 GHz grade | `make grade-layout` | `make grade-place` | `make grade-ci` | `make grade-handoff` |
 | 256x128 SRAMs | `make sram128-layout` | `make sram128-place` | `make sram128-ci` | `make sram128-handoff` |
 | Narrower outline | `make narrow-layout` | `make narrow-place` | `make narrow-ci` | `make narrow-handoff` |
 
@@ -82,43 +89,64 @@ release bars. [Configurations](doc/configurations.rst) says what each runs.
 (`make picture-*` the others). Outside CI, `make model` runs the model
 checks (with Debian's `rumur`), `make proofs` the mutant proof and `make
 cases` the model's test cases. `build/` is never committed and may be a link.
+ECO 1's and ECO 2's layout stages, which built releases 1.2 to 1.7, run at
+commit 477d58d and are no longer built.
 
 ## Closed and open
 
-Closed: every target of the table in all six configurations, with SIGNOFF
-PASS and every own and hand-off check passing. Open, with the record that
-gives each cause:
+Closed: the mend of the three faults, with a test of the bench for each
+input that showed one, in every delivered configuration; every target of the
+table in the 850 MHz block, the grade and the narrow derivative, with
+SIGNOFF PASS and every own and hand-off check passing. Open, with the record
+that gives each cause:
 
-- Narrow: 60,901 placed cells leave 599 under the cap; seven of ten macro
-  gates did not climb the trunk within the balance's 30 ps, so 1,295 hold
-  cells pad the macros' inputs (release 1.2: 917; `runs/narrow.rst`).
-- Narrow: aspect 1.35 and a start at 58.03% depart from the outline rule,
-  forced by the slot (design review row W1); its bench, coverage and
-  mutants are ECO 1's configuration's, run again in its sign-off only.
-- 256x128: power 53.67 mW with each half at 1.5 mW, 54.05 mW (over 54.0)
-  with release 1.1's macro addition (design review row D3).
-- 256x128: worst clock pin 39.0 of 40 ps, 61,412 placed cells of 61,500,
-  and 994 hold cells on the halves' write data (release 1.2: 55), a count
-  that moves with small changes of placement (runs d7, d8, `runs/sram128.rst`).
-- 256x128: FF hold +3.5 ps at sign-off (+7.9 ps on the own check, which
-  counts the endpoints under 5 ps); the split first select level was not
-  timed as a class of its own (`runs/sram128.rst`).
-- 1 GHz grade: `child_flit_valid` into the input clock gates has +16.9 ps,
-  and its fix needs new registers, which metal cannot add; the worst clock
-  pin reads 37.0 of 40 ps (run t7); each register pin behind an input port
-  has a hold pad, as the flow reads port hold 10 ps optimistic
+- Release 1.8 has no release run: the sign-off command takes `--release`
+  only against a committed record, which the closing run b2 wrote, and a
+  release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+  at the commit that records run b2, is still to be made.
+- 256x128: not signed off. Laid out anew with the mend, it misses three of
+  its targets in run b2: power 54.00 mW against 54.0 with each half at
+  1.5 mW, cell area 8,926.4 um2 against 8,900, and 62,123 placed
+  standard cells against 61,500, so its sign-off run fails on its goals and
+  `make signoff` on its cell report. Against release 1.5's layout the repair
+  cells grew by about 900 (tracker, quad selects, ingress), a count that
+  moves with the layout (runs d7, d8, `runs/sram128.rst`); every other check
+  of its sign-off passed, its planted fault among them.
+- 256x128: worst clock pin 38.0 of 40 ps; FF hold +8.1 ps at
+  sign-off; the split first select level was not timed as a class of its
+  own (`runs/sram128.rst`).
+- 1 GHz grade: `child_flit_valid` into the input clock gates now has
+  +2.6 ps at sign-off, after the ECO round fans the enables' buffer
+  chains out from their root; the change that removes the class, a flit
+  register ahead of the enable, moves the link's capture and credit loop by
+  a cycle and was left out of this release. Each register pin behind an
+  input port has a hold pad, as the flow reads port hold 10 ps optimistic
   (`runs/grade-1ghz.rst`).
+- 850 MHz block: 59,744 placed cells of 60,000 and no spare cells, so a
+  later change of its logic needs another layout (run b2).
+- Narrow: its worst clock pin reads 39.1 of 40 ps; aspect 1.35 and a
+  start at 58.03% depart from the outline rule, forced by the slot (design
+  review row W1); its bench, coverage and mutants are the 850 MHz block's,
+  run again in its sign-off only (`runs/narrow.rst`).
+- The mend: `status_reset` sees the crossings' fault only through the
+  assertions in the RTL, since a zero-delay simulation shows nothing at the
+  ports, and those assertions fire within the first 3 ns of a run from a
+  random state for some seeds (3, 9, 10 and 11 of Verilator's), before the
+  resets have acted; `held_ahead` also passes with the clear's fix alone
+  (`runs/mend.rst`).
+- Flow: the flow's own equivalence check proves only the placed netlist, so
+  the repeater tree fault of detailed placement that run b1 met was found by
+  sign-off's check of the routed netlist (`runs/mend.rst`).
 - Spares: the reach is measured from their outputs (an x1 source reaches an
   INV, NAND2, NOR2 or NOR3 spare only about 10 um away, the specification's
   section "Reach"), and the own check counts flip-flops, not clock gates.
-- ECO 2: `timeout_one` runs in place of the second random seed (12-run
-  cap), and its configuration lists the layers that keep their masks (V4 to
-  M9), as sign-off's frozen check holds those it lists (`runs/eco-2.rst`).
+- The grade's bench runs ECO 2's `timeout_one` in place of the second
+  random seed (12-run cap).
 - Release 1.2's items: clock transition and skew above release 1.0's, the
-  hop's worst piece at 74.5 ps of 80 (grade 72.3), FF hold a few ps above
-  zero, ECO 1's stage not checking the carry's polarity, no bench run of
-  `CLEAR[8]` with events in the same cycle, and the mutant survivor proved
-  by `make proofs` only (release history, releases 1.1 and 1.2).
+  hop's worst piece near 74 ps of 80, FF hold a few ps above zero, no bench
+  run of `CLEAR[8]` with events in the same cycle, and the mutant survivor of
+  the position guard proved by `make proofs` only (release history,
+  releases 1.1 and 1.2).
 - The IR figures are the block's own, the top's drop adds to them, and the
   hand-off timing reads port paths some tens of ps worse than sign-off
   (integration notes, "Power and supply", "Stand-alone constraints"); the
