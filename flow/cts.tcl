@@ -353,6 +353,33 @@ puts "clock tree: $gate_count gates, $copy_count copies"
 # A macro clock pin takes 25 fF, more than a gate drives within the clock slew limit at SS, so each macro's gate
 # drives a buffer at the pin.
 # Where placement left a gate farther from its pin than macro_clock_reach, a repeater halfway drives the buffer.
+# A gate that drives the clock pins of macros alone, and that placement left farther than macro_clock_reach from
+# one of them, may move to the middle of those pins, so that the trunk carries the clock there in place of the
+# gate's net and its repeaters, and the gate climbs the trunk beside its macros.
+if {$macro_gate_to_pins} {
+  set gate_pins {}
+  foreach pair $macro_pins {
+    lassign $pair iterm net
+    dict lappend gate_pins $net $iterm
+  }
+  set moved 0
+  dict for {net iterms} $gate_pins {
+    if {[llength [$net getITerms]] != [llength $iterms] + 1} continue
+    set gate [[$net getFirstOutput] getInst]
+    lassign [$gate getLocation] gate_x gate_y
+    set far 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      if {[um [expr {abs($gate_x - $x) + abs($gate_y - $y)}]] > $macro_clock_reach} {
+        set far 1
+      }
+    }
+    if {!$far} continue
+    place_cell $gate {*}[centroid [net_loads $net]]
+    incr moved
+  }
+  puts "clock tree: $moved macro gates moved to the middle of their macros' clock pins"
+}
 set macro_gates {}
 foreach pair $macro_pins {
   lassign $pair iterm net

@@ -14,14 +14,11 @@ set quad_seam_width 6.48
 set core_utilization 0.52
 
 # Detailed placement
-# After placement 29 endpoints failed by up to 55 ps (run d1): the write enables of the east quad's upper
-# halves, whose channels stand 20 um farther out than release 1.1's, and the lanes behind the fanout buffers of
-# the combiner's load flags. The repair of a few cells at a time changed none of them, so the placement's repair
-# sizes and buffers all cells together, as the 1 GHz grade's does for the same two classes. It took 3,530 flops
-# to SDFHx2 (3,980 against release 1.2's 450), which loaded the clock tree with nine more leaves and put power
-# 0.12 mW over the goal (run d7), so the x2 flops stay out of it too, with the x3 and x4.
-set repair_setup_scope all
-set repair_setup_kept_cells {SDFHx2_* SDFHx3_* SDFHx4_* SDFLx2_* SDFLx3_* SDFLx4_*}
+# Release 1.5's sources left 29 endpoints failing by up to 55 ps after placement (run d1), which the repair of a
+# few cells at a time did not change, so its placement repaired all cells together. On the mended sources 26
+# endpoints fail by up to 40.9 ps, and the repair of a few cells closes them all with 22 cells changed (run x2),
+# where the repair of all cells sized 16,580 and took the layout over its power and cell-area goals and its cell
+# cap (run b2). The placement therefore keeps release 1.1's repair of failing paths.
 
 # Clock tree
 # The fab_clk pin stands over the west quad's inner high halves, so its root legalizes 14 um from the pin, and
@@ -33,6 +30,13 @@ set trunk_levels {core_clk {4 4} fab_clk {2}}
 # Placement left five children's gates 53 to 84 um from their halves' clock pins, and the gate of child 6 read
 # 44.1 ps at the buffers of its two pins (run d4), so a gate farther than 45 um gets a repeater halfway to each.
 set macro_clock_reach 45.0
+# With release 1.1's repair, placement leaves the gates of children 1 and 6 50 to 87 um from their halves' clock
+# pins (run x5). Through the repeaters their clocks came 18 and 2 ps after the latest register, and the halves'
+# inputs missed hold by 55 and 49 ps after the climbs (run x2). A gate beyond the reach moves to the middle of its
+# halves' pins instead and climbs the trunk beside them: every macro's inputs then missed by 24 ps at most, and
+# the layout took 4,134 hold cells against run x2's 4,657 (run x5). Moving every macro gate left three children
+# without a climb (run x3, on run x1's placement).
+set macro_gate_to_pins 1
 # The macros' gates climbed the trunk less than release 1.1's: the upper nets read 34.9 to 47.3 ps on the estimates
 # with a gate's ICGx8DC clock pin of 5.9 fF, over the 34 ps that a climb may leave, and 1,408 hold cells padded
 # the halves' write data (run d6). A macro's gate drives two buffer inputs and its wire only, so it is an ICGx5,

@@ -192,6 +192,9 @@ set macro_hold_target 10.0
 set macro_clock_reach 0
 # 1 puts each macro's gate beside the buffer at the macro's clock pin, where the gate drives that macro alone
 set macro_gate_at_pin 0
+# 1 moves a gate that drives macros' clock pins alone, where placement left it farther than macro_clock_reach
+# from one of them, to the middle of those pins
+set macro_gate_to_pins 0
 set macro_lift_limit 4
 set macro_skew_budget 58.0
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
