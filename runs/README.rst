@@ -851,11 +851,72 @@ command's. Each record explains its run.
      - 0
      - 8,488.6 (59,744 cells), 8,996.7 (63,203 cells), 8,926.4 (62,123 cells), 8,647.0 (60,239 cells)
      - ``mend.rst``, ``signoff-b2-summary.txt``, ``cells-b2-*.rst``
+   * - x1
+     - 6256f9c, scratch copy
+     - the 256x128 derivative from run b2's placed database, the repair of all cells after placement followed by a recovery of power and area down to the repair's margin: 62,035 placed cells, sign-off's power check alone 53.918 mW; setup after the clock tree +14 ps on the flow's estimates
+     -
+     -
+     -
+     -
+     -
+     - 8,902.4 (62,035 cells)
+     - ``mend.rst``
+   * - x2
+     - 6256f9c, scratch copy
+     - the 256x128 derivative with the repair of failing paths after placement (22 cells changed for 26 endpoints): 61,713 placed cells, 4,657 hold cells; the halves of children 1 and 6 missed hold by 55 and 49 ps after the climbs
+     -
+     -
+     -
+     -
+     -
+     - 7,846.8 at placement (54,504 cells)
+     - ``mend.rst``
+   * - x3
+     - 6256f9c, scratch copy
+     - run x1's placement with every macro gate moved to the middle of its macros' clock pins: children 0, 5 and 6 did not climb, 5,198 hold cells
+     -
+     -
+     -
+     -
+     -
+     - 8,915.7 (62,262 cells)
+     - ``mend.rst``
+   * - x4
+     - 6256f9c, scratch copy
+     - run x2's placement with the gates beyond the reach moved to their halves' pins: 61,036 placed cells, 3,985 hold cells; sign-off's power and slack checks alone: 53.745 mW, setup +53.4 ps, hold +7.2 ps
+     - +53.4
+     -
+     - +7.2
+     -
+     -
+     - 8,699.7 (61,036 cells)
+     - ``mend.rst``
+   * - x5
+     - 7b19b35, working tree
+     - ``make sram128-layout`` with run x4's settings as committed, at eight threads: 61,186 placed cells, 4,134 hold cells
+     -
+     -
+     -
+     -
+     -
+     - 8,710.1 (61,186 cells)
+     - ``mend.rst``
+   * - b3
+     - 7b19b35
+     - the 256x128 derivative's closing run: ``make sram128-signoff SIGNOFF_FLAGS=--record``, clean clone beside the project, its layout from synthesis to GDS (the same DEF as run x5), its own checks, sign-off and cell report: SIGNOFF PASS (29 passed, its planted fault caught, the record not applicable), power 53.694 mW, 61,186 placed cells against 61,500
+     - +56.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 8,710.1 (61,186 cells)
+     - ``mend.rst``, ``signoff-b3-summary.txt``, ``cells-b3-sram128.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,
-``are_top-base2``, ``are_top_1ghz``, ``are_top_sram128`` and
-``are_top_narrow``, and later runs are compared with it. The rows of
+``are_top-base2``, ``are_top_1ghz`` and ``are_top_narrow``, and the rows
+of ``are_top_sram128`` by ``make sram128-signoff SIGNOFF_FLAGS=--record``
+(run b3), and later runs are compared with it. The rows of
 ``are_top-eco1`` and ``are_top_1ghz-eco2`` are run h5's, from the ECO
 stages that release 1.8 no longer builds. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and

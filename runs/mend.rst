@@ -173,3 +173,72 @@ against its cap of 61,500 (release 1.5: 61,412), its cell area reads
 (53.67), so its sign-off run failed on its goals: its repair cells grew by
 about 900, in the tracker, the quad selects and the ingress, a count that
 moves with the layout. That derivative of release 1.8 is not signed off.
+
+The 256x128 derivative's layout (runs x1 to x5, b3)
+---------------------------------------------------
+
+Run b2's derivative came out of release 1.5's settings, whose repair after
+placement sizes and buffers all cells together (release 1.5 needed it for 29
+endpoints that the repair of a few cells did not change, ``sram128.rst``).
+On the mended sources it sized 16,580 cells for 26 failing endpoints, most of
+them on paths that met, and the layout read +49.0 ps of setup at sign-off
+against the +35 ps that the derivative asks. The trials below started from
+run b2's placed database (runs x1 to x4, in a scratch copy of the flow, some
+stages at four or six threads), and run x5 is the committed flow's own,
+``make sram128-layout`` in the working tree at eight threads.
+
+===  ============================================  =========  ========  =====  ================
+Run  Change against run b2                         Cells      Cell um2  Hold   Sign-off (--only)
+===  ============================================  =========  ========  =====  ================
+b2   release 1.5's settings                        62,123     8,926.4   4,875  54.001 mW
+x1   all cells repaired, then power recovered      62,035     8,902.4   4,912  53.918 mW
+     down to the margin
+x2   the repair of failing paths (few cells)       61,713     -         4,657  -
+x3   x1, and every macro gate moved to the         62,262     8,915.7   5,198  -
+     middle of its macros' clock pins
+x4   x2, and a gate beyond the reach moved to      61,036     8,699.7   3,985  53.745 mW, setup
+     the middle of its halves' pins                                            +53.4, hold +7.2
+x5   x4's settings as committed (7b19b35)          61,186     8,710.1   4,134  -
+b3   x5's layout, the closing run                  61,186     8,710.1   4,134  53.694 mW (whole
+                                                                               run), setup +56.9,
+                                                                               hold +6.6
+===  ============================================  =========  ========  =====  ================
+
+Cells are the placed standard cells of the final layout, taps aside and
+spares and ties included; hold is the count of hold cells; the last column
+is a sign-off run of the power and slack checks alone on that layout.
+
+- Run x1 gave back the slack beyond the repair's margin after the repair of
+  all cells: 108 fewer cells and 25.6 um2 less at placement, but the setup
+  slack after the clock tree fell to +14 ps on the flow's estimates, and the
+  layout kept 62,035 cells.
+- Run x2: the repair of failing paths closed the 26 endpoints (the worst
+  -40.9 ps, at a register of a combiner lane) with 22 cells
+  changed, and placement held 54,504 cells and 7,846.8 um2 against 54,912
+  and 8,014.1. Three other trials of the repair of all cells (its slack
+  beyond the target given to area, a lower price of area, no rebuilt cones)
+  left placement at 58,948, 54,905 and 54,549 cells, and were not carried on.
+- The input SRAMs' hold: placement left the gates of children 1 and 6 beyond
+  the 45 um reach of their halves, and through the repeaters their clocks
+  came 18 and 2 ps after the latest register, so after the climbs their
+  halves' inputs missed hold by 55 and 49 ps (run x2). Moving every gate to its pins
+  (run x3) left children 0, 5 and 6 without a climb, as the upper trunk net
+  then read 35.0 to 42.8 ps against the balance's 34 ps. Moving only the gates
+  beyond the reach (runs x4 and x5) let both climb beside their halves: every
+  macro's inputs missed by 24 ps at most, and the layout took 4,134 hold
+  cells (run x5).
+
+The flow's clock tree stage takes the move as the setting
+``macro_gate_to_pins``, off in every other layout, whose stages are
+unchanged by it.
+
+Run b3, ``make sram128-signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout beside the project at commit 7b19b35, built the same layout as run
+x5 (DEF sha256 d8b51298) and gave "SIGNOFF PASS are_top_sram128: 29 passed",
+with its planted fault caught: power 53.694 mW against 54.0, cell area
+8,710.1 um2 against 8,900, setup +56.9 ps at SS against +35, hold +6.6 ps,
+and 61,186 placed cells against the cap of 61,500 in its cell report, whose
+macro input hold cells fell from 2,040 to 1,157 and whose port input hold
+cells rose from 2,305 to 2,581 (``cells-b3-sram128.rst``,
+``signoff-b3-summary.txt``). It wrote the derivative's rows of
+``signoff.csv``.

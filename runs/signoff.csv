@@ -111,17 +111,17 @@ are_top_sram128,bench_cycles,33221
 are_top_sram128,bench_lanes,8
 are_top_sram128,bench_result_cycles,32739
 are_top_sram128,bench_result_rows,4096
-are_top_sram128,cell_area_um2,8926.36
+are_top_sram128,cell_area_um2,8710.06
 are_top_sram128,core_area_um2,59880.1
 are_top_sram128,die_area_um2,62497.5
 are_top_sram128,excepted_endpoints,548
 are_top_sram128,exceptions,14
-are_top_sram128,hold_slack_ns,0.008064
+are_top_sram128,hold_slack_ns,0.006637
 are_top_sram128,max_delays_ns,1
 are_top_sram128,period_ns,1.1765
-are_top_sram128,power_mw,54.0008
-are_top_sram128,setup_slack_ns,0.048968
+are_top_sram128,power_mw,53.6937
+are_top_sram128,setup_slack_ns,0.056853
 are_top_sram128,synth_cells,36788
 are_top_sram128,throughput_excess_cycles,-232
-are_top_sram128,timed_endpoints,48890
-are_top_sram128,wire_length_um,753949
+are_top_sram128,timed_endpoints,48892
+are_top_sram128,wire_length_um,748729
