@@ -3,7 +3,8 @@ Configurations
 
 ``are_top`` is built and signed off in five configurations: release 1.1's
 layout at 850 MHz, and the four that are delivered, all laid out anew from
-the mended sources of release 1.8: the 850 MHz block, the 1 GHz grade with
+the mended sources of release 1.8 (the 256x128 derivative's again in
+release 1.9): the 850 MHz block, the 1 GHz grade with
 spare cells, and two derivatives at 850 MHz, one whose ingress buffers are
 256x128 SRAMs and one in a narrower outline. This page says where each
 one's files are, how its layout differs from release 1.1's and what ``make
@@ -126,8 +127,8 @@ The derivative with 256x128 ingress SRAMs
 .. figure:: images/are_top_sram128.png
    :width: 100%
 
-   Routed ``are_top_sram128`` of release 1.8 (run b1's layout, as run
-   b2's), release 1.1's
+   Routed ``are_top_sram128`` of release 1.9 (run b3's layout, as the
+   working tree's run x5), release 1.1's
    outline: sixteen 256x128 halves, each child's two facing a channel of
    their own, a quad's two columns back to back across the seam that holds
    the hop's repeaters, and the output SRAMs and center column as in the
@@ -149,10 +150,11 @@ The derivative with 256x128 ingress SRAMs
 - ``flow/grade_sram128.tcl`` holds the settings in which its layout differs
   from release 1.1's: the floorplan of the halves (a channel of 10.8 um per
   quad column, a seam of 6.48 um between a quad's columns for the
-  pass-through hop's repeaters), the whole setup repair after placement
-  with the x2 to x4 flops kept out, the clock tree's ``fab_clk`` root and
-  level, a repeater ahead of a far macro gate's buffers, an ICGx5 for each
-  macro gate, and the spare kit of ``flow/spare_kit.tcl``, whose stage here
+  pass-through hop's repeaters), the clock tree's ``fab_clk`` root and
+  level, a macro gate that placement left beyond 45 um of its halves moved
+  to the middle of their clock pins (``macro_gate_to_pins``, from release
+  1.9 on; release 1.5 to 1.8 put a repeater ahead of such a gate's buffers),
+  an ICGx5 for each macro gate, and the spare kit of ``flow/spare_kit.tcl``, whose stage here
   counts a register left on a macro at the halo's edge. The floorplan takes
   every pin from release 1.1's floorplan.
 - ``make sram128-layout`` builds it under ``build/sram128``, ``make

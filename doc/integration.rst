@@ -341,6 +341,37 @@ shift  SS      +864.4       +22.0
 shift  FF      +934.5       +9.7
 =====  ======  ===========  ==========
 
+Release 1.9: the 256x128 derivative laid out again
+--------------------------------------------------
+
+Release 1.9 lays out ``are_top_sram128`` again with two changes of its
+layout's settings (a repair of failing paths after placement, and a macro
+gate far from its halves moved to their clock pins), so every view of that
+derivative changes: the GDS, the netlists, the SPEF, the Liberty and the
+abstract's obstructions. Its ports, registers, outline, pins, layers, strap
+pattern, clocks and port budgets do not change, and the pass-through latency
+stays exactly two core cycles. The views of the other configurations are
+release 1.8's, from the same layouts (the release run r10 built every DEF
+as runs b2 and b3 had).
+
+The derivative's views were written and checked in the release run r10
+(``make sram128-handoff``, ``runs/signoff-r10-summary.txt``): its abstract
+against the 850 MHz block's (0 lines outside the obstructions), the
+pass-through latency of two abutted copies of its netlist (two cycles), the
+trunk on M6 and M7 (96.61% of ``core_clk``, 98.09% of ``fab_clk``) and its
+stand-alone constraints on its views, with no name that matches nothing.
+OpenSTA on its views read the following (ps), and sign-off +56.9 ps of
+setup at SS and +6.6 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +52.1        +18.9
+func   FF      +278.0       +8.8
+shift  SS      +762.4       +36.2
+shift  FF      +890.0       +11.2
+=====  ======  ===========  ==========
+
 Views
 -----
 

@@ -1,23 +1,28 @@
 Release history
 ===============
 
-Nine releases of ``are_top`` have been signed off. Releases 1.0 to 1.7 are
-each a commit whose release run, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout beside the project, gave SIGNOFF PASS with the lock
-and the record passing, and whose own checks and integration checks passed
-in the same run. Release 1.8's closing run, ``make signoff
-SIGNOFF_FLAGS=--record`` from a clean checkout, signed off four of its five
-configurations, and the 256x128 derivative missed its power and cell area
-goals; it has no release run yet. From release 1.3 on the block comes in two speed grades, 850 MHz
-and 1 GHz, release 1.5 adds the derivative with 256x128 ingress SRAMs, and
-release 1.6 the derivative in a narrower outline. Release 1.7 changes
-documents, records and the way the flow's settings and make targets are
-written, and no layout. Release 1.8, the current one, mends three faults of
-the sources and lays out every delivered configuration anew.
+Ten releases of ``are_top`` have been made. Releases 1.0 to 1.7 and 1.9
+are each a commit whose release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the project, gave
+SIGNOFF PASS with the lock and the record passing, and whose own checks and
+integration checks passed in the same run. Release 1.8's closing run,
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout, signed off
+four of its five configurations, the 256x128 derivative missed its power
+and cell area goals, and it had no release run. From release 1.3 on the
+block comes in two speed grades, 850 MHz and 1 GHz, release 1.5 adds the
+derivative with 256x128 ingress SRAMs, and release 1.6 the derivative in a
+narrower outline. Release 1.7 changes documents, records and the way the
+flow's settings and make targets are written, and no layout. Release 1.8
+mends three faults of the sources and lays out every delivered
+configuration anew, and release 1.9, the current one, lays out the 256x128
+derivative again so that it meets its goals.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.9      839a895  r10          b3 (7b19b35)  release 1.8 with the 256x128 derivative
+                                               laid out again to its goals (below and
+                                               ``runs/mend.rst``)
 1.8      a6fddea  none         b2 (c14e981)  the mend of held rows, ``CLEAR`` and the
                                                crossings' resets, every delivered
                                                configuration laid out anew, the 256x128
@@ -156,6 +161,65 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8 with the 256x128 derivative laid out again, so
+that it meets its goals; its sources, the other layouts and their views are
+release 1.8's (``runs/mend.rst``, section "The 256x128 derivative's
+layout"). Two settings of the derivative's layout changed:
+
+- After placement it takes release 1.1's repair of failing paths in place
+  of release 1.5's repair of all cells. On the mended sources that repair
+  had sized 16,580 cells for 26 failing endpoints and put the derivative
+  over its power and cell-area goals and its cell cap (run b2); the repair
+  of failing paths closes them with 22 cells changed.
+- A macro gate that placement leaves farther than 45 um from its halves'
+  clock pins moves to their middle, where it climbs the trunk beside them,
+  in place of a repeater ahead of each half's buffer. The clock tree stage
+  takes it as the setting ``macro_gate_to_pins``, which is off in the other
+  layouts, so their stages are unchanged.
+
+Its closing run b3, ``make sram128-signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout beside the project at commit 7b19b35, gave "SIGNOFF PASS
+are_top_sram128: 29 passed", with its planted fault caught: power
+53.694 mW against 54.0, cell area 8,710.1 um2 against 8,900, setup
++56.9 ps at SS, hold +6.6 ps at FF, and 61,186 placed cells against the cap
+of 61,500 in its cell report. It wrote the derivative's rows of the record;
+the other rows are run b2's. CI's run ci4 at 7b19b35 passed (1,080 s,
+beside run b3).
+
+Release 1.9 is commit 839a895, which holds run b3's record. Its release
+run r10, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+beside the project at 839a895, built every layout as runs b2 and b3 had
+(DEF sha256: release 1.1 503f2623, 850 MHz block d12afb8f, grade 8326a790,
+256x128 d8b51298, narrow d4d3a156) and gave "SIGNOFF PASS are_top: 29
+passed", "SIGNOFF PASS are_top-base2: 30 passed", "SIGNOFF PASS
+are_top_1ghz: 30 passed" and "SIGNOFF PASS are_top_narrow: 30 passed",
+with the lock and the record passing and every own and hand-off check
+passing. The 256x128 derivative's sign-off run in it was killed by the
+kernel's out-of-memory killer after its rtl check, while the narrow
+derivative's sign-off run and the grade's hand-off views shared the
+machine, so its cell report and hand-off views failed for want of its power
+table and IR logs, and make ended with an error after 166 minutes. Its two
+targets were run again by hand in the same clone, ``make sram128-run
+SIGNOFF_FLAGS=--release`` (43 minutes) and ``make sram128-handoff``: "SIGNOFF
+PASS are_top_sram128: 30 passed", the record passing, 61,186 placed cells
+against 61,500, and every hand-off check passing
+(``runs/signoff-r10-summary.txt``).
+
+====  ===================  ========================  ==============================================
+Run   Commit               Kind                      Verdict
+====  ===================  ========================  ==============================================
+x1-4  6256f9c, scratch     trials of the derivative  the settings of run x5 chosen (``runs/mend.rst``)
+x5    7b19b35              working tree              61,186 placed cells, 8,710.1 um2
+b3    7b19b35              closing (``--record``,    SIGNOFF PASS, 29 passed
+                           the derivative)
+ci4   7b19b35              CI                        passed in 1,080 s
+r10   839a895              release (``--release``)   SIGNOFF PASS in all five; the derivative's run
+                                                     again by hand after an out-of-memory kill
+====  ===================  ========================  ==============================================
 
 Release 1.8
 -----------

@@ -911,6 +911,26 @@ command's. Each record explains its run.
      - 0
      - 8,710.1 (61,186 cells)
      - ``mend.rst``, ``signoff-b3-summary.txt``, ``cells-b3-sram128.rst``
+   * - ci4
+     - 7b19b35
+     - CI (``.ci/run`` with an empty HOME, clean clone beside the project, beside run b3): passed in 1,080 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mend.rst``
+   * - r10
+     - 839a895
+     - release 1.9's release run: ``make signoff SIGNOFF_FLAGS=--release``, clean clone beside the project, every configuration from synthesis to GDS with its own checks, sign-off, cell report and hand-off views: SIGNOFF PASS for release 1.1 (29 passed), the 850 MHz block, the grade and the narrow derivative (30 passed each, the record passing); the 256x128 derivative's run was killed by the out-of-memory killer beside the narrow derivative's run and the grade's views, and its ``make sram128-run`` and ``make sram128-handoff`` were run again by hand in the same clone: SIGNOFF PASS (30 passed); every DEF as in runs b2 and b3
+     - +56.9 (850 MHz), +2.6 (1 GHz), +56.9 (256x128), +53.2 (narrow)
+     - 0
+     - +6.1, +7.4, +6.6, +5.9
+     - 0
+     - 0
+     - 8,488.6, 8,996.7, 8,710.1, 8,647.0
+     - ``signoff-r10-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,

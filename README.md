@@ -15,52 +15,64 @@ SRAMs and one in a narrower outline.
 
 ![Routed are_top-base2 of release 1.8 (run b1's layout, which run b2 built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
 
-Release 1.8 (commit a6fddea) mends three faults of the sources that every
+Release 1.9 (commit 839a895) is release 1.8 with the 256x128 derivative
+laid out again so that it meets its goals: its placement takes release
+1.1's repair of failing paths, and its clock tree moves a macro gate that
+placement left far from its halves to the middle of their clock pins
+(`runs/mend.rst`). Its closing run b3 gave SIGNOFF PASS for that derivative
+(53.69 mW, 8,710.1 um2 and 61,186 placed cells against 54.0 mW, 8,900 um2
+and 61,500), and the release run r10, `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout at 839a895, gave SIGNOFF PASS for release
+1.1 and all four delivered configurations, with the lock, the record and
+every own and hand-off check passing; the derivative's sign-off run in it
+was killed by the out-of-memory killer and run again by hand in the same
+clone (`runs/signoff-r10-summary.txt`).
+Release 1.8 (commit a6fddea) mended three faults of the sources that every
 delivered configuration shares: a held row that a change of the mask or a
 clear let into the open round, a `CLEAR` that put the engine out of step
 with a child whose place it knew, and the crossings' handshakes after a
 reset of one side. The mend adds registers, so the four delivered
-configurations are laid out anew: the 850 MHz block (`are_top-base2`), the
-1 GHz grade with ECO 2's change in its base, and the two derivatives. Its
-closing run b2 gave SIGNOFF PASS for release 1.1, the 850 MHz block, the
-grade and the narrow derivative, with the mend's planted faults caught, and
-SIGNOFF FAIL for the 256x128 derivative, whose power (54.001 mW) and cell
-area (8,926.4 um2) are over its goals: that derivative of release 1.8 is not
-signed off (`runs/mend.rst`, `runs/signoff-b2-summary.txt`). No run with `--release`
-has been made of release 1.8 (see the open items). The
+configurations were laid out anew: the 850 MHz block (`are_top-base2`), the
+1 GHz grade with ECO 2's change in its base, and the two derivatives; its
+closing run b2 signed off all but the 256x128 derivative
+(`runs/signoff-b2-summary.txt`). The
 configurations, with their files and pictures, are described in
 [Configurations](doc/configurations.rst), and every release with its runs,
 commits and checksums in the [Release history](doc/releases.rst).
 
 ## Targets and results
 
-| Target | Limit | 850 MHz block (run b2) | 1 GHz grade (run b2) | Derivative with 256x128 SRAMs (run b2) | Derivative in the narrower outline (run b2) |
+| Target | Limit | 850 MHz block (run b2) | 1 GHz grade (run b2) | Derivative with 256x128 SRAMs (run b3) | Derivative in the narrower outline (run b2) |
 |---|---|---|---|---|---|
-| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +56.9 ps func, +769.8 ps shift | +2.6 ps func, +751.7 ps shift | +49.0 ps func, +762.3 ps shift | +53.2 ps func, +736.7 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty; goal 0 | +6.1 ps FF, +9.4 ps SS (SS with the aging derate) | +7.4 ps FF, +19.9 ps SS (SS with the aging derate) | +8.1 ps FF, +15.5 ps SS (SS with the aging derate) | +5.9 ps FF, +14.0 ps SS (SS with the aging derate) |
-| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (82 under 10 ps); the own check reads +8.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (1 under 10 ps); the own check reads +10.0 ps at FF | 0 (167 under 10 ps); the own check reads +7.1 ps at FF |
-| Core-domain skew | 80 ps | 58.4 ps SS, 41.9 ps FF by the own check, 38.0 ps by sign-off | 64.7 ps SS, 38.7 ps FF by the own check, 40.8 ps by sign-off | 72.4 ps SS, 50.2 ps FF by the own check, 41.4 ps by sign-off | 53.2 ps SS, 35.3 ps FF by the own check, 33.0 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 38.0 ps SS, 28.3 ps FF | 36.6 ps SS, 27.7 ps FF | 38.0 ps SS, 27.7 ps FF | 39.1 ps SS, 25.1 ps FF |
-| Clock trunk on M6 and M7 | 95% | 97.67% core_clk, 99.01% fab_clk | 97.39% core_clk, 98.95% fab_clk | 96.89% core_clk, 98.43% fab_clk | 97.47% core_clk, 99.33% fab_clk |
-| SLVT share of cells | 28% | 5.55% | 4.08% | 4.15% | 4.95% |
-| Static IR drop per rail | 2% | 1.32% VDD, 1.35% VSS (the block's own, to which the top's share adds) | 1.61% VDD, 1.64% VSS | 1.34% VDD, 1.52% VSS, each half at 1.5 mW | 1.33% VDD, 1.38% VSS |
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +56.9 ps func, +769.8 ps shift | +2.6 ps func, +751.7 ps shift | +56.9 ps func, +758.1 ps shift | +53.2 ps func, +736.7 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; goal 0 | +6.1 ps FF, +9.4 ps SS (SS with the aging derate) | +7.4 ps FF, +19.9 ps SS (SS with the aging derate) | +6.6 ps FF, +18.5 ps SS (SS with the aging derate) | +5.9 ps FF, +14.0 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (82 under 10 ps); the own check reads +8.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (167 under 10 ps); the own check reads +7.1 ps at FF |
+| Core-domain skew | 80 ps | 58.4 ps SS, 41.9 ps FF by the own check, 38.0 ps by sign-off | 64.7 ps SS, 38.7 ps FF by the own check, 40.8 ps by sign-off | 62.3 ps SS, 37.8 ps FF by the own check, 41.9 ps by sign-off | 53.2 ps SS, 35.3 ps FF by the own check, 33.0 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode | 40 ps | 38.0 ps SS, 28.3 ps FF | 36.6 ps SS, 27.7 ps FF | 37.7 ps SS, 27.9 ps FF | 39.1 ps SS, 25.1 ps FF |
+| Clock trunk on M6 and M7 | 95% | 97.67% core_clk, 99.01% fab_clk | 97.39% core_clk, 98.95% fab_clk | 96.61% core_clk, 98.09% fab_clk | 97.47% core_clk, 99.33% fab_clk |
+| SLVT share of cells | 28% | 5.55% | 4.08% | 5.51% | 4.95% |
+| Static IR drop per rail | 2% | 1.32% VDD, 1.35% VSS (the block's own, to which the top's share adds) | 1.61% VDD, 1.64% VSS | 1.34% VDD, 1.41% VSS, each half at 1.5 mW | 1.33% VDD, 1.38% VSS |
 | Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 | -232 |
 | Port budgets, uncertainty, derates | as the specification | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS | sdc, constrained and clocks checks PASS |
 | Outline and pins | 306.18 x 204.12 um (62,497 um2), pins fixed; the narrow derivative at most 56,247.7 um2 at the same height | release 1.1's outline, pins and M9 straps (`check-lef-base`: 0 lines outside the obstructions) | the same (`check-lef-outline` against the 850 MHz block: 0 lines outside the obstructions) | the same (`check-lef-outline`) | 275.508 x 204.12 um (56,236.7 um2); the 850 MHz block's pass-through pins and M9 strap pattern, the other pins along the shorter edges |
 | Pass-through latency | exactly 2 cycles | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies) | 2 (bench, and the gate-level check of two abutted copies); abuts the 850 MHz block in a row |
-| Data transition | 80 ps | worst 73.8 ps at SS, a pass-through hop repeater | worst 78.2 ps at SS, a pass-through hop repeater | worst 74.7 ps at SS, a pass-through hop repeater | worst 75.2 ps at SS, a repair buffer |
-| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 59,744 | 63,203, spares and ties included | 62,123, spares and ties included (over the cap) | 60,239, spares and ties included |
-| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,488.6 um2 | 8,996.7 um2, spares and ties included | 8,926.4 um2, spares and ties included; over the goal (SIGNOFF FAIL) | 8,647.0 um2, spares and ties included |
-| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.56 mW | 63.04 mW | 54.001 mW, each half at 1.5 mW; over the goal (SIGNOFF FAIL) | 52.88 mW, with release 1.1's macro addition |
-| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 spare gates and their tie cells, every kind within 22.2 um | 1,305 spare gates and their tie cells, every kind within 21.5 um | 1,155 spare gates and their tie cells, every kind within 22.8 um |
-| Wire length | reported | 730,153 um | 737,779 um | 753,949 um | 725,155 um |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | the 850 MHz block's, on the same sources |
+| Data transition | 80 ps | worst 73.8 ps at SS, a pass-through hop repeater | worst 78.2 ps at SS, a pass-through hop repeater | worst 75.8 ps at SS, a repair buffer | worst 75.2 ps at SS, a repair buffer |
+| Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 59,744 | 63,203, spares and ties included | 61,186, spares and ties included | 60,239, spares and ties included |
+| Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,488.6 um2 | 8,996.7 um2, spares and ties included | 8,710.1 um2, spares and ties included | 8,647.0 um2, spares and ties included |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.56 mW | 63.04 mW | 53.69 mW, each half at 1.5 mW | 52.88 mW, with release 1.1's macro addition |
+| Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 spare gates and their tie cells, every kind within 22.2 um | 1,305 spare gates and their tie cells, every kind within 21.3 um | 1,155 spare gates and their tie cells, every kind within 22.8 um |
+| Wire length | reported | 730,153 um | 737,779 um | 748,729 um | 725,155 um |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (run b3; the survivor is proved equivalent, `make proofs`) | the 850 MHz block's, on the same sources |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches (the 850 MHz block's) |
 | DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS | PASS |
 
-All figures are run b2's (commit c14e981, a clean checkout), but the
-mutants, which come from CI's run at commit a6fddea with the two tests
-that answered run b2's survivors. The block is one flat level; the figures
+All figures are run b2's (commit c14e981, a clean checkout) and, for the
+256x128 derivative, run b3's (commit 7b19b35, a clean checkout), but the
+mutants of the other three, which come from CI's run at commit a6fddea with
+the two tests that answered run b2's survivors; the derivative's hand-off
+checks (outline, pass-through latency) are run r10's. The release run r10
+(commit 839a895) built the same layouts byte for byte, and its record check
+found every recorded figure as these runs wrote it. The block is one flat level; the figures
 that rest on the SRAM macros are estimates (a typical timing view only, and
 power as the Liberty's plus a fixed figure per kind, the specification's
 section "Power grid").
@@ -71,9 +83,9 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 19 minutes (1,156 s) at commit a6fddea, with the closing run beside it. `make signoff` rebuilds all five configurations from a
+It took 18 minutes (1,080 s) at commit 7b19b35 (run ci4), with the derivative's closing run beside it. `make signoff` rebuilds all five configurations from a
 clean checkout to GDS with their own checks, sign-off runs, cell reports and
-hand-off views (run b2: 216 minutes); `SIGNOFF_FLAGS=--record` writes
+hand-off views (run r10: 166 minutes, and 43 more for the run that was killed); `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `--release` applies the release bars.
 [Configurations](doc/configurations.rst) says what each runs.
 
@@ -96,25 +108,23 @@ commit 477d58d and are no longer built.
 
 Closed: the mend of the three faults, with a test of the bench for each
 input that showed one, in every delivered configuration; every target of the
-table in the 850 MHz block, the grade and the narrow derivative, with
-SIGNOFF PASS and every own and hand-off check passing. Open, with the record
-that gives each cause:
+table in all four delivered configurations, with SIGNOFF PASS and every own
+and hand-off check passing (the 256x128 derivative from release 1.9 on).
+Open, with the record that gives each cause:
 
-- Release 1.8 has no release run: the sign-off command takes `--release`
-  only against a committed record, which the closing run b2 wrote, and a
-  release run, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-  at the commit that records run b2, is still to be made.
-- 256x128: not signed off. Laid out anew with the mend, it misses three of
-  its targets in run b2: power 54.00 mW against 54.0 with each half at
-  1.5 mW, cell area 8,926.4 um2 against 8,900, and 62,123 placed
-  standard cells against 61,500, so its sign-off run fails on its goals and
-  `make signoff` on its cell report. Against release 1.5's layout the repair
-  cells grew by about 900 (tracker, quad selects, ingress), a count that
-  moves with the layout (runs d7, d8, `runs/sram128.rst`); every other check
-  of its sign-off passed, its planted fault among them.
-- 256x128: worst clock pin 38.0 of 40 ps; FF hold +8.1 ps at
-  sign-off; the split first select level was not timed as a class of its
-  own (`runs/sram128.rst`).
+- `make signoff` ran out of memory once: in run r10 its second phase (the
+  two derivatives' sign-off runs beside the grade's hand-off views) took
+  more than the machine's 47 GB, the kernel killed the 256x128
+  derivative's run, and its two targets were run again by hand in the same
+  clone. The phases were left as they are (`doc/releases.rst`, release 1.9).
+- 256x128: its figures sit close to three targets: 61,186 placed cells of
+  61,500, FF hold +6.6 ps at sign-off, and its worst clock pin at 37.7 of
+  40 ps; its port input hold cells rose from 2,305 to 2,581 with the new
+  placement repair (`runs/mend.rst`, `runs/cells-b3-sram128.rst`); the split
+  first select level was not timed as a class of its own
+  (`runs/sram128.rst`). The settings' trials (runs x1 to x4) ran some
+  stages at four or six threads in a scratch copy, so only runs x5 and b3
+  repeat with the committed flow.
 - 1 GHz grade: `child_flit_valid` into the input clock gates now has
   +2.6 ps at sign-off, after the ECO round fans the enables' buffer
   chains out from their root; the change that removes the class, a flit
