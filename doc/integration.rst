@@ -504,9 +504,9 @@ Clocks and resets
 -----------------
 
 ``core_clk`` (850 MHz) and ``fab_clk`` (250 MHz) are asynchronous. Both
-resets are asynchronous at the pins and active low, each held at least 4
-cycles of its own clock, and at power-up both together for at least 4
-``fab_clk`` cycles. After a core reset the engine is disarmed until software
+resets are asynchronous at the pins and active low, ``core_rst_n`` held at
+least 4 ``core_clk`` cycles and ``fab_rst_n`` at least 4 cycles of each
+clock, and at power-up both together for at least 4 ``fab_clk`` cycles. After a core reset the engine is disarmed until software
 writes ``CTRL.ENABLE`` = 0 and then 1, as :doc:`interface` describes. In scan
 shift both clocks run at 100 MHz with ``scan_en`` high.
 

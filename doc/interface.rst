@@ -220,12 +220,23 @@ are held (their credits come back late) and then judged in the slot's next
 round, whatever ``MASK`` or ``CLEAR`` writes meanwhile.
 
 A lost child stays lost, and every round of its slot aborts with it missing,
-until a write of ``CLEAR[c]`` reaches the core. The clear acts only in the
-slots where child ``c`` is lost, and leaves its state in every other slot as
-it is. After the write the child sends nothing of those slots for 100 core
-cycles, and then starts each of them at row 0 of a round that opens after
-that. In a slot whose round was open, its rows wait until that round has
-aborted, with the child in its missing mask, and go into the next one.
+until a write of ``CLEAR[c]`` reaches the core, within 100 core cycles of the
+end of the write's data phase. The clear acts only in the slots where child
+``c`` is lost, and leaves its state in every other slot as it is. The rule
+for the cleared child and its software:
+
+* In each slot where child ``c`` is lost, no round may open from the write of
+  ``CLEAR`` until 100 core cycles after its data phase: the slot's other
+  members start no new round of it in that time, and child ``c`` sends
+  nothing of it.
+* After that, child ``c`` and the other members start the slot's next round
+  at row 0.
+
+A round of the slot that is open at the write still aborts with child ``c``
+in its missing mask, and the rows of the next round wait until it has. The
+cycle in which the clear reaches the core shows at no port, and a round that
+opens within the 100 cycles expects child ``c`` only if the clear came first,
+so such a round can sum rows of two rounds of the child.
 
 ``TIMEOUT`` = 1 is shorter than the engine's own latency: a round can then
 abort at the edge before it becomes READY, with an empty missing mask. At
@@ -280,7 +291,8 @@ Minimum reset lengths and restart
 ---------------------------------
 
 ``core_rst_n`` must stay low for at least 4 ``core_clk`` cycles and
-``fab_rst_n`` for at least 4 ``fab_clk`` cycles, with both clocks running. At
+``fab_rst_n`` for at least 4 ``fab_clk`` cycles and at least 4 ``core_clk``
+cycles, at any ratio of the two clocks, with both clocks running. At
 power-up both are asserted together and released only after both have been
 low for 4 ``fab_clk`` cycles. If ``core_rst_n`` is first sampled low at
 ``core_clk`` edge ``e0`` and high again at edge ``e1``, ``child_credit`` and

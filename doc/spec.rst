@@ -340,6 +340,9 @@ engine.
 
 Third, the parent accepts every transfer within a bounded time.
 
+A child that ``CLEAR`` brings back follows one more rule, with its software
+and the slot's other members, which `Configuration and status`_ gives.
+
 
 Model check of the round rules
 ------------------------------
@@ -417,19 +420,34 @@ round. In each slot where the child is lost, it is no longer lost, and
   until the slot is IDLE,
 * anywhere else it goes to position 0, not late or bad.
 
-A cleared child must send nothing of those slots until the clear has reached
-the core (within 100 core cycles of the write), and then start each of them
-at row 0 of a round that opens after that. In a slot that was in FILL, this is
-the round after the open one, which aborts with the child missing. In a slot
-where it acts, a clear wins over a row update of the same cycle, which is
-lost. Elsewhere that update takes effect.
+The clear reaches the core within 100 core cycles of the end of the write's
+data phase, in a cycle that no port shows. A round of the slot that opens
+before that cycle does not expect the child, and one that opens after it
+does, and the link carries no round number by which the engine could tell
+which round a row 0 of the child belongs to. So a clear needs the slot to be
+quiet, and the rule for a cleared child ``c`` and its software is:
+
+* In each slot where child ``c`` is lost, no round may open from the write of
+  ``CLEAR`` until 100 core cycles after its data phase: the slot's other
+  members start no new round of it in that time, and child ``c`` sends
+  nothing of it.
+* After that, child ``c`` and the other members start the slot's next round
+  at row 0.
+
+A round of the slot that is open at the write still aborts with the child in
+its missing mask, whether the clear reaches the core before the abort or
+after it, and the rows of the next round wait until it has. A round that
+opens within the 100 cycles can sum rows of two rounds of the child, whichever
+round it starts with. In a slot where it acts, a clear wins over a row update
+of the same cycle, which is lost. Elsewhere that update takes effect.
 
 Status crosses back the same way, as a snapshot of the core's counters and
 flags that is renewed at least every 100 core cycles, so a read shows the state of
 a recent moment, not of the read cycle.
 
 Both handshakes work at any ratio and phase of the two clocks, a fabric clock
-divided from the core clock included. The bounds of 100 core cycles hold for a
+divided from the core clock included, and so does a fabric reset that lasts
+at least 4 cycles of each clock (see `Minimum reset lengths`_). The bounds of 100 core cycles hold for a
 fabric clock from a quarter of the core clock (212.5 MHz) up to 250 MHz. The
 lower end is what the testbench's crossing run shows, not a derived figure.
 
@@ -501,7 +519,9 @@ A fabric reset alone does not disarm the core.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 4 cycles of its own clock. The reset
+The core reset must stay low for at least 4 core cycles and the fabric reset
+for at least 4 cycles of each clock, since the fabric reset also enters the
+core domain (see below). The reset
 synchronizer needs two edges to pass the assertion, one more if its first
 stage samples the falling pin as it changes, and one edge of asserted internal
 reset clears every register in the domain, since all resets are synchronous and
@@ -516,9 +536,16 @@ never taken. A core reset therefore leaves both handshakes running. The
 status crossing goes on carrying snapshots, now of the core's reset values,
 and the core's copy of the configuration ignores the words that it captures
 while in reset and takes the next one. At a fabric reset, which lasts at
-least 4 fabric cycles, the core side enters reset within three core edges of
-the pin and the fabric side within three fabric edges, so the two resets
-overlap, and neither side loads a word while in reset. The held data
+least 4 cycles of each clock, the core side enters reset within three core
+edges of the pin and the fabric side within three fabric edges, so each side
+enters while the pin is still low and leaves only after it has risen. The two
+resets therefore overlap at every ratio of the clocks, either side may enter
+first, and neither side loads a word while in reset. A fabric reset of 4
+fabric cycles that is shorter than 4 core cycles, possible only with a fabric
+clock faster than the core clock, can let the fabric side leave its reset
+before the core side enters it, which this argument does not cover. The
+crossings' assertions in the RTL are off from the first side's entry to the
+last side's exit. The held data
 registers have no reset and change only at a load, so a capture always takes
 a word that has stood still since its request was first sampled. A transfer
 that the reset cut short is repeated with the next word. The crossings'

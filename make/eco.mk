@@ -6,12 +6,13 @@ ECO_DIR ?= $(BUILD)/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_JSON := eco/design.json
 # The changes of the RTL, the bench and the reference model, applied in this order to a copy of the release:
-# ECO 1's, then the mend's (held rows, CLEAR, and the crossings' resets). ECO_RTL_PATCH= leaves the release's
-# counters in the copy; MEND_FAULT names one of the mend's faults (mend/fault_*.patch), applied last, for the
-# sign-off's planted faults.
+# ECO 1's, then the mend's (held rows, CLEAR, and the crossings' resets), then the second mend's (the crossings'
+# checks at a fabric reset, and the bench's tests of a cleared child's rule and of fabric resets with a fast
+# fabric clock). ECO_RTL_PATCH= leaves the release's counters in the copy; MEND_FAULT names one of the mends'
+# faults (mend/fault_*.patch), applied last, for the sign-off's planted faults.
 ECO_RTL_PATCH ?= eco/rtl.patch
 MEND_FAULT ?=
-MEND_PATCHES := mend/rtl.patch mend/tb.patch mend/model.patch $(MEND_FAULT)
+MEND_PATCHES := mend/rtl.patch mend/tb.patch mend/model.patch mend/rtl2.patch mend/tb2.patch $(MEND_FAULT)
 ECO_PATCHES ?= $(ECO_RTL_PATCH) eco/tb.patch eco/model.patch $(MEND_PATCHES)
 ECO_COPIED := $(shell git ls-files rtl tb model tests/cases 2>/dev/null)
 

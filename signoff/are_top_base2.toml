@@ -11,8 +11,8 @@ synth = "build/base2/synth/are_top.v"
 def = "build/base2/flow/final.def"
 gds = "build/base2/flow/final.gds"
 
-# Faults of the mend: each takes one of its three fixes out of the sources and must fail the run of the bench
-# that holds that fix's tests
+# Faults of the mends: each takes one of their fixes out of the sources and must fail the run of the bench that
+# holds that fix's tests
 
 [[fault]]
 name = "held_rows_judged_again"
@@ -27,4 +27,9 @@ fails = "bench:run/test=timeout"
 [[fault]]
 name = "crossings_reset_with_the_core"
 build = "make eco-src MEND_FAULT=mend/fault_cross.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "crossing_checks_off_by_own_side_only"
+build = "make eco-src MEND_FAULT=mend/fault_checks.patch"
 fails = "bench:run/test=resets"
