@@ -22,7 +22,10 @@ patches under ``build/``:
   (``rtl/``, ``tb/``, ``model/``, ``tests/cases``) to ``build/eco1/src`` and
   applies ECO 1's patches (``eco/``: saturating ``ABORTS`` and ``LATE``) and
   then the mend's (``mend/``: held rows, ``CLEAR`` and the crossings'
-  resets). ``eco/design.json`` describes that copy.
+  resets) and the second mend's (``mend/rtl2.patch`` and
+  ``mend/tb2.patch``: the crossings' checks at a fabric reset, and the
+  bench's tests of a cleared child's rule and of fabric resets with a fast
+  fabric clock). ``eco/design.json`` describes that copy.
 - ``make eco2-src`` copies that copy to ``build/eco2/src`` and applies ECO
   2's patches (``eco2/``: a ``TIMEOUT`` of 1 acts as 2 in the 1 GHz grade)
   and ``mend/eco2_tb.patch``. ``eco2/design.json`` describes it, with the
@@ -31,9 +34,10 @@ patches under ``build/``:
   applies the derivative's wrapper patch.
 
 ``MEND_FAULT=mend/fault_held.patch`` (or ``fault_clear.patch``,
-``fault_cross.patch``) takes one of the mend's fixes out of ECO 1's copy
-again, for the sign-off's planted faults. The mend's record is
-``runs/mend.rst``.
+``fault_cross.patch``, ``fault_checks.patch``) takes one of the mends'
+fixes out of ECO 1's copy again, for the sign-off's planted faults. The
+mends' records are ``runs/mend.rst`` and ``runs/rejoin.rst``; the second
+mend changes no netlist, so the layouts are release 1.9's.
 
 Release 1.1 at 850 MHz
 ----------------------

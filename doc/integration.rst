@@ -372,6 +372,28 @@ shift  SS      +762.4       +36.2
 shift  FF      +890.0       +11.2
 =====  ======  ===========  ==========
 
+Release 1.10: rules for a cleared child and for a fabric reset
+--------------------------------------------------------------
+
+Release 1.10 changes no view: synthesis of its sources gives release 1.9's
+netlists byte for byte, since it changes only the crossings' assertions,
+which are simulation only, comments and the testbench. What the switch top
+and its software must now keep to:
+
+================  ============================================================
+Item              Release 1.10 against release 1.9
+================  ============================================================
+``CLEAR[c]``      in each slot where child ``c`` is lost, no round may open
+                  from the write until 100 core cycles after its data phase:
+                  the slot's other members start no new round of it and
+                  child ``c`` sends nothing of it; then all of them start the
+                  slot's next round at row 0 (:doc:`interface`, "Slot rounds
+                  as seen at the ports")
+``fab_rst_n``     low for at least 4 ``fab_clk`` cycles and at least 4
+                  ``core_clk`` cycles; at ``fab_clk`` of 250 MHz or slower
+                  the first bound is the longer
+================  ============================================================
+
 Views
 -----
 

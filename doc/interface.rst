@@ -232,11 +232,12 @@ for the cleared child and its software:
 * After that, child ``c`` and the other members start the slot's next round
   at row 0.
 
-A round of the slot that is open at the write still aborts with child ``c``
-in its missing mask, and the rows of the next round wait until it has. The
-cycle in which the clear reaches the core shows at no port, and a round that
-opens within the 100 cycles expects child ``c`` only if the clear came first,
-so such a round can sum rows of two rounds of the child.
+A round of the slot that is open at the write, with child ``c`` among its
+members, still aborts with child ``c`` in its missing mask, and the rows of
+the next round wait until it has. The cycle in which the clear reaches the
+core shows at no port, and a round that opens within the 100 cycles expects
+child ``c`` only if the clear came first, so such a round can sum rows of
+two rounds of the child.
 
 ``TIMEOUT`` = 1 is shorter than the engine's own latency: a round can then
 abort at the edge before it becomes READY, with an empty missing mask. At

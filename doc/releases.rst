@@ -1,8 +1,8 @@
 Release history
 ===============
 
-Ten releases of ``are_top`` have been made. Releases 1.0 to 1.7 and 1.9
-are each a commit whose release run, ``make signoff
+Eleven releases of ``are_top`` have been made. Releases 1.0 to 1.7, 1.9
+and 1.10 are each a commit whose release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout beside the project, gave
 SIGNOFF PASS with the lock and the record passing, and whose own checks and
 integration checks passed in the same run. Release 1.8's closing run,
@@ -14,12 +14,17 @@ derivative with 256x128 ingress SRAMs, and release 1.6 the derivative in a
 narrower outline. Release 1.7 changes documents, records and the way the
 flow's settings and make targets are written, and no layout. Release 1.8
 mends three faults of the sources and lays out every delivered
-configuration anew, and release 1.9, the current one, lays out the 256x128
-derivative again so that it meets its goals.
+configuration anew, release 1.9 lays out the 256x128 derivative again so
+that it meets its goals, and release 1.10, the current one, mends two more
+faults of the sources with no change of any netlist.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.10     029498a  r11          none (r10's   release 1.9 with one rule for a cleared
+                               record)         child and the crossings' checks at a
+                                               fabric reset, the same netlists (below
+                                               and ``runs/rejoin.rst``)
 1.9      839a895  r10          b3 (7b19b35)  release 1.8 with the 256x128 derivative
                                                laid out again to its goals (below and
                                                ``runs/mend.rst``)
@@ -161,6 +166,63 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.10
+------------
+
+Release 1.10 is release 1.9 with a second mend of two faults that every
+delivered configuration shares (``runs/rejoin.rst``):
+
+- A clear reaches the core within 100 core cycles of the write, in a cycle
+  that no port shows, and a round of the slot that another member opened in
+  that time expected the cleared child or not by that cycle, so a child that
+  followed release 1.9's rule could have its rows of two rounds summed. The
+  link carries no round number, so the engine cannot decide this; the
+  specification and the interface now give one rule, under which the
+  engine, unchanged, sums no two rounds: in each slot where the child is
+  lost no round opens from the write until 100 core cycles after it, and
+  then all members start the slot's next round at row 0.
+- The crossings' assertions were off only while their own side was in the
+  fabric reset, and fired when a fabric clock faster than the core clock put
+  the fabric side in reset first. They are now off while either side is in
+  it, and a fabric reset must last at least 4 cycles of each clock, so that
+  the two sides' resets overlap at every ratio of the clocks.
+
+The second mend is a patch set after the first (``mend/rtl2.patch``,
+``mend/tb2.patch``). The bench gains ``clear_rejoin``, the test of the
+cleared child's rule that replaces the two inputs that the rule now forbids,
+and ``fabric_reset_fast``, which fails on release 1.9's RTL and passes with
+the mend; the 850 MHz block's sign-off gains the planted fault
+``mend/fault_checks.patch``. The assertions are simulation only, and
+synthesis of the mended copies gave release 1.9's netlists byte for byte,
+so no configuration is laid out for it and the record of runs b2 and b3
+stands. ``make ci`` in the working tree with the patches of 029498a (run
+j2) passed, with the mutant and coverage figures of run ci3, and CI's run
+ci5 at 029498a (clean clone, empty HOME) passed in 1,210 s.
+
+Release 1.10 is commit 029498a. Its release run r11, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout beside the project at
+029498a (184 minutes, with CI's run ci5 beside it for 20 of them), built every
+layout as runs b2, b3 and r10 had (DEF sha256: release 1.1 503f2623, 850
+MHz block d12afb8f, grade 8326a790, 256x128 d8b51298, narrow d4d3a156) and
+gave "SIGNOFF PASS are_top: 29 passed", "SIGNOFF PASS are_top-base2: 30
+passed", "SIGNOFF PASS are_top_1ghz: 30 passed", "SIGNOFF PASS
+are_top_narrow: 30 passed" and "SIGNOFF PASS are_top_sram128: 30 passed",
+with the lock and the record passing, the 850 MHz block's four planted
+faults caught, and every own and hand-off check passing
+(``runs/signoff-r11-summary.txt``).
+
+====  ===================  ========================  ==============================================
+Run   Commit               Kind                      Verdict
+====  ===================  ========================  ==============================================
+j1    3d7f376, scratch     bench, before and after   ``fabric_reset_fast`` fails before the mend and
+                           the mend                  passes after it; ``clear_rejoin`` passes on
+                                                     both and fails with a planted fault
+j2    029498a's patches,   ``make ci``               passed, synthesis as release 1.9's
+      working tree
+ci5   029498a              CI                        passed in 1,210 s
+r11   029498a              release (``--release``)   SIGNOFF PASS in all five, every DEF as in r10
+====  ===================  ========================  ==============================================
 
 Release 1.9
 -----------

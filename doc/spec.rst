@@ -434,12 +434,13 @@ quiet, and the rule for a cleared child ``c`` and its software is:
 * After that, child ``c`` and the other members start the slot's next round
   at row 0.
 
-A round of the slot that is open at the write still aborts with the child in
-its missing mask, whether the clear reaches the core before the abort or
-after it, and the rows of the next round wait until it has. A round that
-opens within the 100 cycles can sum rows of two rounds of the child, whichever
-round it starts with. In a slot where it acts, a clear wins over a row update
-of the same cycle, which is lost. Elsewhere that update takes effect.
+A round of the slot that is open at the write, with the child among its
+members, still aborts with the child in its missing mask, whether the clear
+reaches the core before the abort or after it, and the rows of the next
+round wait until it has. A round that opens within the 100 cycles can sum
+rows of two rounds of the child, whichever round it starts with. In a slot
+where it acts, a clear wins over a row update of the same cycle, which is
+lost. Elsewhere that update takes effect.
 
 Status crosses back the same way, as a snapshot of the core's counters and
 flags that is renewed at least every 100 core cycles, so a read shows the state of
@@ -1887,3 +1888,8 @@ floorplan and the 850 MHz block's abstract is compared with its abstract.
 The 850 MHz block has no spare cells, as release 1.2 had none, and with ECO
 1's change and the mend its synthesis has 37,025 cells against release
 1.1's 36,451 (run b1).
+
+The second mend (release 1.10) changes the crossings' assertions, which are
+simulation only, and the rule for a cleared child (section "Configuration
+and status"). Synthesis of its sources gives the netlists of release 1.9
+byte for byte, so no configuration is laid out for it.

@@ -931,6 +931,46 @@ command's. Each record explains its run.
      - 0
      - 8,488.6, 8,996.7, 8,710.1, 8,647.0
      - ``signoff-r10-summary.txt``
+   * - j1
+     - 3d7f376 and the second mend, scratch
+     - the bench's ``clear_rejoin`` and ``fabric_reset_fast`` built with Verilator on release 1.9's RTL, on the mend's, and with the planted faults ``mend/fault_clear.patch`` and ``mend/fault_checks.patch``: ``fabric_reset_fast`` fails before the mend and passes after it, ``clear_rejoin`` passes on both and fails with the fault; the 12 runs of the 850 MHz block's bench pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rejoin.rst``
+   * - j2
+     - working tree with 029498a's patches
+     - ``make ci`` in the working tree: the design, bench, coverage and mutant checks of every configuration with the new tests (30 of 30, 19 of 20 mutants; 100% lines, 99.5% branches), and synthesis of every configuration byte for byte as release 1.9's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rejoin.rst``
+   * - ci5
+     - 029498a
+     - CI's ``.ci/run`` from a clean clone with an empty HOME, beside the release run r11: passed in 1,210 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rejoin.rst``
+   * - r11
+     - 029498a
+     - release 1.10's release run: ``make signoff SIGNOFF_FLAGS=--release``, clean clone beside the project, every configuration from synthesis to GDS with its own checks, sign-off, cell report and hand-off views (184 minutes): SIGNOFF PASS for release 1.1 (29 passed), the 850 MHz block, the grade and both derivatives (30 passed each, the record passing, the 850 MHz block's four planted faults caught); every DEF as in runs b2, b3 and r10
+     - +56.9 (850 MHz), +2.6 (1 GHz), +56.9 (256x128), +53.2 (narrow)
+     - 0
+     - +6.1, +7.4, +6.6, +5.9
+     - 0
+     - 0
+     - 8,488.6, 8,996.7, 8,710.1, 8,647.0
+     - ``signoff-r11-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,

@@ -15,18 +15,29 @@ SRAMs and one in a narrower outline.
 
 ![Routed are_top-base2 of release 1.8 (run b1's layout, which run b2 built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
 
-Release 1.9 (commit 839a895) is release 1.8 with the 256x128 derivative
-laid out again so that it meets its goals: its placement takes release
-1.1's repair of failing paths, and its clock tree moves a macro gate that
-placement left far from its halves to the middle of their clock pins
-(`runs/mend.rst`). Its closing run b3 gave SIGNOFF PASS for that derivative
-(53.69 mW, 8,710.1 um2 and 61,186 placed cells against 54.0 mW, 8,900 um2
-and 61,500), and the release run r10, `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout at 839a895, gave SIGNOFF PASS for release
-1.1 and all four delivered configurations, with the lock, the record and
-every own and hand-off check passing; the derivative's sign-off run in it
-was killed by the out-of-memory killer and run again by hand in the same
-clone (`runs/signoff-r10-summary.txt`).
+Release 1.10 (commit 029498a) mends two more faults that every delivered
+configuration shares, and changes no netlist (`runs/rejoin.rst`). A clear
+reaches the core in a cycle that no port shows, and a round that another
+member opened meanwhile expected the cleared child or not by that cycle, so
+two rounds could be summed: the specification and the interface now give
+one rule for a cleared child and its software (in each slot where the child
+is lost no round opens from the write of `CLEAR` until 100 core cycles after
+it, and then all members start the slot's next round at row 0), under which
+the engine, unchanged, sums no two rounds. The crossings' assertions fired
+at a fabric reset with a fabric clock faster than the core clock: they are
+now off while either side is in the fabric reset, and a fabric reset must
+last at least 4 cycles of each clock, so that the two sides' resets overlap
+at every ratio. The bench has a test of each (`clear_rejoin`,
+`fabric_reset_fast`). Synthesis gives release 1.9's netlists byte for byte,
+so every layout and figure is release 1.9's, and the release run r11, `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout at 029498a, built
+every DEF byte for byte as release 1.9 and gave SIGNOFF PASS for release 1.1
+and all four delivered configurations, with the lock, the record, the
+planted faults (the new one among them) and every own and hand-off check
+passing (`runs/signoff-r11-summary.txt`).
+Release 1.9 (commit 839a895) laid out the 256x128 derivative again so that
+it meets its goals (`runs/mend.rst`), with SIGNOFF PASS in its closing run
+b3 and in the release run r10.
 Release 1.8 (commit a6fddea) mended three faults of the sources that every
 delivered configuration shares: a held row that a change of the mask or a
 clear let into the open round, a `CLEAR` that put the engine out of step
@@ -70,9 +81,10 @@ All figures are run b2's (commit c14e981, a clean checkout) and, for the
 256x128 derivative, run b3's (commit 7b19b35, a clean checkout), but the
 mutants of the other three, which come from CI's run at commit a6fddea with
 the two tests that answered run b2's survivors; the derivative's hand-off
-checks (outline, pass-through latency) are run r10's. The release run r10
-(commit 839a895) built the same layouts byte for byte, and its record check
-found every recorded figure as these runs wrote it. The block is one flat level; the figures
+checks (outline, pass-through latency) are run r10's. The release runs r10
+(commit 839a895) and r11 (commit 029498a, release 1.10) built the same
+layouts byte for byte, and their record checks found every recorded figure
+as these runs wrote it. The block is one flat level; the figures
 that rest on the SRAM macros are estimates (a typical timing view only, and
 power as the Liberty's plus a fixed figure per kind, the specification's
 section "Power grid").
@@ -83,9 +95,9 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 18 minutes (1,080 s) at commit 7b19b35 (run ci4), with the derivative's closing run beside it. `make signoff` rebuilds all five configurations from a
+It took 20 minutes (1,210 s) at commit 029498a (run ci5), with the release run r11 beside it. `make signoff` rebuilds all five configurations from a
 clean checkout to GDS with their own checks, sign-off runs, cell reports and
-hand-off views (run r10: 166 minutes, and 43 more for the run that was killed); `SIGNOFF_FLAGS=--record` writes
+hand-off views (run r11: 184 minutes, with CI's run beside it for 20 of them; run r10: 166 minutes, and 43 more for a run that was killed); `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `--release` applies the release bars.
 [Configurations](doc/configurations.rst) says what each runs.
 
@@ -107,16 +119,36 @@ commit 477d58d and are no longer built.
 ## Closed and open
 
 Closed: the mend of the three faults, with a test of the bench for each
-input that showed one, in every delivered configuration; every target of the
+input that showed one, in every delivered configuration; the second mend
+(release 1.10), with one rule for a cleared child in the specification and
+the interface and its test `clear_rejoin` in place of the two inputs that
+the rule forbids, and the crossings' checks at a fabric reset with the test
+`fabric_reset_fast`, which fails on release 1.9's RTL; every target of the
 table in all four delivered configurations, with SIGNOFF PASS and every own
 and hand-off check passing (the 256x128 derivative from release 1.9 on).
 Open, with the record that gives each cause:
+
+- The rule for a cleared child is one that the engine cannot enforce: the
+  slot's other members must start no round of it from the write of `CLEAR`
+  until 100 core cycles after it, which software has to arrange with them.
+  A round opened in that time can still sum rows of two rounds of the child
+  (the specification's section "Configuration and status"). Under the rule
+  the engine did not change, so `clear_rejoin` passes on release 1.9's RTL
+  too; its check was seen to fail through the planted fault of the earlier
+  mend's clear (`runs/rejoin.rst`).
+- A fabric reset shorter than 4 core cycles, possible only with a fabric
+  clock faster than the core clock, is outside the documents, since the
+  fabric side may then leave its reset before the core side enters it; the
+  behavior of the crossings in that case was not argued, and the bench does
+  not run it (`runs/rejoin.rst`).
 
 - `make signoff` ran out of memory once: in run r10 its second phase (the
   two derivatives' sign-off runs beside the grade's hand-off views) took
   more than the machine's 47 GB, the kernel killed the 256x128
   derivative's run, and its two targets were run again by hand in the same
-  clone. The phases were left as they are (`doc/releases.rst`, release 1.9).
+  clone. Run r11 went through without it, with up to 42 GB in use seen in
+  that phase. The phases were left as they are (`doc/releases.rst`,
+  release 1.9).
 - 256x128: its figures sit close to three targets: 61,186 placed cells of
   61,500, FF hold +6.6 ps at sign-off, and its worst clock pin at 37.7 of
   40 ps; its port input hold cells rose from 2,305 to 2,581 with the new
@@ -140,10 +172,11 @@ Open, with the record that gives each cause:
   run again in its sign-off only (`runs/narrow.rst`).
 - The mend: `status_reset` sees the crossings' fault only through the
   assertions in the RTL, since a zero-delay simulation shows nothing at the
-  ports, and those assertions fire within the first 3 ns of a run from a
-  random state for some seeds (3, 9, 10 and 11 of Verilator's), before the
-  resets have acted; `held_ahead` also passes with the clear's fix alone
-  (`runs/mend.rst`).
+  ports, and those assertions fire within the first nanoseconds of a run
+  from a random state for some seeds, before the resets have acted: for
+  seed 9 of Verilator's 1 to 12 (`a_config_one_transfer`), where before the
+  second mend seeds 3, 10 and 11 fired too (`runs/rejoin.rst`); `held_ahead`
+  also passes with the clear's fix alone (`runs/mend.rst`).
 - Flow: the flow's own equivalence check proves only the placed netlist, so
   the repeater tree fault of detailed placement that run b1 met was found by
   sign-off's check of the routed netlist (`runs/mend.rst`).
