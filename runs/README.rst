@@ -971,6 +971,16 @@ command's. Each record explains its run.
      - 0
      - 8,488.6, 8,996.7, 8,710.1, 8,647.0
      - ``signoff-r11-summary.txt``
+   * - ci6
+     - 4b50ce2
+     - CI's ``.ci/run`` from a clean clone with an empty HOME, alone: passed in 977 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rejoin.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,

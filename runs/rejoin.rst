@@ -205,3 +205,6 @@ second mend's among them, and every own and hand-off check passed
 use in the phase with the derivatives' sign-off runs beside the grade's
 hand-off views (seen at 23:22, just after CI's run ci5, which ran beside it
 from 22:58 to 23:18, had ended); no process was killed.
+
+CI's run ci6 at 4b50ce2, which adds only this record and the documents to
+029498a, passed in 977 s from a clean clone with an empty HOME.

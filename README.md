@@ -95,7 +95,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 20 minutes (1,210 s) at commit 029498a (run ci5), with the release run r11 beside it. `make signoff` rebuilds all five configurations from a
+It took 16 minutes (977 s) at commit 4b50ce2 (run ci6), and 20 minutes (1,210 s) at 029498a with the release run r11 beside it (run ci5). `make signoff` rebuilds all five configurations from a
 clean checkout to GDS with their own checks, sign-off runs, cell reports and
 hand-off views (run r11: 184 minutes, with CI's run beside it for 20 of them; run r10: 166 minutes, and 43 more for a run that was killed); `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `--release` applies the release bars.
