@@ -10,9 +10,9 @@ BASE2_CELL_LIMIT := 60000
 BASE2_PIN_SOURCE := $(FLOW_DIR)/2_floorplan.def
 
 # Every flow, check and hand-off target runs in a make of its own with the layout's folders and ECO 1's design
-# description and sources. The hand-off views of the 850 MHz block come from this layout, in the release's folder.
+# description and sources, and with the clock slew mend after the ECO round (flow/clock_mend.tcl). The hand-off views of the 850 MHz block come from this layout, in the release's folder.
 base2_make = $(MAKE) --no-print-directory DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(BASE2_DIR)/synth \
-  FLOW_DIR=$(BASE2_DIR)/flow PIN_SOURCE=$(BASE2_PIN_SOURCE) SIGNOFF_CONFIG=$(BASE2_CONFIG) \
+  FLOW_DIR=$(BASE2_DIR)/flow CLOCK_MEND=1 PIN_SOURCE=$(BASE2_PIN_SOURCE) SIGNOFF_CONFIG=$(BASE2_CONFIG) \
   CHECKS_DIR=$(BASE2_CHECKS_DIR) CELL_LIMIT=$(BASE2_CELL_LIMIT) CELL_POWER=$(BASE2_SIGNOFF)/power/instances.tsv \
   HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SOURCE=$(BASE2_DIR)/flow HANDOFF_SIGNOFF=$(BASE2_SIGNOFF)
 

@@ -53,10 +53,10 @@ cell-report: $(CHECKS_LAYOUT) scripts/report_cell_classes.tcl
 	$(call run_check,scripts/report_cell_classes.tcl,$(CHECK_LOGS)/cell_classes.log,\
 	  $(check_env) CELL_POWER=$(CELL_POWER) CELL_REPORT=$(CELL_REPORT) CELL_LIMIT=$(CELL_LIMIT))
 
-# Parasitics of the final layout
-$(CHECK_SPEF): $(CHECKS_LAYOUT) scripts/extract_layout.tcl $(LAYOUT_CHECK_SCRIPTS)
+# Parasitics of the final layout, with the vias priced, by the open extractor from the DEF
+$(CHECK_SPEF): $(CHECKS_LAYOUT) scripts/extract_layout.tcl scripts/via_resistance.tcl $(LAYOUT_CHECK_SCRIPTS)
 	mkdir -p $(CHECK_LOGS)
-	$(check_env) CHECK_SPEF=$@ $(call layout,scripts/extract_layout.tcl,$(CHECK_LOGS)/extract.log)
+	$(flow_env) CHECK_LAYOUT=$(CHECKS_DEF) CHECK_SPEF=$@ $(call open_layout,scripts/extract_layout.tcl,$(CHECK_LOGS)/extract.log)
 
 # Clock slew at every tree pin, by mode and corner, and core clock skew by corner
 check-slew: $(addprefix check-slew-,$(SLEW_RUNS))

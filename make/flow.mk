@@ -2,6 +2,9 @@
 
 include tools/tools.mk
 
+# $(call open_layout,SCRIPT,LOG): one session of the open OpenROAD, for the extraction that prices the vias
+open_layout = openroad -exit -no_splash -threads $(FLOW_THREADS) $(1) > $(2) 2>&1
+
 DESIGN_JSON ?= design.json
 FLOW_DIR ?= build/flow
 SYNTH_DIR ?= build/synth
@@ -22,6 +25,10 @@ PIN_SOURCE ?=
 PIN_REFERENCE ?=
 SPARES ?=
 DETAIL_START = $(if $(SPARES),5_spares,5_place)
+# 1 adds the clock slew mend (flow/clock_mend.tcl) after the ECO round, as the last stage; empty leaves the ECO
+# round last
+CLOCK_MEND ?=
+LAST_STAGE = $(if $(CLOCK_MEND),12_clock,11_eco)
 
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON) $(1)))
 DESIGN_TOP := $(call design_key,top)
@@ -123,7 +130,7 @@ $(FLOW_DIR)/keys/final.key: $(FLOW_DIR)/9_route.odb flow/final.tcl $(FLOW_SCRIPT
 	@$(call content_key,$(filter-out flow-stamp,$^))
 $(FLOW_DIR)/keys/eco.key: $(FLOW_DIR)/10_final.odb flow/eco.tcl tools/route_first.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS) flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^),$(ROUTE_THREADS))
-$(FLOW_DIR)/keys/gds.key: $(FLOW_DIR)/11_eco.odb scripts/merge_gds.py flow-stamp
+$(FLOW_DIR)/keys/gds.key: $(FLOW_DIR)/$(LAST_STAGE).odb scripts/merge_gds.py flow-stamp
 	@$(call content_key,$(filter-out flow-stamp,$^),$(PLATFORM_DIR))
 
 $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/keys/cts.key
@@ -136,8 +143,26 @@ $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/keys/final.key
 $(FLOW_DIR)/11_eco.odb: private FLOW_THREADS = $(ROUTE_THREADS)
 $(FLOW_DIR)/11_eco.odb: $(FLOW_DIR)/keys/eco.key
 	$(flow_env) $(call layout,flow/eco.tcl,$(FLOW_DIR)/logs/11_eco.log)
+
+# Clock slew mend: parasitics of the ECO round's layout with the vias priced, by the open extractor, then the
+# stage that routes again the clock nets over the limit
+$(FLOW_DIR)/keys/eco_vias.key: $(FLOW_DIR)/11_eco.odb scripts/extract_layout.tcl scripts/via_resistance.tcl \
+  $(LAYOUT_CHECK_SCRIPTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^))
+$(FLOW_DIR)/11_eco_vias.spef: $(FLOW_DIR)/keys/eco_vias.key
+	$(flow_env) CHECK_LAYOUT=$(FLOW_DIR)/11_eco.def CHECK_SPEF=$@ \
+	  $(call open_layout,scripts/extract_layout.tcl,$(FLOW_DIR)/logs/11_eco_vias.log)
+$(FLOW_DIR)/keys/clock.key: $(FLOW_DIR)/11_eco.odb $(FLOW_DIR)/11_eco_vias.spef flow/clock_mend.tcl \
+  scripts/timing_session.tcl scripts/clock_tree_pins.tcl tools/route_first.tcl $(LAYOUT_CHECK_SCRIPTS) $(FLOW_SCRIPTS) \
+  $(CONSTRAINTS) flow-stamp
+	@$(call content_key,$(filter-out flow-stamp,$^),$(ROUTE_THREADS))
+$(FLOW_DIR)/12_clock.odb: private FLOW_THREADS = $(ROUTE_THREADS)
+$(FLOW_DIR)/12_clock.odb: $(FLOW_DIR)/keys/clock.key
+	$(flow_env) CHECK_LAYOUT=$(FLOW_DIR)/11_eco.odb CHECK_SPEF=$(FLOW_DIR)/11_eco_vias.spef CHECK_MODE=func \
+	  CHECK_CORNER=SS $(call layout,flow/clock_mend.tcl,$(FLOW_DIR)/logs/12_clock.log)
+
 # The final database, DEF and netlist come out of the stage that writes each layout's last database
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/11_eco.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v: $(FLOW_DIR)/$(LAST_STAGE).odb ;
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/keys/gds.key
 	$(LAYOUT_PYTHON) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --platform $(PLATFORM_DIR) \
 	  --macros "$(call design_key,macros)" --out $@ > $(FLOW_DIR)/logs/final_gds.log 2>&1
@@ -156,5 +181,5 @@ flow-early: $(FLOW_DIR)/6_detail.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/keys $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/equiv $(FLOW_DIR)/early \
-	  $(FLOW_DIR)/[2-9]_*.odb $(FLOW_DIR)/[2-9]_*.def $(FLOW_DIR)/1[01]_*.odb $(FLOW_DIR)/1[01]_*.def \
+	  $(FLOW_DIR)/[2-9]_*.odb $(FLOW_DIR)/[2-9]_*.def $(FLOW_DIR)/1[012]_*.odb $(FLOW_DIR)/1[012]_*.def \
 	  $(FLOW_DIR)/5_place.v $(FLOW_DIR)/10_final.v $(FLOW_DIR)/*.spef $(FLOW_DIR)/final.* $(SYNTH_DIR)

@@ -26,15 +26,15 @@ are_top-base2,core_area_um2,59880.1
 are_top-base2,die_area_um2,62497.5
 are_top-base2,excepted_endpoints,548
 are_top-base2,exceptions,14
-are_top-base2,hold_slack_ns,0.006061
+are_top-base2,hold_slack_ns,0.006072
 are_top-base2,max_delays_ns,1
 are_top-base2,period_ns,1.1765
-are_top-base2,power_mw,52.5591
-are_top-base2,setup_slack_ns,0.056892
+are_top-base2,power_mw,52.5436
+are_top-base2,setup_slack_ns,0.051976
 are_top-base2,synth_cells,37015
 are_top-base2,throughput_excess_cycles,-232
 are_top-base2,timed_endpoints,48676
-are_top-base2,wire_length_um,730153
+are_top-base2,wire_length_um,730163
 are_top-eco1,bench_cycles,33221
 are_top-eco1,bench_lanes,8
 are_top-eco1,bench_result_cycles,32739
