@@ -63,8 +63,8 @@ The 850 MHz block
 .. figure:: images/are_top.png
    :width: 100%
 
-   Routed ``are_top-base2`` of release 1.8 (run b1's layout, which run b2
-   built again byte for byte), 306 x 204 um: the
+   Routed ``are_top-base2`` of release 1.11 (run y4's layout, which the
+   release run r12 built again byte for byte), 306 x 204 um: the
    eight ingress SRAMs in two quads with their channels, the output SRAMs
    at the north of the center column, the pass-through columns at the west
    and east edges with the hop's repeater columns between them, and the
@@ -73,10 +73,16 @@ The 850 MHz block
 - ``are_top-base2`` lays out ECO 1's copy with the mend at 850 MHz with
   release 1.1's settings, and takes every pin from release 1.1's floorplan.
   It has no spare cells, as release 1.2 had none.
+- From release 1.11 its flow ends with the clock slew mend
+  (``flow/clock_mend.tcl``, set by ``CLOCK_MEND=1`` in its make): after the
+  ECO round, each clock net that reaches a pin over 40 ps at SS, on the
+  parasitics that price the vias as sign-off's extraction does, is routed
+  again under double width and spacing on M6 and M7. It reroutes one net,
+  ``core_clk_trunk_2_net``, and moves no cell (``runs/clock-slew.rst``).
 - ``signoff/are_top_base2.toml`` signs it off with release 1.1's includes
   and ``signoff/are_top.mend.toml``, which every mended configuration
   includes (the reset crossing of ``fab_rst_n`` into the core), and plants
-  the mend's three faults.
+  four faults of the two mends.
 - ``make base2-layout`` builds it under ``build/base2``, and ``make
   handoff-release`` (the same as ``make base2-handoff``) writes its views
   into ``build/handoff`` and compares its abstract with release 1.1's

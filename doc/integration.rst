@@ -394,6 +394,46 @@ Item              Release 1.10 against release 1.9
                   the first bound is the longer
 ================  ============================================================
 
+Release 1.11: the 850 MHz block's clock slew mend
+-------------------------------------------------
+
+Release 1.11 routes one clock net of the 850 MHz block again, whose far
+pin read 42.6 ps at SS against the limit of 40 (``runs/clock-slew.rst``).
+No cell changed or moved, so the netlist and the abstract are release
+1.10's; the views that follow the wires change:
+
+================  ============================================================
+Item              Release 1.11 against release 1.10, 850 MHz block
+================  ============================================================
+LEF, netlist      none
+GDS               ``core_clk_trunk_2_net`` at double width and spacing on M6
+                  and M7, in place of its minimum-width wire, and the wires
+                  of 50 other nets that the router laid anew around it, most
+                  of them pieces of the pass-through hop
+SPEF              that net's and its neighbors' parasitics. Like every
+                  earlier hand-off SPEF, they come from the router's
+                  extraction, which does not price the vias' resistance as
+                  sign-off's extraction does: on them the block's worst
+                  clock pin reads 38.0 ps at SS, where sign-off's extraction
+                  reads 39.2 ps (README, open items)
+Liberty, SDC      the timing views of the new wires; the core clock reaches
+                  the registers below the net 2 to 5 ps earlier
+================  ============================================================
+
+The grade and the derivatives are unchanged. In the release run r12 the
+850 MHz block's views passed every check of release 1.10's, and OpenSTA on
+them read the following (ps); sign-off read +52.0 ps of setup at SS and
++6.1 ps of hold at FF.
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup slack  Hold slack
+=====  ======  ===========  ==========
+func   SS      +44.6        +8.8
+func   FF      +264.7       +9.5
+shift  SS      +864.4       +21.9
+shift  FF      +934.5       +10.8
+=====  ======  ===========  ==========
+
 Views
 -----
 

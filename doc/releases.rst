@@ -1,8 +1,8 @@
 Release history
 ===============
 
-Eleven releases of ``are_top`` have been made. Releases 1.0 to 1.7, 1.9
-and 1.10 are each a commit whose release run, ``make signoff
+Twelve releases of ``are_top`` have been made. Releases 1.0 to 1.7 and
+1.9 to 1.11 are each a commit whose release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout beside the project, gave
 SIGNOFF PASS with the lock and the record passing, and whose own checks and
 integration checks passed in the same run. Release 1.8's closing run,
@@ -15,12 +15,18 @@ narrower outline. Release 1.7 changes documents, records and the way the
 flow's settings and make targets are written, and no layout. Release 1.8
 mends three faults of the sources and lays out every delivered
 configuration anew, release 1.9 lays out the 256x128 derivative again so
-that it meets its goals, and release 1.10, the current one, mends two more
-faults of the sources with no change of any netlist.
+that it meets its goals, release 1.10 mends two more faults of the sources
+with no change of any netlist, and release 1.11, the current one, routes
+one clock net of the 850 MHz block again to keep its clock transition
+within the limit at SS.
 
 =======  =======  ===========  ============  ==========================================
 Release  Commit   Release run  Closing run   Content
 =======  =======  ===========  ============  ==========================================
+1.11     b458dd2  r12          y4, 850 MHz   release 1.10 with the 850 MHz block's
+                               block only      clock slew mend and own checks on
+                                               parasitics that price the vias (below
+                                               and ``runs/clock-slew.rst``)
 1.10     029498a  r11          none (r10's   release 1.9 with one rule for a cleared
                                record)         child and the crossings' checks at a
                                                fabric reset, the same netlists (below
@@ -166,6 +172,62 @@ the figures of run g5 are in ``runs/signoff.csv``.
      - no class beyond a stock block's
      - PASS
      - PASS
+
+Release 1.11
+------------
+
+Release 1.11 is release 1.10 with the 850 MHz block's clock transition
+kept within 40 ps at SS (``runs/clock-slew.rst``). Judged against the SDC's
+clock-path limit on sign-off's extraction, which prices the vias'
+resistance, ``core_clk_repeater_2_1_1/A`` read 42.6 ps at SS in ``func``
+and ``shift``. Sign-off here judges clock transition only at TT and at
+register clock pins, and the own check had read 38.0 ps on the router's
+extraction, which leaves the vias out. Two changes:
+
+- The own checks' parasitics come from OpenROAD's extractor, run on the
+  DEF with the kit's via resistance on each cut layer; they equal sign-off's
+  extraction's. The own clock slew, skew and hold checks of every layout
+  read them, and on the unmended layout the clock slew check fails.
+- The 850 MHz block's flow ends with a clock slew mend after the ECO round:
+  each clock net that reaches a pin over the limit on those parasitics is
+  routed again under double width and spacing on M6 and M7. It rerouted
+  ``core_clk_trunk_2_net``, and the router laid 50 other nets' wires anew
+  around it; no cell changed or moved. The pin reads 30.9 ps, the block's
+  worst clock pin 39.2 ps (a clock gate's, on a leaf net).
+
+The netlist, the abstract and the other four layouts are release 1.10's.
+Run y4, ``make base2-signoff SIGNOFF_FLAGS=--record`` in the working tree
+with b458dd2's files but for comments, gave "SIGNOFF PASS are_top-base2: 29 passed" with its
+four planted faults caught (setup +52.0 ps at SS, hold +6.1 ps at FF,
+power 52.54 mW) and wrote its rows of the record. CI's run ci7 at b458dd2
+(clean clone, empty HOME) passed in 748 s.
+
+Release 1.11 is commit b458dd2; the commits after it change comments and
+documents only. Its release run r12, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout beside the project at b458dd2 (119 minutes, with CI's
+run ci7 beside it for its first 12), built release 1.1's, the grade's and
+both derivatives' layouts as release 1.10 (DEF sha256: release 1.1
+503f2623, grade 8326a790, 256x128 d8b51298, narrow d4d3a156) and the 850
+MHz block's as run y4 (d45e9d7f), and gave "SIGNOFF PASS are_top: 29
+passed", "SIGNOFF PASS are_top-base2: 30 passed", "SIGNOFF PASS
+are_top_1ghz: 30 passed", "SIGNOFF PASS are_top_narrow: 30 passed" and
+"SIGNOFF PASS are_top_sram128: 30 passed", with the lock and the record
+passing, the 850 MHz block's four planted faults caught, and every own and
+hand-off check passing (``runs/signoff-r12-summary.txt``).
+
+====  ===================  ========================  ==============================================
+Run   Commit               Kind                      Verdict
+====  ===================  ========================  ==============================================
+y1    d357276              diagnosis                 the pin at 42.6 ps on sign-off's parasitics,
+                                                     38.0 ps on the router's
+y3    b458dd2's files      own check, unmended       FAIL at 42.6 ps
+y4    b458dd2's files      850 MHz block             SIGNOFF PASS, 29 passed; record written
+                           (``--record``)
+y5    b458dd2's files      own checks, other four    all passing
+ci7   b458dd2              CI                        passed in 748 s
+r12   b458dd2              release (``--release``)   SIGNOFF PASS in all five; the 850 MHz block's
+                                                     DEF as y4's, the others as r11's
+====  ===================  ========================  ==============================================
 
 Release 1.10
 ------------

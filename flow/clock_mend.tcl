@@ -1,11 +1,10 @@
 # Clock slew mend on the routed design, after the ECO round
 # The ECO round judges clock slews on the place-and-route tool's own extraction, which leaves the vias' resistance
-# out and reads some clock slews lower than sign-off's extraction even without it (tools/README.rst). Priced as
-# sign-off prices them, one pin of the 850 MHz block's core clock trunk read 42.6 ps at SS
-# against the limit of 40 (run y1): core_clk_repeater_2_1_1/A, 50 um along M6 from the node that drives it. This
-# stage reads the routed design with parasitics that the open extractor took from its DEF with the vias priced
-# (scripts/extract_layout.tcl), finds every clock net that reaches a pin over the limit, and routes those nets
-# again on a rule of double width and double spacing on the trunk layers, which halves their wires' resistance.
+# out and reads some clock slews lower than sign-off's extraction (tools/README.rst). This stage reads the routed
+# design with parasitics that the open extractor takes from its DEF with the vias priced, as sign-off's extraction
+# prices them (scripts/extract_layout.tcl), finds every clock net that reaches a pin over the limit at SS, and
+# routes those nets again on a rule of double width and double spacing on the trunk layers, which about halves
+# their wires' resistance.
 # No cell changes or moves, so the netlist, the placement and the fill stay as they are. A design with no pin over
 # the limit is written as it came. The own check of clock slew on the final layout judges the result.
 

@@ -981,12 +981,113 @@ command's. Each record explains its run.
      -
      -
      - ``rejoin.rst``
+   * - y1
+     - d357276, working tree
+     - the 850 MHz block's layout built again as release 1.10's (DEF d12afb8f) and judged by ``signoff --only electrical`` (PASS: its slew items judge the data limit only) and by the own clock slew check on sign-off's parasitics (FAIL, 42.6 ps at ``core_clk_repeater_2_1_1/A``) and on the router's (38.0 ps); the router's extraction unchanged by a via resistance on the cut layers, OpenROAD's with the kit's via resistance equal to sign-off's
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y2
+     - d357276, scratch copy
+     - two clock nets routed again under double width and spacing on M6 and M7: no router violation, the far pin below 36.1 ps on parasitics that price the vias
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y3
+     - b458dd2 but comments
+     - own clock slew check with the new extraction on the unmended ECO database of the 850 MHz block: FAIL, 42.6 ps, one pin over
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y4
+     - b458dd2 but comments
+     - ``make base2-signoff SIGNOFF_FLAGS=--record``: the clock slew mend rerouted one net (DEF d45e9d7f); SIGNOFF PASS are_top-base2, 29 passed, four planted faults caught; own clock slew 39.2 ps SS, 30.5 ps FF; its rows of ``signoff.csv``
+     - +52.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 8,488.6
+     - ``clock-slew.rst``
+   * - y5
+     - b458dd2 but comments
+     - own checks of release 1.1, the grade and both derivatives on the new extraction, DEFs as release 1.10's: all passing
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y6
+     - working tree, scratch copy
+     - the clock slew mend with one planted router violation in the router's report: stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y7
+     - working tree, scratch copy
+     - the via helper given a settings file with no via layer: stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - y8
+     - b458dd2 but comments
+     - hand-off SPEF of the mended 850 MHz block for SS (the hand-off target) and the same extraction of the unmended ECO database, read by the own session: worst clock pin 38.03 ps (39.2 on sign-off's extraction); the rerouted net's far pin 31.30 ps after and 32.80 ps before the mend (30.88 and 42.57 on sign-off's)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - ci7
+     - b458dd2
+     - CI's ``.ci/run`` from a clean clone with an empty HOME, beside the release run r12: passed in 748 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
+   * - r12
+     - b458dd2
+     - release 1.11's release run: ``make signoff SIGNOFF_FLAGS=--release``, clean clone beside the project, every configuration from synthesis to GDS with its own checks, sign-off, cell report and hand-off views (119 minutes): SIGNOFF PASS for release 1.1 (29 passed), the 850 MHz block, the grade and both derivatives (30 passed each, the record passing, the 850 MHz block's four planted faults caught); the 850 MHz block's DEF as run y4's (d45e9d7f), the others as in run r11
+     - +52.0 (850 MHz), +2.6 (1 GHz), +56.9 (256x128), +53.2 (narrow)
+     - 0
+     - +6.1, +7.4, +6.6, +5.9
+     - 0
+     - 0
+     - 8,488.6, 8,996.7, 8,710.1, 8,647.0
+     - ``signoff-r12-summary.txt``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,
 ``are_top-base2``, ``are_top_1ghz`` and ``are_top_narrow``, and the rows
 of ``are_top_sram128`` by ``make sram128-signoff SIGNOFF_FLAGS=--record``
-(run b3), and later runs are compared with it. The rows of
+(run b3), and later runs are compared with it; the rows of
+``are_top-base2`` are run y4's, after the clock slew mend of release 1.11. The rows of
 ``are_top-eco1`` and ``are_top_1ghz-eco2`` are run h5's, from the ECO
 stages that release 1.8 no longer builds. The
 ``signoff-*-summary.txt`` files hold the check lines of those runs' logs, and

@@ -1,7 +1,7 @@
 # Parasitics of the routed layout by the kit's extraction rules, with the vias' resistance
-# The open extractor runs this from the layout's DEF, and writes the parasitics that sign-off's extraction writes:
-# the place-and-route tool's extraction leaves the vias' resistance out even where the technology gives it, and
-# the clock slews of its parasitics read up to 6 ps lower at SS (run y1, tools/README.rst).
+# The open extractor runs this from the layout's DEF, and writes the parasitics that sign-off's extraction writes;
+# the place-and-route tool's extraction leaves the vias' resistance out even where the technology gives it
+# (tools/README.rst).
 
 source flow/settings.tcl
 source scripts/read_layout.tcl

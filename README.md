@@ -13,8 +13,20 @@ aging derates) in two speed grades of its core clock, 850 MHz and 1 GHz,
 and in two derivatives at 850 MHz, one whose ingress buffers are 256x128
 SRAMs and one in a narrower outline.
 
-![Routed are_top-base2 of release 1.8 (run b1's layout, which run b2 built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
+![Routed are_top-base2 of release 1.11 (run y4's layout, which the release run r12 built again byte for byte), 306 x 204 um: the eight ingress SRAMs in two quads, the output SRAMs at the north of the center column, the pass-through columns at the west and east edges, and the clock trunk on M6 (cyan) and M7 (pink)](doc/images/are_top_small.png)
 
+Release 1.11 (commit b458dd2) keeps the 850 MHz block's clock transition
+within 40 ps at SS as sign-off's extraction prices the wires, with the
+vias' resistance (`runs/clock-slew.rst`). The own checks of every layout
+read parasitics that OpenROAD extracts with the kit's via resistance, the
+same as sign-off's, and a stage after the ECO round of the 850 MHz block
+routes each clock net that reaches a pin over the limit again on
+double-width, double-spaced M6 and M7: in this layout one net, and the
+block's worst clock pin reads 39.2 ps at SS. No cell changed or moved, so
+the netlist, the abstract and the other four layouts are release 1.10's.
+Its release run r12, `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout at b458dd2, gave SIGNOFF PASS for release 1.1 and all four
+delivered configurations (`runs/signoff-r12-summary.txt`).
 Release 1.10 (commit 029498a) mends two more faults that every delivered
 configuration shares, and changes no netlist (`runs/rejoin.rst`). A clear
 reaches the core in a cycle that no port shows, and a round that another
@@ -55,12 +67,12 @@ commits and checksums in the [Release history](doc/releases.rst).
 
 | Target | Limit | 850 MHz block (run b2) | 1 GHz grade (run b2) | Derivative with 256x128 SRAMs (run b3) | Derivative in the narrower outline (run b2) |
 |---|---|---|---|---|---|
-| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +56.9 ps func, +769.8 ps shift | +2.6 ps func, +751.7 ps shift | +56.9 ps func, +758.1 ps shift | +53.2 ps func, +736.7 ps shift |
-| Hold slack, FF and SS | 8 ps uncertainty; goal 0 | +6.1 ps FF, +9.4 ps SS (SS with the aging derate) | +7.4 ps FF, +19.9 ps SS (SS with the aging derate) | +6.6 ps FF, +18.5 ps SS (SS with the aging derate) | +5.9 ps FF, +14.0 ps SS (SS with the aging derate) |
-| FF hold endpoints under 5 ps | reported (own check, own extraction) | 0 (82 under 10 ps); the own check reads +8.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (0 under 10 ps); the own check reads +10.1 ps at FF | 0 (167 under 10 ps); the own check reads +7.1 ps at FF |
-| Core-domain skew | 80 ps | 58.4 ps SS, 41.9 ps FF by the own check, 38.0 ps by sign-off | 64.7 ps SS, 38.7 ps FF by the own check, 40.8 ps by sign-off | 62.3 ps SS, 37.8 ps FF by the own check, 41.9 ps by sign-off | 53.2 ps SS, 35.3 ps FF by the own check, 33.0 ps by sign-off |
-| Clock transition at every tree pin, every corner and mode | 40 ps | 38.0 ps SS, 28.3 ps FF | 36.6 ps SS, 27.7 ps FF | 37.7 ps SS, 27.9 ps FF | 39.1 ps SS, 25.1 ps FF |
-| Clock trunk on M6 and M7 | 95% | 97.67% core_clk, 99.01% fab_clk | 97.39% core_clk, 98.95% fab_clk | 96.61% core_clk, 98.09% fab_clk | 97.47% core_clk, 99.33% fab_clk |
+| Core clock at SS, setup slack | 35 ps uncertainty, aging derates; 1176.5 ps with a goal of +35 ps, or 1.0 ns with a goal of 0 | +52.0 ps func, +769.8 ps shift | +2.6 ps func, +751.7 ps shift | +56.9 ps func, +758.1 ps shift | +53.2 ps func, +736.7 ps shift |
+| Hold slack, FF and SS | 8 ps uncertainty; goal 0 | +6.1 ps FF, +9.3 ps SS (SS with the aging derate) | +7.4 ps FF, +19.9 ps SS (SS with the aging derate) | +6.6 ps FF, +18.5 ps SS (SS with the aging derate) | +5.9 ps FF, +14.0 ps SS (SS with the aging derate) |
+| FF hold endpoints under 5 ps | reported (own check, on parasitics priced as sign-off's) | 3 (290 under 10 ps); the own check reads +4.6 ps at FF | 0 (51 under 10 ps); the own check reads +7.4 ps at FF | 0 (84 under 10 ps); the own check reads +8.2 ps at FF | 4 (445 under 10 ps); the own check reads +4.0 ps at FF |
+| Core-domain skew | 80 ps | 58.5 ps SS, 41.8 ps FF by the own check, 37.6 ps by sign-off | 64.5 ps SS, 38.5 ps FF by the own check, 40.8 ps by sign-off | 63.0 ps SS, 37.4 ps FF by the own check, 41.9 ps by sign-off | 54.1 ps SS, 36.0 ps FF by the own check, 33.0 ps by sign-off |
+| Clock transition at every tree pin, every corner and mode (own check, on parasitics priced as sign-off's) | 40 ps | 39.2 ps SS, 30.5 ps FF | 36.4 ps SS, 28.2 ps FF | 37.9 ps SS, 31.0 ps FF | 37.2 ps SS, 25.1 ps FF |
+| Clock trunk on M6 and M7 | 95% | 97.63% core_clk, 99.01% fab_clk | 97.39% core_clk, 98.95% fab_clk | 96.61% core_clk, 98.09% fab_clk | 97.47% core_clk, 99.33% fab_clk |
 | SLVT share of cells | 28% | 5.55% | 4.08% | 5.51% | 4.95% |
 | Static IR drop per rail | 2% | 1.32% VDD, 1.35% VSS (the block's own, to which the top's share adds) | 1.61% VDD, 1.64% VSS | 1.34% VDD, 1.41% VSS, each half at 1.5 mW | 1.33% VDD, 1.38% VSS |
 | Throughput, result_cycles x lanes - 64 x result_rows | 0 or less | -232 | -232 | -232 | -232 |
@@ -70,21 +82,26 @@ commits and checksums in the [Release history](doc/releases.rst).
 | Data transition | 80 ps | worst 73.8 ps at SS, a pass-through hop repeater | worst 78.2 ps at SS, a pass-through hop repeater | worst 75.8 ps at SS, a repair buffer | worst 75.2 ps at SS, a repair buffer |
 | Placed standard cells (own cell report) | 60,000 at 850 MHz, 66,000 for the grade, 61,500 for the derivatives | 59,744 | 63,203, spares and ties included | 61,186, spares and ties included | 60,239, spares and ties included |
 | Cell area (`cell_area_um2`) | 8,800 um2 at 850 MHz, 9,600 um2 for the grade, 8,900 um2 for the derivatives | 8,488.6 um2 | 8,996.7 um2, spares and ties included | 8,710.1 um2, spares and ties included | 8,647.0 um2, spares and ties included |
-| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.56 mW | 63.04 mW | 53.69 mW, each half at 1.5 mW | 52.88 mW, with release 1.1's macro addition |
+| Power at the workload (`power_mw`) | 54.0 mW at 850 MHz and for the derivatives, 63.5 mW for the grade | 52.54 mW | 63.04 mW | 53.69 mW, each half at 1.5 mW | 52.88 mW, with release 1.1's macro addition |
 | Spare cells (own spare check) | every kind within 25 um of every register | none | 1,095 spare gates and their tie cells, every kind within 22.2 um | 1,305 spare gates and their tie cells, every kind within 21.3 um | 1,155 spare gates and their tie cells, every kind within 22.8 um |
-| Wire length | reported | 730,153 um | 737,779 um | 748,729 um | 725,155 um |
+| Wire length | reported | 730,163 um | 737,779 um | 748,729 um | 725,155 um |
 | Mutants caught | 85% overall, 70% control | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (CI run ci3; the survivor is proved equivalent, `make proofs`) | 30 of 30, 19 of 20 (run b3; the survivor is proved equivalent, `make proofs`) | the 850 MHz block's, on the same sources |
 | Coverage | 90% lines and branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches | 100% lines, 99.5% branches (the 850 MHz block's) |
 | DRC, LVS, routing | no class beyond a stock block's, no overflow | PASS | PASS | PASS | PASS |
 
-All figures are run b2's (commit c14e981, a clean checkout) and, for the
-256x128 derivative, run b3's (commit 7b19b35, a clean checkout), but the
-mutants of the other three, which come from CI's run at commit a6fddea with
-the two tests that answered run b2's survivors; the derivative's hand-off
-checks (outline, pass-through latency) are run r10's. The release runs r10
-(commit 839a895) and r11 (commit 029498a, release 1.10) built the same
-layouts byte for byte, and their record checks found every recorded figure
-as these runs wrote it. The block is one flat level; the figures
+The sign-off figures of the 850 MHz block are run y4's (`make
+base2-signoff SIGNOFF_FLAGS=--record` in the working tree with b458dd2's
+files but for comments); those of the grade and the narrow derivative are run b2's (commit
+c14e981, a clean checkout) and those of the 256x128 derivative run b3's
+(commit 7b19b35, a clean checkout), whose layouts the release runs r10, r11
+and r12 built again byte for byte. The own checks' clock transition, skew
+and FF hold figures are runs y4's and y5's, on the parasitics that price the
+vias. The mutants of the other three come from CI's run at commit a6fddea
+with the two tests that answered run b2's survivors; the derivative's
+hand-off checks (outline, pass-through latency) are run r10's. The release
+run r12 (commit b458dd2, release 1.11) built run y4's layout of the 850 MHz
+block byte for byte, and its record check found every recorded figure as
+these runs wrote it. The block is one flat level; the figures
 that rest on the SRAM macros are estimates (a typical timing view only, and
 power as the Liberty's plus a fixed figure per kind, the specification's
 section "Power grid").
@@ -95,9 +112,9 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 16 minutes (977 s) at commit 4b50ce2 (run ci6), and 20 minutes (1,210 s) at 029498a with the release run r11 beside it (run ci5). `make signoff` rebuilds all five configurations from a
+It took 12 minutes (748 s) at commit b458dd2 with the release run r12 beside it (run ci7), and 16 minutes (977 s) at commit 4b50ce2 (run ci6). `make signoff` rebuilds all five configurations from a
 clean checkout to GDS with their own checks, sign-off runs, cell reports and
-hand-off views (run r11: 184 minutes, with CI's run beside it for 20 of them; run r10: 166 minutes, and 43 more for a run that was killed); `SIGNOFF_FLAGS=--record` writes
+hand-off views (run r12: 119 minutes on this machine, with CI's run beside it for 12 of them; run r11: 184 minutes on an earlier machine); `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `--release` applies the release bars.
 [Configurations](doc/configurations.rst) says what each runs.
 
@@ -123,10 +140,33 @@ input that showed one, in every delivered configuration; the second mend
 (release 1.10), with one rule for a cleared child in the specification and
 the interface and its test `clear_rejoin` in place of the two inputs that
 the rule forbids, and the crossings' checks at a fabric reset with the test
-`fabric_reset_fast`, which fails on release 1.9's RTL; every target of the
-table in all four delivered configurations, with SIGNOFF PASS and every own
+`fabric_reset_fast`, which fails on release 1.9's RTL; the 850 MHz
+block's clock transition at SS in `func` and `shift` (release 1.11):
+`core_clk_repeater_2_1_1/A` reads 30.9 ps and the block's worst pin
+39.2 ps, against 40; every target of the table in all four delivered configurations, with SIGNOFF PASS and every own
 and hand-off check passing (the 256x128 derivative from release 1.9 on).
 Open, with the record that gives each cause:
+
+- Sign-off here judges clock transition only at TT and at register clock
+  pins (its `clocks` check), and its `electrical` check only against the
+  data limit of 80 ps, so the limit of 40 ps at SS and FF and at every pin
+  of the trees rests on the own check `clock_slew_ps`, whose parasitics
+  equal sign-off's extraction (`runs/clock-slew.rst`).
+- The router's extraction leaves the vias' resistance out. The own checks
+  no longer use it, but the ECO round of every layout still judges on it
+  (its slew margin of 12% covers data nets), and the hand-off SPEF files
+  are that extraction, so a switch top that times the block with them
+  reads some clock slews low: on the 850 MHz block's SPEF for SS the worst
+  clock pin reads 38.0 ps where sign-off's extraction reads 39.2 ps, and
+  before the mend the pin that it rerouted read 32.8 ps there against
+  42.6 ps (run y8; `tools/README.rst`, `runs/clock-slew.rst`).
+- 850 MHz block after the mend: its worst clock pin reads 39.2 of 40 ps at
+  SS (a leaf net that the stage leaves, being under the limit), setup at SS
+  fell from +56.9 to +52.0 ps, and the own hold check reads +3.8 ps at SS
+  and +4.6 ps at FF with 3 endpoints under 5 ps at FF (sign-off: +6.1 ps at
+  FF). The stage's eight lines that take a net's wire off and route it
+  again repeat those of the ECO stages (`duplicates`), which were left as
+  they are.
 
 - The rule for a cleared child is one that the engine cannot enforce: the
   slot's other members must start no round of it from the write of `CLEAR`
@@ -150,7 +190,7 @@ Open, with the record that gives each cause:
   that phase. The phases were left as they are (`doc/releases.rst`,
   release 1.9).
 - 256x128: its figures sit close to three targets: 61,186 placed cells of
-  61,500, FF hold +6.6 ps at sign-off, and its worst clock pin at 37.7 of
+  61,500, FF hold +6.6 ps at sign-off, and its worst clock pin at 37.9 of
   40 ps; its port input hold cells rose from 2,305 to 2,581 with the new
   placement repair (`runs/mend.rst`, `runs/cells-b3-sram128.rst`); the split
   first select level was not timed as a class of its own
@@ -166,7 +206,8 @@ Open, with the record that gives each cause:
   (`runs/grade-1ghz.rst`).
 - 850 MHz block: 59,744 placed cells of 60,000 and no spare cells, so a
   later change of its logic needs another layout (run b2).
-- Narrow: its worst clock pin reads 39.1 of 40 ps; aspect 1.35 and a
+- Narrow: the own hold check reads +4.0 ps at FF, with 4 endpoints under
+  5 ps (sign-off: +5.9 ps); aspect 1.35 and a
   start at 58.03% depart from the outline rule, forced by the slot (design
   review row W1); its bench, coverage and mutants are the 850 MHz block's,
   run again in its sign-off only (`runs/narrow.rst`).
@@ -201,8 +242,8 @@ Open, with the record that gives each cause:
 The sign-off is the machine's `signoff` command (version 1.6d); only its
 SIGNOFF PASS counts as signed off. The synthesis, place and route,
 simulation and equivalence tools, their versions and steps are in
-[tools/](tools/README.rst). The flow also needs OpenROAD and KLayout (pictures,
-GDS merge), Verilator, Python 3 with numpy, `patch` and the ASAP7 platform
+[tools/](tools/README.rst). The flow also needs OpenROAD (pictures, and the extraction that prices
+the vias for the own checks and the clock slew mend) and KLayout (GDS merge), Verilator, Python 3 with numpy, `patch` and the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Documents
