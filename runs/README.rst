@@ -1081,6 +1081,16 @@ command's. Each record explains its run.
      - 0
      - 8,488.6, 8,996.7, 8,710.1, 8,647.0
      - ``signoff-r12-summary.txt``
+   * - ci8
+     - 28c6206
+     - CI's ``.ci/run`` from a clean clone with an empty HOME, alone: passed in 642 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock-slew.rst``
 
 ``signoff.csv`` is written by ``make signoff SIGNOFF_FLAGS=--record`` (run
 b2, the closing run of release 1.8), with rows for ``are_top``,

@@ -112,7 +112,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It took 12 minutes (748 s) at commit b458dd2 with the release run r12 beside it (run ci7), and 16 minutes (977 s) at commit 4b50ce2 (run ci6). `make signoff` rebuilds all five configurations from a
+It took 11 minutes (642 s) at commit 28c6206, alone (run ci8), and 12 minutes (748 s) at b458dd2 with the release run r12 beside it (run ci7). `make signoff` rebuilds all five configurations from a
 clean checkout to GDS with their own checks, sign-off runs, cell reports and
 hand-off views (run r12: 119 minutes on this machine, with CI's run beside it for 12 of them; run r11: 184 minutes on an earlier machine); `SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`, `--release` applies the release bars.
